@@ -108,11 +108,11 @@ The data macros hold 8 x 256 x 128 bits, which is 32 KiB, or 512 writes of 64
 bytes. A write fills one slot of two 256-bit beats, so each data bank of 256
 beats holds 128 slots. The strobe macros keep one bit per byte, 32 bits for
 each beat. Tags and links have two banks of 256 words, one word for each of the
-512 slots. A tag uses 90 of its 128 bits: the address (48), the AWID (8), the
-burst fields (24, from length, size, burst, cache, protection and QoS), the
-group number (8), and the abort and follower flags. Stream and PASID are kept
-in the context, not in the tag. A link holds the next slot of the stream, that
-slot's group and its flags.
+512 slots. A tag holds the AWID, the address and the burst fields, 73 of its
+128 bits, with the length kept as one bit because a supported write has one or
+two beats. Stream and PASID are kept in the context, not in the tag. A link
+holds the next slot of the stream with that slot's group and its flags
+(follower, abort, two beats), 20 of its 34 bits.
 
 3.2 Slot mapping
 ----------------
@@ -168,7 +168,7 @@ their sizes.
 ========================== ======= ==== ===== =====================================
 Structure                  Entries Bits Flops Contents
 ========================== ======= ==== ===== =====================================
-Contexts                   128     92   11.8k Section 4.5
+Contexts                   128     97   12.4k Section 4.5
 Group member counts        256     10   2,560 Members still parked, 0 to 512
 Recent groups              16      53   848   Context 8, page 36, group 8, valid
 Outstanding counts by AWID 256     8    2,048 Writes at the NoC, 0 to 255
@@ -270,14 +270,15 @@ Stream                     8    Stream ID
 PASID                      20   PASID of every write of the context
 Head, next, tail           27   Three slot numbers
 Head group, next group     16   For the ready update on a group response
+Head flags, next flags     6    Follower, abort, two beats
 Head ready, next ready     2    Precomputed (section 5)
 Count                      10   Parked writes of the stream, 0 to 512
 Bank pointer               2    Data bank of the next parked write
-Pass-queue mark            5    Position with wrap bit, at a 16-entry pass queue
+Pass-queue mark            4    Position with wrap bit, at an 8-entry pass queue
 Mark cleared, valid        2
 ========================== ==== ================================================
 
-At 128 contexts the 92 bits come to about 11,800 flops, which with their
+At 128 contexts the 97 bits come to about 12,400 flops, which with their
 compare and update logic make up most of the tracker.
 
 4.6 Page groups
