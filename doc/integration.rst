@@ -1,0 +1,171 @@
+=========================================================
+Windward-FSQ fault-stall write queue: integration notes
+=========================================================
+
+1 The block
+===========
+
+The fault-stall write queue is one of the eight write ports of the host
+interface. Each port is one instance of this flat block, placed between a port
+of the DMA cluster and the NoC. It parks writes to unmapped pages until
+software answers their page requests, as the specification describes. The
+eight ports share the power budget of the package and sit idle between
+batches, so each one stops its own clocks when idle.
+
+Two layouts are delivered. The base layout closes at 1.15 GHz for the first
+stepping, and the second stepping closes at 1.2 GHz after timing ECO rounds on
+the routed base. Both have the same outline, pins, macros, power grid and clock
+tree. None of the views below is built yet, and each is marked as planned.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The block has two clocks with no phase relation. The table gives their
+frequencies.
+
+============ ======================================== ====================================================
+Port         Frequency                                Relation
+============ ======================================== ====================================================
+``core_clk`` 1.15 GHz base, 1.2 GHz second stepping   One eighth of the HBM3E pin rate (9.2 and 9.6 Gb/s)
+``reg_clk``  200 MHz                                  Asynchronous to ``core_clk``
+Both         100 MHz in shift                         Shift clock, with ``scan_en`` high
+============ ======================================== ====================================================
+
+Each clock must run while its own reset is asserted, because both resets act
+synchronously. The register-port reset also needs ``core_clk`` running, since
+the core side must drop its acknowledge within that reset.
+
+2.2 Resets
+----------
+
+``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low, and synchronized
+inside the block. They can be driven from any source and asserted or released
+in any order. Their minimum lengths, and what each reset does alone, are given
+in the interface specification, section 6. Both reset inputs must be held high
+during scan shift.
+
+A core reset loses every write inside the block. The partners in the table must
+therefore be reset with ``core_rst_n``.
+
+==================== ============ ======================================================================
+Partner              Interface    Reason
+==================== ============ ======================================================================
+DMA cluster          ``s_axi_``   Accepted writes and their B responses are lost
+TLB                  ``tlb_``     Outstanding lookups are lost, and a late response would be a protocol
+                                  error
+Page-request agent   ``page_``    Open groups are lost with their parked writes
+NoC port             ``m_axi_``   Writes already issued would return B responses that the queue no
+                                  longer expects
+==================== ============ ======================================================================
+
+The register requester needs no reset with the core. A request that it holds
+across a core reset is carried out once after the reset ends. After a
+register-port reset the requester must start a cut transfer again, with
+``csr_req`` low first.
+
+3 Rules for the DMA cluster
+===========================
+
+All outstanding writes with one AWID must belong to one stream. The DMA cluster
+assigns AWIDs per stream, which meets the rule. If the rule is broken, B
+responses of that AWID can return out of order. The block does not check the
+rule, because a check would need an owner and a count for each of the 256
+AWIDs (DR-10).
+
+Writes must be INCR bursts of one or two beats of up to 32 bytes within one
+64-byte line. Any other write is aborted with SLVERR, as the interface
+specification, section 3.1, states. The TLB must answer every request, in
+request order.
+
+4 Register port timing
+======================
+
+The register port is a four-phase request and acknowledge on ``reg_clk``
+(interface specification, section 5.1). The requester drives ``csr_req``,
+``csr_write``, ``csr_addr`` and ``csr_wdata`` from ``reg_clk`` flops and
+samples ``csr_ack`` and ``csr_rdata`` on ``reg_clk``. Every one of these ports
+has 2.5 ns of the 5 ns period outside the block. Address, data and direction
+must stay stable while ``csr_req`` is high.
+
+A transfer takes 6 to 8 ``reg_clk`` cycles from the rise of ``csr_req`` to the
+fall of ``csr_ack``, depending on where the synchronizers sample. Each edge of
+the handshake passes a two-flop synchronizer into ``core_clk`` and another back
+into ``reg_clk``.
+
+5 Pin edges and budgets
+=======================
+
+Pins leave on the edge that faces each partner. The table gives the partner on
+each edge and how it is placed.
+
+====== ======================== ============================== ========================================
+Edge   Interfaces               Partner                        Placement of the partner
+====== ======================== ============================== ========================================
+West   AXI4 slave               DMA cluster                    Abuts the edge
+East   AXI4 master              NoC router                     Across a routing channel
+North  TLB and page requests    TLB, page-request agent        North of the block
+South  Register port, scan,     Register fabric, test          Pins in a 12 um channel between banks 1
+       clocks and resets        controller, clock and reset    and 2
+                                sources
+====== ======================== ============================== ========================================
+
+Each interface keeps the input and output delay budget of the specification,
+section 9.3. The partner may use that share of the period, counted from the mean
+clock arrival at the registers of the block, with a ``BUFx4f_ASAP7_75t_R``
+driver and a 5 fF load assumed at every port. Every minimum delay is 0.
+
+Signals of the block use M1 to M7, and its power grid takes M8 and M9. The chip
+must not route signals over the block.
+
+6 Power feed
+============
+
+Power comes from micro-bumps directly above the block, on the rails ``VDD`` and
+``VSS``. Each rail needs a bump site every 40 um in both directions, with the
+two rails offset by half a pitch, which is about 30 sites per rail. Each site
+has a 16 um pad over the M9 straps of its rail. The static drop limit of 2% per
+rail belongs to the block alone and is measured from these pads, so the drop
+in the bumps and the package is outside it.
+
+The SRAM macros draw 54 mW at full load. The standard-cell power at full load
+and at idle will come from the sustained-workload and idle activity of the
+testbench, and is planned. Idle power is held to at most 14% of full load.
+
+7 Hand-off views
+================
+
+Each stepping is handed off as one routed database with its views, its ECO
+scripts and its run records. The table lists the views.
+
+======== ============================================ ============================================== ========
+View     Content                                      Variants                                       Status
+======== ============================================ ============================================== ========
+GDS      Layout merged with the SRAM macros           One per stepping                               Planned
+LEF      Abstract with pins, blockages and power pins One, the same for both steppings               Planned
+Liberty  Timing model of the block                    SS, TT and FF for each stepping                Planned
+Netlist  Verilog netlist with the scan chains         One per stepping                               Planned
+SPEF     Parasitics of the routed block               One per stepping, since the kit has one RC set Planned
+SDC      Constraints of the block                     ``func`` and ``shift``                         Planned
+======== ============================================ ============================================== ========
+
+The Liberty corners are SS (0.63 V, 100 C), TT (0.7 V) and FF (0.77 V), in
+``func`` mode. The base database is signed off at 1.15 GHz before the ECO
+starts. The second stepping changes only cell sizes, threshold voltages,
+buffers and the places of standard cells, so it drops into the same place in
+the chip with the same LEF. Its Liberty, netlist and SPEF replace those of the
+base.
+
+8 Scan
+======
+
+The block has full scan in 16 chains, with inputs ``scan_in[15:0]`` and outputs
+``scan_out[15:0]`` on the south edge and one ``scan_en``. In shift both clocks
+run at 100 MHz with ``scan_en`` high, which also opens every clock gate. The
+chains are stitched by location, with a lockup latch wherever a chain passes
+from one clock to the other. ``scan_en`` must be held low in functional
+operation. Until the chains are stitched in the layout, which is planned,
+``scan_out`` is driven low. Every scan port has 40% of the 10 ns shift period
+outside the block. The length of each chain will be given with the netlist.
