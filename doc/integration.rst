@@ -106,8 +106,8 @@ Edge   Interfaces               Partner                        Placement of the 
 ====== ======================== ============================== ========================================
 West   AXI4 slave               DMA cluster                    Abuts the edge
 East   AXI4 master              NoC router                     Across a routing channel
-North  TLB and page requests    TLB, page-request agent        North of the block
-South  Register port, scan,     Register fabric, test          Pins in a 12 um channel between banks 1
+North  TLB and page requests    TLB, page-request agent        North of the block, west of the tag row
+South  Register port, scan,     Register fabric, test          Pins in a 20 um channel between banks 1
        clocks and resets        controller, clock and reset    and 2
                                 sources
 ====== ======================== ============================== ========================================

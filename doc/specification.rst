@@ -517,8 +517,9 @@ North  TLB (``tlb_``) and page requests (``page_``)       206
 South  Register port (``csr_``), scan, clocks and resets  114
 ====== ================================================== =====
 
-The south pins leave through a 12 um channel in the middle of the bank row,
-between banks 1 and 2.
+The south pins enter through a 20 um channel in the middle of the bank row,
+between banks 1 and 2, at the center of the core. The north pins lie west of
+the tag row, above the page-request unit.
 
 7.3 Macro placement
 -------------------
@@ -535,35 +536,38 @@ Place    Contents                          West, east   Height (um)
 1        Bank 0 data                       MY, R0       84
 2        Strobes of banks 0 and 1          MY, R0       42
 3        Bank 1 data                       MY, R0       84
-4        South pin channel, 12 um wide
+4        South pin channel, 20 um wide
 5        Bank 2 data                       MY, R0       84
 6        Strobes of banks 2 and 3          MY, R0       42
 7        Bank 3 data                       MY, R0       84
 ======== ================================= ============ ===========
 
-The strobe pairs stand at the south edge, and the space above each of them
-holds the write queues of its two banks. The row holds 167.2 um of macros, six
-pin channels of 10 um, four gaps of 4 um between macro backs and the south pin
-channel, 255.2 um in all. That leaves 11.4 um at the west end for the ingress
-and at the east end for the egress, which extend as strips up the full height.
+Facing data macros stand 12 um apart and facing strobe macros 8 um, and macro
+backs abut. The strobe pairs stand at the south edge, and the space above each
+of them holds the write queues of its two banks. The row holds 167.2 um of
+macros, four data channels, two strobe channels and the south pin channel,
+251.2 um in all. That leaves about 13 um at the west end for the ingress and at
+the east end for the egress, which extend as strips up the full height.
 
-The tag and link macros stand in facing pairs along the north edge, centered
-over the tracker, with their pin channels leading down to it. From west to east
-they are tag bank 0, the two link banks and tag bank 1, 122.7 um in all. The
-page-group table stands east of them, in MY, with its pins facing the
-page-request unit in the north-east corner, near the TLB and page pins.
+The tag and link macros stand in facing pairs 8 um apart along the north edge,
+centered over the tracker, with their pin channels leading down to it. From
+west to east they are tag bank 0, the two link banks and tag bank 1, 108.7 um
+in all. The page-group table stands against the west end of the row, in R0,
+with its pins facing the page-request unit in the north-west corner, below the
+TLB and page pins.
 
-The bank row with its halo takes 86 um and the tag row 44 um, which leaves a
-middle band 44 um high, about 12,200 um2, for the tracker. The tracker also
-takes the north corners beside the tag row, about 5,000 um2 more (DR-07).
+The bank row and the tag row take 84 um and 42 um of the 174 um height. That
+leaves a middle band of 48 um, about 44 um inside the halos or 12,200 um2, for
+the tracker. The tracker also takes the north corners beside the tag row, about
+5,000 um2 more (DR-07).
 
 7.4 Halos, channels and density
 -------------------------------
 
-Every macro keeps a 2 um halo, and facing pin edges stand 10 um apart. A pin
-channel carries a partial placement blockage, so that at most half of it is
-filled with cells. It then keeps routing room for the pin fan-out, and room for
-about five hold buffers on each SRAM input. No region of the placed design may
+Every macro keeps a halo on each side. Each pin channel carries a soft
+placement blockage, so that global placement leaves it to the pin fan-out,
+while repair and hold buffers can still be placed next to the pins. About five
+hold buffers are needed on each SRAM input. No region of the placed design may
 exceed 70% local density, and the floorplan is redrawn from the first
 synthesis's areas if one does.
 
@@ -573,7 +577,7 @@ synthesis's areas if one does.
 The fakeram views block only M1 to M4. The write bus from the ingress (256 data
 and 32 strobe bits) and the read bus to the egress (288 bits) therefore run east
 and west on M6 over the bank row, and drop to the macro pins in the channels.
-Together they take 576 of the about 1,300 M6 tracks over the 84 um row
+Together they take 576 of about 1,300 M6 tracks over the 84 um row
 (0.064 um pitch), which leaves room for the M6 power straps.
 
 8 Power grid
