@@ -657,8 +657,9 @@ Register port  ``csr_``   2.5 ns of ``reg_clk`` 2.5 ns      2.5 ns      2.5 ns
 ============== ========== ===================== =========== =========== ================
 
 Every other port keeps 40% of its clock. That is 4.0 ns for every port in
-shift, and for the reset inputs in ``func`` 40% of their own clock into the
-first synchronizer stage.
+shift, and 40% of ``core_clk`` for the scan ports in ``func``. The reset inputs
+are asynchronous, and their paths into the first synchronizer stage are
+bounded to one period of its clock, with no hold check.
 
 9.4 Crossings and exceptions
 ----------------------------
