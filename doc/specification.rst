@@ -5,14 +5,15 @@ Windward-FSQ fault-stall write queue: specification
 1 Design
 ========
 
-The fault-stall write queue (``fault_stall_queue``) is one of eight write
-ports on the host interface of an AI training accelerator. It sits behind the
-SMMU, between the DMA cluster and the NoC. With shared virtual memory (SVM) a
-DMA write can reach a page that software has not mapped yet. The queue does not
-abort such a write. It parks the write in an SRAM stall buffer and sends a page
-request in PRI format to software. The page group response then releases the
-parked writes in stream order, or aborts them with SLVERR. Writes to mapped
-pages of streams with nothing parked pass straight to the NoC.
+The fault-stall write queue (``fault_stall_queue``) is one of eight write ports
+on the host interface of an AI training accelerator. It sits behind the SMMU,
+between the DMA cluster and the NoC. Under SVM the devices work on process
+virtual addresses, so a DMA write can reach a page that software has not mapped
+yet. The queue does not abort such a write. It parks the write in an SRAM stall
+buffer and sends a page request in PRI format to software. The page group
+response then releases the parked writes in stream order, or aborts them with
+SLVERR. Writes to mapped pages of streams with nothing parked pass straight to
+the NoC.
 
 The TLB response only classifies a write by stream, PASID and fault. The egress
 forwards every write with the address it was received with and with its stream
@@ -526,7 +527,7 @@ the tag row, above the page-request unit.
 
 Data flows from west to east. The fakeram pins all lie on the left edge on M4,
 so every macro is placed in R0 or MY, and macros stand in pairs whose pin edges
-face a shared channel. The four bank columns form one row along the south edge,
+face a common channel. The four bank columns form one row along the south edge,
 bank 0 in the west. The table gives the bank row from west to east, with the
 orientations of the west and east macro of each pair.
 
