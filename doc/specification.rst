@@ -20,11 +20,11 @@ forwards every write with the address it was received with and with its stream
 and PASID on ``m_axi_awuser``, and the translation stage downstream translates
 it. A released write is translated there after software has mapped its page.
 
-The block is flat, on ASAP7, with about 82,000 placed cells and 19 SRAM
-macros. The base stepping is signed off at 1.15 GHz. The second stepping runs
-at 1.2 GHz and is reached by timing ECO rounds on the routed base database
-(section 11). Everything that is seen at the ports and registers is given in
-the interface specification, and this document does not repeat it.
+The block is flat, on ASAP7, with about 82,000 placed cells and 19 SRAM macros.
+The base stepping is signed off at 1.15 GHz. The second stepping runs at
+1.2 GHz and is reached by timing ECO rounds on the routed base database, as
+section 11 describes. Everything that is seen at the ports and registers is
+given in the interface specification, and this document does not repeat it.
 
 2 Units
 =======
@@ -80,11 +80,11 @@ Parameter        Range      Value                Set by
 The value cell is updated once the trial run has given the placed cell count.
 The value is chosen to bring the placed design nearest 82,000 cells, counting
 what placement adds to the synthesized netlist: hold buffers on the 1,730 SRAM
-inputs and on scan paths, repair buffers and the clock tree (DR-11). A trial run
-through clock tree synthesis and hold repair gives the count before RTL freeze.
-On the planning figures a context costs about 310 cells (40k over 128), and
-placement adds about 18,000 cells. The block would then place at about 98,000
-cells at 128 contexts, which points to a value near 80.
+inputs and on scan paths, repair buffers and the clock tree (DR-11). A trial
+run through clock tree synthesis and hold repair gives the count before RTL
+freeze. On the planning figures a context costs about 310 cells (40k over 128),
+and placement adds about 18,000 cells. The block would then place at about
+98,000 cells at 128 contexts, which points to a value near 80.
 
 3 Memories
 ==========
@@ -106,7 +106,7 @@ Page-group table  ``fakeram_256x64``   1     1     1                256 groups x
 ================= ==================== ===== ===== ================ ==================
 
 The data macros hold 8 x 256 x 128 bits, which is 32 KiB, or 512 writes of 64
-bytes. A write fills one slot of two 256-bit beats, so each data bank of 256
+bytes. A write fills one slot of two 256-bit beats, and each data bank of 256
 beats holds 128 slots. The strobe macros keep one bit per byte, 32 bits for
 each beat. Tags and links have two banks of 256 words, one word for each of the
 512 slots. A tag holds the AWID, the address and the burst fields, 73 of its
@@ -149,16 +149,16 @@ The release read has priority at every macro, and a park write that meets it
 waits in its queue. Tag and link reads can meet a write that is still queued
 (DR-02). Every tag and link read is therefore compared with its bank's write
 queue, and a matching queued entry is taken ahead of the macro's data. Data
-reads need no such compare, because a slot is released only when it is
-complete (section 4.2).
+reads need no such compare, because a slot is released only when it is complete
+(section 4.2).
 
 Each context has a bank pointer that sends the successive writes of its stream
 to successive data banks, skipping a bank with no free slot or a full write
 queue (DR-08). An in-order release of one stream then reads each bank for two
 cycles in turn. At full rate the data banks see one park write and one release
-read per cycle, half of their four accesses. The depth of the bank write
-queues is set by the release-pipeline model, so that the sustained workload
-parks one beat and releases one beat in every cycle.
+read per cycle, half of their four accesses. The depth of the bank write queues
+is set by the release-pipeline model, so that the sustained workload parks one
+beat and releases one beat in every cycle.
 
 3.4 Other storage
 -----------------
@@ -183,15 +183,15 @@ change it in the same cycle.
 
 The outstanding count of an AWID holds the writes of that AWID issued to the
 NoC and not yet answered. An AW whose count is at 255 waits at the issue point.
-One stream at full rate issues a write every two cycles, so 255 outstanding
+One stream at full rate issues a write every two cycles, and 255 outstanding
 writes cover a NoC round trip of 510 cycles (425 ns at 1.2 GHz) before the
 count limits throughput.
 
 An abort waits in the abort queue with its own copy of its AWID's count
 (section 4.3). Every NoC response of that AWID lowers the copies of that AWID.
 When the queue is full the issue point holds the next abort, which can happen
-only while aborts wait on a slow NoC. NoC responses and SLVERRs share the
-B FIFO. Two of its entries cover the registered ``m_axi_bready``, and the other
+only while aborts wait on a slow NoC. NoC responses and SLVERRs share the B
+FIFO. Two of its entries cover the registered ``m_axi_bready``, and the other
 two let an SLVERR that falls due enter behind the NoC response it waited for,
 in the same cycle.
 
@@ -214,8 +214,8 @@ that rule, and the testbench asserts it.
 Each write is decided once, in acceptance order, when its TLB response is
 taken. A write is parked when its TLB response faults on a stream whose stall
 is enabled, and also whenever its stream is live, that is when the stream holds
-a context. Otherwise it passes to the egress through the in-order pass queue.
-A parked write that did not fault is a follower. It holds no page group and is
+a context. Otherwise it passes to the egress through the in-order pass queue. A
+parked write that did not fault is a follower. It holds no page group and is
 ready as soon as it reaches the head of its stream.
 
 A slot is complete when its tag and its last W beat have left their write
@@ -242,14 +242,13 @@ of one AWID leave the abort queue in order.
 4.4 Pass-queue mark
 -------------------
 
-No write is issued on the egress before an older write of its stream (DR-05).
-A context records the pass-queue position at its allocation, and its first
+No write is issued on the egress before an older write of its stream (DR-05). A
+context records the pass-queue position at its allocation, and its first
 release waits until the issue point has passed that position. An older pass
 write of the stream that is held back by a low ``m_axi_awready`` therefore
-leaves first.
-The mark carries one wrap bit, and the context clears it once the issue point
-has passed, so that a long wait for a page response cannot wrap the
-comparison.
+leaves first. The mark carries one wrap bit, and the context clears it once the
+issue point has passed. A long wait for a page response therefore cannot wrap
+the comparison.
 
 4.5 Context lifetime
 --------------------
@@ -258,8 +257,8 @@ A context is allocated at the first parked write of a stream. It is freed only
 when its last write has passed the AW issue point, so a later write of the
 stream parks behind writes that are still inside the release pipeline and
 cannot overtake them. A write of a live stream with another PASID, or of a new
-stream when every context is in use, holds AW until a context frees. AW is
-also held while all 512 slots or all 256 groups are in use.
+stream when every context is in use, holds AW until a context frees. AW is also
+held while all 512 slots or all 256 groups are in use.
 
 The table gives the fields of a context, with widths that follow from the
 memory sizes.
@@ -291,8 +290,8 @@ pages in flops (DR-09). Otherwise it opens a new group and sends a new page
 request. Groups are numbered 0 to 255, and the 9-bit group index of the
 page-request link adds a generation bit that toggles at each reuse of a number.
 
-A number is freed only when its group has been answered and its last member
-has been released or aborted (R2-1). The member count of the group is raised at
+A number is freed only when its group has been answered and its last member has
+been released or aborted (R2-1). The member count of the group is raised at
 each join and lowered when a member leaves. A group answered success makes its
 members ready. A group answered invalid or failure turns its members into
 aborts, which keep their places in their streams.
@@ -306,20 +305,19 @@ aborts, which keep their places in their streams.
 The release loop closes in one cycle. In that cycle the release engine picks
 one ready context, advances its head, and starts the ready recompute for its
 new next slot. Each context keeps its head slot and its next slot in flops,
-each with a precomputed ready bit, so the pick needs no SRAM data. A slot is
+each with a precomputed ready bit, and the pick needs no SRAM data. A slot is
 ready when it is complete and is a follower, an abort, or a member of a group
 answered success. A context whose pass-queue mark has not cleared is not
 picked.
 
-The pick is round-robin over the contexts, so no ready context waits more than
+The pick is round-robin over the contexts, and no ready context waits more than
 ``N_CONTEXTS - 1`` picks. The head slot of the picked context drives the tag
 SRAM address directly. The link word of the new head is read in the same cycle
 to find the slot after it. The link data arrives in the next cycle, passes the
 compare with the link write queue, and becomes the next slot with its ready
-bit. A group
-response updates the ready bits of every context whose head or next slot
-belongs to that group, and the completion of a slot updates them in the same
-way.
+bit. A group response updates the ready bits of every context whose head or
+next slot belongs to that group, and the completion of a slot updates them in
+the same way.
 
 5.2 Repick
 ----------
@@ -400,9 +398,9 @@ keeps its fanout within one cycle at 1.2 GHz. The register-port reset drives
 its few flops straight from its synchronizer.
 
 Every clock gate of a domain is forced open while that domain's reset is
-asserted, by an OR of the reset into the gate's enable. A synchronous reset acts
-only on a clock edge, and a flop behind a closed gate would otherwise keep its
-state through the reset. A context waiting behind a closed gate would then
+asserted, by an OR of the reset into the gate's enable. A synchronous reset
+acts only on a clock edge, and a flop behind a closed gate would otherwise keep
+its state through the reset. A context waiting behind a closed gate would then
 still claim its stream and its head slot (DR-04).
 
 Every ready and valid output of the AXI4, TLB and page-request interfaces is a
@@ -430,8 +428,8 @@ Edge  Entry, after ``core_rst_n`` falls           Exit, after ``core_rst_n`` ris
 6                                                 First transfer can be accepted
 ===== =========================================== ===========================================
 
-Entry takes at most 5 edges, so the minimum of 16 ``core_clk`` cycles leaves 11
-cycles of margin. A transfer can be accepted from the sixth edge after the
+Entry takes at most 5 edges, and the minimum of 16 ``core_clk`` cycles leaves
+11 cycles of margin. A transfer can be accepted from the sixth edge after the
 reset ends, two edges inside the eighth that the interface specification
 allows.
 
@@ -461,10 +459,10 @@ the acknowledge is low by the sixth ``reg_clk`` edge. The minimum of 8
 
 Clock gates are ``clock_gate`` wrappers around the kit's ICG cells, with the
 test enable on ``scan_en``. Each unit has one coarse gate at the top of its
-clock subtree, with finer gates per context and per register group below it.
-An idle port then stops almost every flop and clock buffer, which the idle
-power target needs. The gates sit high in the tree and are frozen with it, so
-the ECO cannot move them.
+clock subtree, with finer gates per context and per register group below it. An
+idle port then stops almost every flop and clock buffer, which the idle power
+target needs. The gates sit high in the tree and are frozen with it, so the ECO
+cannot move them.
 
 6.6 Register-port crossing
 --------------------------
@@ -486,8 +484,8 @@ The outline is a rectangle 1.6 times as wide as it is tall. Its core area is
 the standard-cell area after scan replacement plus the macro area, over the
 starting utilization of 62%. The outline is fixed at RTL freeze from the
 synthesized area. Scan replacement raises the area of each flop by a quarter
-(``DFFHQNx1`` at 0.29 um2 to ``SDFHx1`` at 0.36 um2), so the area is taken from
-the scan netlist. The table gives the macro area.
+(``DFFHQNx1`` at 0.29 um2 to ``SDFHx1`` at 0.36 um2), and the area is taken
+from the scan netlist. The table gives the macro area.
 
 ==================== ============== =========== ===== ============
 Macro                Size (um)      Area (um2)  Count Total (um2)
@@ -499,9 +497,9 @@ Macro                Size (um)      Area (um2)  Count Total (um2)
 Total                                           19    16,901.64
 ==================== ============== =========== ===== ============
 
-With the planning estimate of 13,000 um2 of cells the core area is
-(13,000 + 16,902) / 0.62 = 48,230 um2. At 1.6:1 the core is then about 278 um
-wide and 174 um tall.
+With the planning estimate of 13,000 um2 of cells the core area is (13,000 +
+16,902) / 0.62 = 48,230 um2. At 1.6:1 the core is then about 278 um wide and
+174 um tall.
 
 7.2 Pins
 --------
@@ -576,9 +574,9 @@ synthesis's areas if one does.
 ---------
 
 The fakeram views block only M1 to M4. The write bus from the ingress (256 data
-and 32 strobe bits) and the read bus to the egress (288 bits) therefore run east
-and west on M6 over the bank row, and drop to the macro pins in the channels.
-Together they take 576 of about 1,300 M6 tracks over the 84 um row
+and 32 strobe bits) and the read bus to the egress (288 bits) therefore run
+east and west on M6 over the bank row, and drop to the macro pins in the
+channels. Together they take 576 of about 1,300 M6 tracks over the 84 um row
 (0.064 um pitch), which leaves room for the M6 power straps.
 
 8 Power grid
@@ -595,8 +593,8 @@ layers:
 Power enters at micro-bump sites. Each rail has a site every 40 um in both
 directions, and the two rails are offset by half a pitch. At one site per
 1,600 um2 the core has about 30 sites per rail. Each site is modeled as feed
-points on the M9 straps under its 16 um pad. The M9 straps are pitched so that
-every pad covers at least two straps of its own rail.
+points on the M9 straps under its 16 um pad. The M9 straps are pitched so that every
+pad covers at least two straps of its own rail.
 
 The drop is analyzed at the power of the sustained workload, with the power of
 each macro placed on its own instance. The table gives the macro power.
@@ -612,8 +610,8 @@ Total                19           54 mW
 The bank row draws 40 mW of macro power over 278 x 86 um (0.024 mm2), which is
 1.7 W/mm2, and about 2 W/mm2 with its queues and hold buffers. Its M8 and M9
 straps are widened first (DR-12). Static drop must stay within 2% per rail,
-which is 14 mV of the 0.7 V typical supply. The block is flat, so the whole 2%
-is its own.
+which is 14 mV of the 0.7 V typical supply. Because the block is flat, the
+whole 2% is its own.
 
 9 Timing
 ========
@@ -622,9 +620,9 @@ is its own.
 -----------------------
 
 Setup is signed off at SS (0.63 V, 100 C), and hold at SS and at FF (0.77 V),
-with parasitics extracted from the layout. Cells and nets carry 5% OCV
-derates, early and late. The SRAM instances carry 10%, because their fakeram
-views are typical only, and figures that rest on those views are estimates.
+with parasitics extracted from the layout. Cells and nets carry 5% OCV derates,
+early and late. The SRAM instances carry 10%, because their fakeram views are
+typical only, and figures that rest on those views are estimates.
 
 9.2 RTL acceptance
 ------------------
@@ -632,16 +630,16 @@ views are typical only, and figures that rest on those views are estimates.
 The RTL is frozen for the 1.2 GHz ECO, so it is accepted against the final
 clock (DR-06). It is accepted when placed timing at SS, with scan flops, clock
 gates, OCV and the 26.1 ps uncertainty, has a worst slack of at least -33 ps at
-0.8333 ns, which is 4% of the period. Such a path has +3.3 ps at the base period
-of 0.8696 ns, so the base closes without the ECO. The base is closed with SLVT
-under 25% of cells and the idle ratio under 12%. That leaves the Vt swaps of the
-ECO 10 points of SLVT and 2 points of idle power.
+0.8333 ns, which is 4% of the period. Such a path has +3.3 ps at the base
+period of 0.8696 ns, and the base closes without the ECO. The base is closed
+with SLVT under 25% of cells and the idle ratio under 12%. That leaves the Vt
+swaps of the ECO 10 points of SLVT and 2 points of idle power.
 
 9.3 Port budgets
 ----------------
 
 Every port of the AXI4, TLB and page-request interfaces is registered at the
-boundary, in a register slice with a skid buffer, so a budget covers only the
+boundary, in a register slice with a skid buffer. A budget then covers only the
 wire and the boundary register. Budgets are input and output delays, counted
 from the mean clock arrival at the registers, and every minimum delay is 0.
 Every port is driven by ``BUFx4f_ASAP7_75t_R`` and loaded with 5 fF in every
@@ -659,15 +657,15 @@ Register port  ``csr_``   2.5 ns of ``reg_clk`` 2.5 ns      2.5 ns      2.5 ns
 
 Every other port keeps 40% of its clock. That is 4.0 ns for every port in
 shift, and 40% of ``core_clk`` for the scan ports in ``func``. The reset inputs
-are asynchronous, and their paths into the first synchronizer stage are
-bounded to one period of its clock, with no hold check.
+are asynchronous, and their paths into the first synchronizer stage are bounded
+to one period of its clock, with no hold check.
 
 9.4 Crossings and exceptions
 ----------------------------
 
 Paths between ``core_clk`` and ``reg_clk`` are bounded by a maximum delay of
-one ``core_clk`` period, with clock latency ignored, and have no hold check. The
-four-phase handshake keeps their data stable for at least two cycles of the
+one ``core_clk`` period, with clock latency ignored, and have no hold check.
+The four-phase handshake keeps their data stable for at least two cycles of the
 capturing clock. ``scan_en`` is set to 0 by case analysis in ``func`` and to 1
 in ``shift``. Every exception carries its reason in the constraints.
 
@@ -705,9 +703,9 @@ Placed cells     Nearest 82,000                               Placed cells of th
 RTL acceptance   Worst slack -33 ps at 0.8333 ns              Placed timing at SS before RTL freeze
 ================ =============================== ============ ============================================
 
-The idle window has both clocks running, no transfer on any port and no
-parked write. Both activities come from simulation of the final netlist, and
-the power is computed with extracted parasitics.
+The idle window has both clocks running, no transfer on any port and no parked
+write. Both activities come from simulation of the final netlist, and the power
+is computed with extracted parasitics.
 
 11 ECO plan for the second stepping
 ===================================
@@ -748,8 +746,8 @@ groups, data, order and deadlock at the smallest size at which requests
 collide. The release-pipeline model follows the pick, head advance, tag and
 link reads and write queues cycle by cycle, with only the stalls and bypasses
 that this specification states. What each model leaves out is given in the
-models document. A SystemVerilog reference model follows this specification
-and the interface specification, and the self-checking testbench compares the
+models document. A SystemVerilog reference model follows this specification and
+the interface specification, and the self-checking testbench compares the
 design against it.
 
 13 Hand-off views
