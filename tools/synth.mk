@@ -1,0 +1,54 @@
+# ============================================================================
+# synth.mk : synthesis and equivalence checking with gatesyn and eqcheck
+# ============================================================================
+
+TOP        := fault_stall_queue
+SYNTH_DIR  := build/synth
+EQUIV_DIR  := build/equiv
+THREADS    ?= 4
+
+# ----------------------------------------------------------------------------
+# Sources and libraries
+# ----------------------------------------------------------------------------
+RTL_FILES  ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null),$(wildcard rtl/*.sv))
+
+# SS corner. The first Vt gives the units and the flops, and the SRAM views,
+# which are in ns and pF, come last.
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VTS        ?= LVT RVT SLVT
+CELL_LIBS  := $(foreach vt,$(VTS),\
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(foreach name,fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeram7_256x34,$(LIB_DIR)/$(name).lib)
+SYNTH_LIBS := $(strip $(CELL_LIBS) $(MACRO_LIBS))
+export SYNTH_LIBS
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+.PHONY: synth equiv
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc constraints/common.tcl tools/synth.tcl tools/synth.mk
+	rm -rf $(SYNTH_DIR)/stages $@
+	mkdir -p $(SYNTH_DIR)
+	gatesyn --run-record $(SYNTH_DIR)/run.json \
+	    tools/synth.tcl $(SYNTH_DIR) $(THREADS) constraints/func.sdc $(RTL_FILES) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|SEQ-011" $(SYNTH_DIR)/synth.log || true
+	cat $(SYNTH_DIR)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# NETLIST defaults to the synthesized netlist, and may name a netlist of the
+# layout. The stages of the last synthesis guide the proof.
+NETLIST    ?= $(SYNTH_DIR)/$(TOP).v
+EQUIV_RUN  := $(EQUIV_DIR)/$(notdir $(basename $(NETLIST)))
+
+equiv: $(NETLIST)
+	THREADS=$(THREADS) bash tools/equiv.sh $(TOP) $(NETLIST) $(EQUIV_RUN) $(SYNTH_DIR)/stages $(RTL_FILES)
