@@ -400,7 +400,9 @@ TLB, the page-request link and the NoC port must be reset with the queue. While
 the core logic is in reset, every ready and valid output of the AXI4, TLB and
 page-request ports is low, and a register request is not acknowledged. A
 register request that is held across the reset is carried out once after the
-reset ends.
+reset ends. A read whose acknowledge is already on its way to ``reg_clk`` when
+the reset is asserted can be acknowledged with ``csr_rdata`` 0, so a requester
+that needs the value reads again after the reset.
 
 ``core_rst_n`` must stay low for at least 16 ``core_clk`` cycles. That covers
 the two-stage reset synchronizer, one cycle for every clock gate to open, the
