@@ -1,0 +1,68 @@
+# ============================================================================
+# config.mk : layout flow settings, by stage
+# ============================================================================
+
+export FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME      = fault_stall_queue
+export DESIGN_NICKNAME  = fault_stall_queue
+export PLATFORM         = asap7
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+
+# Scan flops stay sizable. The platform's list is overridden because it bars
+# SDF*, and DFFHQx4 goes because it has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+# Setup is repaired at SS and hold at FF. The SRAM views are typical only,
+# so the same Liberty serves both corners.
+SRAM_VIEWS              = fakeram_256x128 fakeram7_256x32 fakeram_256x64 fakeram7_256x34
+export ADDITIONAL_LEFS  = $(foreach view,$(SRAM_VIEWS),$(PLATFORM_DIR)/lef/$(view).lef)
+export ADDITIONAL_LIBS  = $(foreach view,$(SRAM_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(view).lib)
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export FLOORPLAN_UTILIZATION = 62
+export FLOORPLAN_ASPECT      = 1.6
+export FLOORPLAN_MARGIN      = 2.16
+export MACRO_HALO            = 2.0
+export MACRO_ROWS_HALO_X     = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y     = $(MACRO_HALO)
+export MACRO_PLACE_HALO      = $(MACRO_HALO) $(MACRO_HALO)
+
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/macros.tcl
+export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_SCRIPTS)/floorplan_end.tcl
+export POWER_SOURCES         = $(RESULTS_DIR)/power_sources.toml
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+export PLACE_PINS_ARGS       = -min_distance 2 -min_distance_in_tracks -corner_avoidance 4
+
+export SCAN_CHAINS           = 16
+export SCAN_BUFFER           = BUFx4f_ASAP7_75t_R
+
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_end.tcl
