@@ -1,23 +1,402 @@
 // ============================================================================
-// page_request_unit.sv : page groups and page requests
+// page_request_unit.sv : page groups, page requests and responses
 // ============================================================================
 
-module page_request_unit (
-  input  logic        clk,
-  input  logic        table_write_valid,
-  input  logic        table_read_valid,
-  input  logic [7:0]  table_group,
-  input  logic [63:0] table_write_data,
-  output logic [63:0] table_read_data
+module page_request_unit
+  import fsq_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  output logic                   busy,
+  input  logic                   deciding,
+
+  // Page-request link
+  output logic                   page_req_valid,
+  input  logic                   page_req_ready,
+  output logic [35:0]            page_req_page,
+  output logic [8:0]             page_req_group,
+  output logic [19:0]            page_req_pasid,
+  output logic [7:0]             page_req_stream,
+  input  logic                   page_rsp_valid,
+  output logic                   page_rsp_ready,
+  input  logic [8:0]             page_rsp_group,
+  input  logic [3:0]             page_rsp_code,
+  input  logic [7:0]             page_rsp_stream,
+  input  logic [19:0]            page_rsp_pasid,
+
+  // Coalescing and allocation at the decision
+  input  logic [7:0]             coalesce_stream,
+  input  logic [35:0]            coalesce_page,
+  output logic                   join_hit,
+  output logic [7:0]             join_group,
+  output logic                   group_available,
+  output logic [7:0]             free_group,
+  output logic                   request_room,
+  input  logic                   open_group,
+
+  // Decided writes and released members
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The shared decision record is read only in part here
+  input  decision_t              decision,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   member_done,
+  input  logic [7:0]             member_group,
+
+  // Group state
+  output logic [GROUP_COUNT-1:0] group_answered,
+  output logic [GROUP_COUNT-1:0] group_success,
+  output logic                   answer_valid,
+  output logic [7:0]             answer_group,
+  output logic                   answer_success,
+  output logic                   rsp_dropped,
+  output logic [8:0]             groups_in_use
 );
+
+  localparam int RECENT_COUNT  = 16;
+  localparam int REQUEST_DEPTH = 4;
+
+  typedef struct packed {
+    logic [19:0] pasid;
+    logic [7:0]  stream;
+    logic [35:0] page;
+  } table_word_t;
+
+  typedef struct packed {
+    logic [8:0]  group;
+    logic [3:0]  code;
+    logic [7:0]  stream;
+    logic [19:0] pasid;
+  } response_word_t;
+
+  typedef struct packed {
+    logic [35:0] page;
+    logic [8:0]  group;
+    logic [19:0] pasid;
+    logic [7:0]  stream;
+  } request_word_t;
+
+  logic        table_write;
+  logic        table_read_response;
+  logic        table_read_request;
+  logic [7:0]  table_address;
+  table_word_t table_write_data;
+  table_word_t table_read_data;
+  logic        opened;
+  logic        joined;
+  logic [7:0]  event_group;
+
+  assign opened      = decision.valid && decision.open;
+  assign joined      = decision.valid && decision.kind == KIND_PARK && !decision.open;
+  assign event_group = decision.entry.group;
+
+  // --------------------------------------------------------------------------
+  // Recently opened groups
+  // --------------------------------------------------------------------------
+
+  logic [RECENT_COUNT-1:0]         recent_open;
+  logic [RECENT_COUNT-1:0][7:0]    recent_stream;
+  logic [RECENT_COUNT-1:0][35:0]   recent_page;
+  logic [RECENT_COUNT-1:0][7:0]    recent_group;
+  logic [RECENT_COUNT-1:0]         recent_hit;
+  logic [$clog2(RECENT_COUNT)-1:0] recent_pointer;
+  logic                            response_apply;
+  logic [7:0]                      response_group;
+
+  for (genvar entry = 0; entry < RECENT_COUNT; entry++) begin : g_recent
+    logic insert;
+
+    assign insert            = open_group && recent_pointer == entry;
+    assign recent_hit[entry] = recent_open[entry]
+                            && recent_stream[entry] == coalesce_stream
+                            && recent_page[entry] == coalesce_page;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        recent_open[entry] <= 1'b0;
+      end else if (insert) begin
+        recent_open[entry] <= 1'b1;
+      end else if (response_apply && recent_group[entry] == response_group) begin
+        recent_open[entry] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (insert) begin
+        recent_stream[entry] <= coalesce_stream;
+        recent_page[entry]   <= coalesce_page;
+        recent_group[entry]  <= free_group;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recent_pointer <= '0;
+    end else if (open_group) begin
+      recent_pointer <= recent_pointer + 1'b1;
+    end
+  end
+
+  // A page has at most one open group, so the hits are one-hot
+  assign join_hit = recent_hit != '0;
+
+  always_comb begin
+    join_group = 8'd0;
+    for (int entry = 0; entry < RECENT_COUNT; entry++) begin
+      join_group = join_group | (recent_hit[entry] ? recent_group[entry] : 8'd0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Group allocation and state
+  // --------------------------------------------------------------------------
+
+  logic [GROUP_COUNT-1:0]       group_in_use;
+  logic [GROUP_COUNT-1:0]       group_generation;
+  logic [GROUP_COUNT-1:0]       group_release;
+  logic [GROUP_COUNT-1:0][COUNT_WIDTH-1:0] member_count;
+  logic                         refill_pending;
+  logic                         response_success;
+
+  free_pool #(
+    .SIZE (GROUP_COUNT)
+  ) u_free (
+    .clk            (clk),
+    .rst            (rst),
+    .release_mask   (group_release),
+    .take           (open_group),
+    .available      (group_available),
+    .index          (free_group),
+    .refill_pending (refill_pending)
+  );
+
+  // A number is free once its group is answered and its last member has left
+  for (genvar group = 0; group < GROUP_COUNT; group++) begin : g_group
+    logic open_here;
+    logic join_here;
+    logic leave_here;
+
+    assign open_here            = opened && event_group == group;
+    assign join_here            = joined && event_group == group;
+    assign leave_here           = member_done && member_group == group;
+    assign group_release[group] = group_in_use[group] && group_answered[group] && member_count[group] == '0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group_in_use[group]     <= 1'b0;
+        group_answered[group]   <= 1'b0;
+        group_success[group]    <= 1'b0;
+        group_generation[group] <= 1'b0;
+      end else if (open_here) begin
+        group_in_use[group]     <= 1'b1;
+        group_answered[group]   <= 1'b0;
+        group_success[group]    <= 1'b0;
+        group_generation[group] <= !group_generation[group];
+      end else if (group_release[group]) begin
+        group_in_use[group] <= 1'b0;
+      end else if (response_apply && response_group == group) begin
+        group_answered[group] <= 1'b1;
+        group_success[group]  <= response_success;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        member_count[group] <= '0;
+      end else if (open_here || join_here || leave_here) begin
+        member_count[group] <= member_count[group]
+                             + {{(COUNT_WIDTH-1){1'b0}}, open_here || join_here}
+                             - {{(COUNT_WIDTH-1){1'b0}}, leave_here};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      groups_in_use <= 9'd0;
+    end else if (opened != (group_release != '0)) begin
+      groups_in_use <= opened ? groups_in_use + 9'd1 : groups_in_use - 9'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Page-group table: group open writes, then responses, then requests
+  // --------------------------------------------------------------------------
+
+  logic           response_valid;
+  response_word_t response_head;
+  logic           request_valid;
+  logic [8:0]     request_head;
+  logic [$clog2(REQUEST_DEPTH):0] request_count;
+  logic           request_read_valid;
+  logic [8:0]     request_read_group;
+  logic           out_valid;
+  logic [1:0]     out_count;
+  request_word_t  out_head;
+  logic           out_pop;
+
+  assign table_write         = opened;
+  assign table_read_response = response_valid && !table_write;
+  assign table_read_request  = request_valid
+                            && !table_write
+                            && !table_read_response
+                            && out_count + {1'b0, request_read_valid} < 2'd2;
+  assign table_write_data    = '{pasid: decision.pasid, stream: decision.stream, page: decision.aw.addr[47:12]};
+
+  always_comb begin
+    if (table_write) begin
+      table_address = event_group;
+    end else if (table_read_response) begin
+      table_address = response_head.group[7:0];
+    end else begin
+      table_address = request_head[7:0];
+    end
+  end
 
   sram_256x64 u_group_table (
     .clk          (clk),
-    .enable       (table_write_valid || table_read_valid),
-    .write_enable (table_write_valid),
-    .address      (table_group),
+    .enable       (table_write || table_read_response || table_read_request),
+    .write_enable (table_write),
+    .address      (table_address),
     .write_data   (table_write_data),
     .read_data    (table_read_data)
   );
+
+  // --------------------------------------------------------------------------
+  // Page requests, in open order
+  // --------------------------------------------------------------------------
+
+  assign request_room = request_count + {{$clog2(REQUEST_DEPTH){1'b0}}, opened} < REQUEST_DEPTH[$clog2(REQUEST_DEPTH):0];
+
+  fifo #(
+    .WIDTH (9),
+    .DEPTH (REQUEST_DEPTH)
+  ) u_request (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (opened),
+    .push_data ({!group_generation[event_group], event_group}),
+    .pop       (table_read_request),
+    .pop_data  (request_head),
+    .not_empty (request_valid),
+    .count     (request_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_read_valid <= 1'b0;
+    end else begin
+      request_read_valid <= table_read_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_read_request) begin
+      request_read_group <= request_head;
+    end
+  end
+
+  fifo #(
+    .WIDTH ($bits(request_word_t)),
+    .DEPTH (2)
+  ) u_request_out (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (request_read_valid),
+    .push_data ({table_read_data.page, request_read_group, table_read_data.pasid, table_read_data.stream}),
+    .pop       (out_pop),
+    .pop_data  (out_head),
+    .not_empty (out_valid),
+    .count     (out_count)
+  );
+
+  // Payload is zero while no request is offered, so no unknown leaves the port
+  assign page_req_valid  = out_valid && !rst;
+  assign out_pop         = page_req_valid && page_req_ready;
+  assign page_req_page   = out_valid ? out_head.page : 36'd0;
+  assign page_req_group  = out_valid ? out_head.group : 9'd0;
+  assign page_req_pasid  = out_valid ? out_head.pasid : 20'd0;
+  assign page_req_stream = out_valid ? out_head.stream : 8'd0;
+
+  // --------------------------------------------------------------------------
+  // Page responses
+  // --------------------------------------------------------------------------
+
+  logic           check_valid;
+  response_word_t check;
+  logic           outstanding;
+  logic           owner_match;
+
+  register_slice #(
+    .WIDTH ($bits(response_word_t))
+  ) u_response (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (page_rsp_valid),
+    .in_ready  (page_rsp_ready),
+    .in_data   ({page_rsp_group, page_rsp_code, page_rsp_stream, page_rsp_pasid}),
+    .out_valid (response_valid),
+    .out_ready (table_read_response),
+    .out_data  (response_head)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= table_read_response;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_read_response) begin
+      check <= response_head;
+    end
+  end
+
+  // The state is read here, not a cycle earlier, so a repeated response
+  // right behind the first one finds the group already answered.
+  assign outstanding      = group_in_use[check.group[7:0]]
+                         && !group_answered[check.group[7:0]]
+                         && group_generation[check.group[7:0]] == check.group[8];
+  assign owner_match      = table_read_data.stream == check.stream
+                         && table_read_data.pasid == check.pasid;
+  assign response_apply   = check_valid && outstanding && owner_match;
+  assign response_group   = check.group[7:0];
+  assign response_success = check.code == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      answer_valid <= 1'b0;
+      rsp_dropped  <= 1'b0;
+    end else begin
+      answer_valid <= response_apply;
+      rsp_dropped  <= check_valid && !response_apply;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_apply) begin
+      answer_group   <= response_group;
+      answer_success <= response_success;
+    end
+  end
+
+  assign busy = page_rsp_valid
+             || response_valid
+             || check_valid
+             || request_valid
+             || request_read_valid
+             || out_valid
+             || deciding
+             || decision.valid
+             || member_done
+             || refill_pending
+             || group_release != '0
+             || answer_valid
+             || rsp_dropped;
 
 endmodule
