@@ -1,43 +1,398 @@
 // ============================================================================
-// context_tracker.sv : stream contexts and sequence links
+// context_tracker.sv : stream contexts, lookup and sequence links
 // ============================================================================
 
-module context_tracker (
-  input  logic        clk,
-  input  logic        link_write_valid,
-  input  logic [8:0]  link_write_slot,
-  input  logic [33:0] link_write_data,
-  input  logic        link_read_valid,
-  input  logic [8:0]  link_read_slot,
-  output logic [33:0] link_read_data
+module context_tracker
+  import fsq_pkg::*;
+#(
+  parameter int N_CONTEXTS = 128,
+  localparam int CONTEXT_WIDTH = $clog2(N_CONTEXTS)
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+  output logic                     busy,
+  input  logic                     deciding,
+  input  logic                     release_pending,
+
+  // Stream lookup for the decision
+  input  logic [7:0]               lookup_stream,
+  output logic                     lookup_found,
+  output logic [CONTEXT_WIDTH-1:0] lookup_context,
+  output logic [19:0]              lookup_pasid,
+  output logic [1:0]               lookup_bank_pointer,
+  output logic [N_CONTEXTS-1:0]    context_live,
+  output logic                     free_context_available,
+  output logic [CONTEXT_WIDTH-1:0] free_context,
+  output logic                     link_queue_room,
+  output logic [8:0]               contexts_in_use,
+
+  // Decision cycle
+  input  logic                     allocate,
+  input  logic [7:0]               allocate_stream,
+  input  logic [19:0]              allocate_pasid,
+  input  logic [MARK_WIDTH-1:0]    allocate_mark,
+  input  logic                     park,
+  input  logic [CONTEXT_WIDTH-1:0] park_context,
+  input  logic [1:0]               park_bank_pointer,
+
+  // Decided write, one cycle later
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The shared decision record is read only in part here
+  input  decision_t                decision,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [CONTEXT_WIDTH-1:0] decision_context,
+
+  // Pick
+  output logic [N_CONTEXTS-1:0]    eligible,
+  input  logic [N_CONTEXTS-1:0]    grant,
+  output entry_t                   picked,
+  output logic                     picked_abort,
+  input  logic [CONTEXT_WIDTH-1:0] user_context,
+  output logic [27:0]              user,
+
+  // Slot and group state
+  input  logic [SLOT_COUNT-1:0]    slot_complete,
+  input  logic                     completion_valid,
+  input  logic [8:0]               completion_slot,
+  input  logic [GROUP_COUNT-1:0]   group_answered,
+  input  logic [GROUP_COUNT-1:0]   group_success,
+  input  logic                     answer_valid,
+  input  logic [7:0]               answer_group,
+  input  logic                     answer_success,
+
+  // Egress
+  input  logic                     issued,
+  input  logic [CONTEXT_WIDTH-1:0] issued_context,
+  input  logic [MARK_WIDTH-1:0]    pass_issued
 );
 
-  logic [33:0] bank_link [2];
-  logic        read_bank;
+  localparam int LINK_DEPTH = 4;
 
-  always_ff @(posedge clk) begin
-    read_bank <= link_read_slot[0];
-  end
+  typedef struct packed {
+    logic   valid;
+    logic   [7:0] address;
+    entry_t entry;
+  } link_write_t;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_link_bank
-    logic select_write;
-    logic select_read;
-    logic [7:0] address;
+  // --------------------------------------------------------------------------
+  // Contexts
+  // --------------------------------------------------------------------------
 
-    assign select_write = link_write_valid && link_write_slot[0] == bank;
-    assign select_read  = link_read_valid && link_read_slot[0] == bank;
-    assign address      = select_read ? link_read_slot[8:1] : link_write_slot[8:1];
+  logic [N_CONTEXTS-1:0]        match;
+  logic [N_CONTEXTS-1:0][19:0]  pasid;
+  logic [N_CONTEXTS-1:0][7:0]   stream;
+  logic [N_CONTEXTS-1:0][1:0]   bank_pointer;
+  entry_t                       head [N_CONTEXTS];
+  logic [N_CONTEXTS-1:0]        head_success;
+  logic [N_CONTEXTS-1:0][8:0]   next_slot;
+  logic [N_CONTEXTS-1:0]        link_pending;
+  logic [N_CONTEXTS-1:0]        link_needed;
+  logic [N_CONTEXTS-1:0][8:0]   tail;
+  logic [N_CONTEXTS-1:0]        has_tail;
+  logic [N_CONTEXTS-1:0]        freed;
+  logic [N_CONTEXTS-1:0]        housekeeping;
+  logic                         joined;
+  logic                         join_answered;
+  logic                         join_success;
+  entry_t                       link_entry;
+  logic                         link_complete;
+  logic                         link_answered;
+  logic                         link_success;
 
-    sram_256x34 u_link (
-      .clk          (clk),
-      .enable       (select_write || select_read),
-      .write_enable (select_write && !select_read),
-      .address      (address),
-      .write_data   (link_write_data),
-      .read_data    (bank_link[bank])
+  // A group opened by this write is new, whatever its number last held
+  assign joined        = decision.valid && decision.parked;
+  assign join_answered = !decision.open && group_answered[decision.entry.group];
+  assign join_success  = !decision.open && group_success[decision.entry.group];
+
+  for (genvar index = 0; index < N_CONTEXTS; index++) begin : g_context
+    stream_context u_context (
+      .clk               (clk),
+      .rst               (rst),
+      .scan_en           (scan_en),
+      .allocate          (allocate && free_context == index),
+      .allocate_stream   (allocate_stream),
+      .allocate_pasid    (allocate_pasid),
+      .allocate_mark     (allocate_mark),
+      .park              (park && park_context == index),
+      .park_bank_pointer (park_bank_pointer),
+      .attach              (joined && decision_context == index),
+      .attach_entry        (decision.entry),
+      .attach_answered     (join_answered),
+      .attach_success      (join_success),
+      .grant             (grant[index]),
+      .link_entry        (link_entry),
+      .link_complete     (link_complete),
+      .link_answered     (link_answered),
+      .link_success      (link_success),
+      .completion_valid  (completion_valid),
+      .completion_slot   (completion_slot),
+      .answer_valid      (answer_valid),
+      .answer_group      (answer_group),
+      .answer_success    (answer_success),
+      .issued            (issued && issued_context == index),
+      .pass_issued       (pass_issued),
+      .lookup_stream     (lookup_stream),
+      .live              (context_live[index]),
+      .match             (match[index]),
+      .pasid             (pasid[index]),
+      .bank_pointer      (bank_pointer[index]),
+      .stream            (stream[index]),
+      .eligible          (eligible[index]),
+      .head              (head[index]),
+      .head_success      (head_success[index]),
+      .next_slot         (next_slot[index]),
+      .link_pending      (link_pending[index]),
+      .link_needed       (link_needed[index]),
+      .tail              (tail[index]),
+      .has_tail          (has_tail[index]),
+      .freed             (freed[index]),
+      .housekeeping      (housekeeping[index])
     );
   end
 
-  assign link_read_data = bank_link[read_bank];
+  // --------------------------------------------------------------------------
+  // Stream lookup; at most one valid context holds a stream
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    lookup_found        = match != '0;
+    lookup_context      = '0;
+    lookup_pasid        = '0;
+    lookup_bank_pointer = '0;
+    for (int index = 0; index < N_CONTEXTS; index++) begin
+      lookup_context      = lookup_context | (match[index] ? index[CONTEXT_WIDTH-1:0] : '0);
+      lookup_pasid        = lookup_pasid | (match[index] ? pasid[index] : '0);
+      lookup_bank_pointer = lookup_bank_pointer | (match[index] ? bank_pointer[index] : '0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Free contexts
+  // --------------------------------------------------------------------------
+
+  logic refill_pending;
+
+  free_pool #(
+    .SIZE (N_CONTEXTS)
+  ) u_free (
+    .clk            (clk),
+    .rst            (rst),
+    .release_mask   (freed),
+    .take           (allocate),
+    .available      (free_context_available),
+    .index          (free_context),
+    .refill_pending (refill_pending)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      contexts_in_use <= 9'd0;
+    end else if (allocate != (freed != '0)) begin
+      contexts_in_use <= allocate ? contexts_in_use + 9'd1 : contexts_in_use - 9'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Picked head
+  // --------------------------------------------------------------------------
+
+  logic picked_success;
+
+  always_comb begin
+    picked         = '0;
+    picked_success = 1'b0;
+    user           = '0;
+    for (int index = 0; index < N_CONTEXTS; index++) begin
+      picked         = picked | (grant[index] ? head[index] : '0);
+      picked_success = picked_success | (grant[index] && head_success[index]);
+      user           = user | ((user_context == index[CONTEXT_WIDTH-1:0]) ? {pasid[index], stream[index]} : 28'd0);
+    end
+  end
+
+  assign picked_abort = picked.aborted || (!picked.follower && !picked_success);
+
+  // --------------------------------------------------------------------------
+  // Link writes: append at the old tail
+  // --------------------------------------------------------------------------
+
+  logic        append;
+  logic [8:0]  append_slot;
+  logic        link_read;
+  logic [8:0]  link_read_slot;
+  logic        repick;
+  logic [8:0]  advance_slot;
+
+  always_comb begin
+    append      = 1'b0;
+    append_slot = '0;
+    for (int index = 0; index < N_CONTEXTS; index++) begin
+      if (decision_context == index[CONTEXT_WIDTH-1:0]) begin
+        append      = joined && has_tail[index];
+        append_slot = tail[index];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link reads: the word of the new head gives the write after it
+  // --------------------------------------------------------------------------
+
+  // A stream picked again straight away takes its new head from the link
+  // word that arrives this cycle, so the next read is addressed from it.
+  always_comb begin
+    repick       = 1'b0;
+    link_read    = 1'b0;
+    advance_slot = '0;
+    for (int index = 0; index < N_CONTEXTS; index++) begin
+      repick       = repick | (grant[index] && link_pending[index]);
+      link_read    = link_read | (grant[index] && link_needed[index]);
+      advance_slot = advance_slot | (grant[index] ? next_slot[index] : '0);
+    end
+  end
+
+  assign link_read_slot = repick ? link_entry.slot : advance_slot;
+
+  // --------------------------------------------------------------------------
+  // Link banks and their write queues
+  // --------------------------------------------------------------------------
+
+  logic       read_valid_q;
+  logic [8:0] read_slot_q;
+  logic [1:0] bank_room;
+  logic [1:0] forward_hit;
+  entry_t     forward_entry [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Link bits 33:20 are spare, written as zero and never read
+  logic [1:0][33:0] bank_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]       queue_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= link_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_read) begin
+      read_slot_q <= link_read_slot;
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_link_bank
+    link_write_t queue [LINK_DEPTH];
+    link_write_t queue_new [LINK_DEPTH];
+    logic [$clog2(LINK_DEPTH):0] queue_count;
+    logic [$clog2(LINK_DEPTH):0] kept_count;
+    logic        push;
+    logic        read_here;
+    logic        write_here;
+    logic        pop;
+    logic [$clog2(LINK_DEPTH)-1:0] hit_index;
+    logic [LINK_DEPTH-1:0] hits;
+
+    assign push       = append && append_slot[0] == bank;
+    assign read_here  = link_read && link_read_slot[0] == bank;
+    assign pop        = queue_count != '0 && !read_here;
+    assign write_here = pop && queue[0].valid;
+    assign kept_count = queue_count - {{$clog2(LINK_DEPTH){1'b0}}, pop};
+
+    // The pending decision may still append here
+    assign bank_room[bank] = queue_count + {{$clog2(LINK_DEPTH){1'b0}}, joined} < LINK_DEPTH[$clog2(LINK_DEPTH):0];
+
+    // An append supersedes a queued word for the same slot, so at most one
+    // valid entry matches any address and the forward needs no age order.
+    always_comb begin
+      for (int position = 0; position < LINK_DEPTH; position++) begin
+        if (pop && position + 1 < LINK_DEPTH) begin
+          queue_new[position] = queue[(position + 1) % LINK_DEPTH];
+        end else begin
+          queue_new[position] = queue[position];
+        end
+        if (push && queue_new[position].address == append_slot[8:1]) begin
+          queue_new[position].valid = 1'b0;
+        end
+        if (push && kept_count == position[$clog2(LINK_DEPTH):0]) begin
+          queue_new[position] = '{valid: 1'b1, address: append_slot[8:1], entry: decision.entry};
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_count <= '0;
+      end else begin
+        queue_count <= kept_count + {{$clog2(LINK_DEPTH){1'b0}}, push};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push || pop) begin
+        queue <= queue_new;
+      end
+    end
+
+    assign queue_active[bank] = queue_count != '0;
+
+    for (genvar position = 0; position < LINK_DEPTH; position++) begin : g_hit
+      assign hits[position] = position < queue_count
+                           && queue[position].valid
+                           && queue[position].address == read_slot_q[8:1];
+    end
+
+    lowest_one #(
+      .WIDTH (LINK_DEPTH)
+    ) u_hit (
+      .bits  (hits),
+      .found (forward_hit[bank]),
+      .index (hit_index)
+    );
+
+    assign forward_entry[bank] = queue[hit_index].entry;
+
+    sram_256x34 u_link (
+      .clk          (clk),
+      .enable       (read_here || write_here),
+      .write_enable (write_here),
+      .address      (read_here ? link_read_slot[8:1] : queue[0].address),
+      .write_data   ({14'd0, queue[0].entry}),
+      .read_data    (bank_word[bank])
+    );
+  end
+
+  assign link_queue_room = bank_room == 2'b11;
+
+  // --------------------------------------------------------------------------
+  // Link word, state of its slot and group
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    if (forward_hit[read_slot_q[0]]) begin
+      link_entry = forward_entry[read_slot_q[0]];
+    end else begin
+      link_entry = bank_word[read_slot_q[0]][$bits(entry_t)-1:0];
+    end
+  end
+
+
+  assign link_complete = slot_complete[link_entry.slot];
+  assign link_answered = group_answered[link_entry.group];
+  assign link_success  = group_success[link_entry.group];
+
+  // Only flops feed the coarse gate: a decision or pick can happen only
+  // while the ingress holds a write or some context is eligible.
+  assign busy = deciding
+             || decision.valid
+             || eligible != '0
+             || housekeeping != '0
+             || completion_valid
+             || answer_valid
+             || release_pending
+             || read_valid_q
+             || queue_active != 2'b00
+             || refill_pending;
 
 endmodule

@@ -97,18 +97,16 @@ module fault_stall_queue #(
   output logic [15:0]  scan_out
 );
 
+  import fsq_pkg::*;
+
+  localparam int CONTEXT_WIDTH = $clog2(N_CONTEXTS);
+
   // --------------------------------------------------------------------------
-  // Resets and register port
+  // Resets
   // --------------------------------------------------------------------------
 
-  logic         core_rst;
-  logic         reg_rst;
-  logic         access_valid;
-  logic         access_write;
-  logic [9:0]   access_address;
-  logic [31:0]  access_write_data;
-  logic [31:0]  access_read_data;
-  logic [255:0] stall_enable;
+  logic core_rst;
+  logic reg_rst;
 
   reset_sync u_core_reset (
     .clk         (core_clk),
@@ -121,6 +119,160 @@ module fault_stall_queue #(
     .rst_n_async (reg_rst_n),
     .rst         (reg_rst)
   );
+
+  // One register stage per unit keeps the reset fanout within a cycle
+  logic ingress_rst;
+  logic buffer_rst;
+  logic tracker_rst;
+  logic release_rst;
+  logic page_rst;
+  logic egress_rst;
+
+  always_ff @(posedge core_clk) begin
+    ingress_rst <= core_rst;
+    buffer_rst  <= core_rst;
+    tracker_rst <= core_rst;
+    release_rst <= core_rst;
+    page_rst    <= core_rst;
+    egress_rst  <= core_rst;
+  end
+
+  // --------------------------------------------------------------------------
+  // Unit clock gates, forced open through reset
+  // --------------------------------------------------------------------------
+
+  logic ingress_busy;
+  logic buffer_busy;
+  logic tracker_busy;
+  logic release_busy;
+  logic page_busy;
+  logic egress_busy;
+  logic ingress_clk;
+  logic buffer_clk;
+  logic tracker_clk;
+  logic release_clk;
+  logic page_clk;
+  logic egress_clk;
+
+  clock_gate u_ingress_gate (
+    .clk         (core_clk),
+    .enable      (ingress_busy || ingress_rst),
+    .test_enable (scan_en),
+    .gclk        (ingress_clk)
+  );
+
+  clock_gate u_buffer_gate (
+    .clk         (core_clk),
+    .enable      (buffer_busy || buffer_rst),
+    .test_enable (scan_en),
+    .gclk        (buffer_clk)
+  );
+
+  clock_gate u_tracker_gate (
+    .clk         (core_clk),
+    .enable      (tracker_busy || tracker_rst),
+    .test_enable (scan_en),
+    .gclk        (tracker_clk)
+  );
+
+  clock_gate u_release_gate (
+    .clk         (core_clk),
+    .enable      (release_busy || release_rst),
+    .test_enable (scan_en),
+    .gclk        (release_clk)
+  );
+
+  clock_gate u_page_gate (
+    .clk         (core_clk),
+    .enable      (page_busy || page_rst),
+    .test_enable (scan_en),
+    .gclk        (page_clk)
+  );
+
+  clock_gate u_egress_gate (
+    .clk         (core_clk),
+    .enable      (egress_busy || egress_rst),
+    .test_enable (scan_en),
+    .gclk        (egress_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Port handshakes, closed while the core reset is asserted
+  // --------------------------------------------------------------------------
+
+  logic      open_ports;
+  logic      aw_in_valid;
+  logic      aw_in_ready;
+  logic      w_in_valid;
+  logic      w_in_ready;
+  logic      b_out_valid;
+  logic      b_out_ready;
+  logic      aw_out_valid;
+  logic      aw_out_ready;
+  logic      w_out_valid;
+  logic      w_out_ready;
+  logic      b_in_valid;
+  logic      b_in_ready;
+  logic      tlb_out_valid;
+  logic      tlb_out_ready;
+  logic      tlb_in_valid;
+  logic      tlb_in_ready;
+  logic      page_out_valid;
+  logic      page_out_ready;
+  logic      page_in_valid;
+  logic      page_in_ready;
+
+  assign open_ports = !core_rst;
+
+  assign aw_in_valid    = s_axi_awvalid && open_ports;
+  assign s_axi_awready  = aw_in_ready && open_ports;
+  assign w_in_valid     = s_axi_wvalid && open_ports;
+  assign s_axi_wready   = w_in_ready && open_ports;
+  assign s_axi_bvalid   = b_out_valid && open_ports;
+  assign b_out_ready    = s_axi_bready && open_ports;
+  assign m_axi_awvalid  = aw_out_valid && open_ports;
+  assign aw_out_ready   = m_axi_awready && open_ports;
+  assign m_axi_wvalid   = w_out_valid && open_ports;
+  assign w_out_ready    = m_axi_wready && open_ports;
+  assign b_in_valid     = m_axi_bvalid && open_ports;
+  assign m_axi_bready   = b_in_ready && open_ports;
+  assign tlb_req_valid  = tlb_out_valid && open_ports;
+  assign tlb_out_ready  = tlb_req_ready && open_ports;
+  assign tlb_in_valid   = tlb_rsp_valid && open_ports;
+  assign tlb_rsp_ready  = tlb_in_ready && open_ports;
+  assign page_req_valid = page_out_valid && open_ports;
+  assign page_out_ready = page_req_ready && open_ports;
+  assign page_in_valid  = page_rsp_valid && open_ports;
+  assign page_rsp_ready = page_in_ready && open_ports;
+
+  assign page_req_last  = 1'b1;
+  assign page_req_read  = 1'b0;
+  assign page_req_write = 1'b1;
+
+  // Chains are stitched in the layout, so scan_in has no load in RTL
+  assign scan_out = 16'd0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] scan_in_open;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign scan_in_open = scan_in;
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+
+  logic         access_valid;
+  logic         access_write;
+  logic [9:0]   access_address;
+  logic [31:0]  access_write_data;
+  logic [31:0]  access_read_data;
+  logic [255:0] stall_enable;
+  logic         rsp_dropped;
+  logic [8:0]   contexts_in_use;
+  logic [9:0]   slots_in_use;
+  logic [8:0]   groups_in_use;
+  decision_t    decision;
 
   csr_port u_csr_port (
     .reg_clk    (reg_clk),
@@ -150,124 +302,408 @@ module fault_stall_queue #(
     .acc_addr        (access_address),
     .acc_wdata       (access_write_data),
     .acc_rdata       (access_read_data),
-    .fault_valid     (1'b0),
-    .fault_stream    (8'd0),
-    .rsp_dropped     (1'b0),
-    .contexts_in_use (9'd0),
-    .slots_in_use    (10'd0),
-    .groups_in_use   (9'd0),
+    .fault_valid     (decision.valid && decision.fault),
+    .fault_stream    (decision.stream),
+    .rsp_dropped     (rsp_dropped),
+    .contexts_in_use (contexts_in_use),
+    .slots_in_use    (slots_in_use),
+    .groups_in_use   (groups_in_use),
     .stall_enable    (stall_enable)
   );
 
   // --------------------------------------------------------------------------
-  // Floorplan placeholder: every macro behind its unit
+  // Ingress
   // --------------------------------------------------------------------------
 
-  logic         core_gclk;
-  logic         write_valid;
-  logic [8:0]   write_slot;
-  logic [255:0] write_data;
-  logic [31:0]  write_strobe;
-  logic [255:0] read_data;
-  logic [31:0]  read_strobe;
-  logic [127:0] tag_data;
-  logic [33:0]  link_data;
-  logic [63:0]  table_data;
+  logic                         deciding;
+  logic [7:0]                   lookup_stream;
+  logic                         lookup_found;
+  logic [CONTEXT_WIDTH-1:0]     lookup_context;
+  logic [19:0]                  lookup_pasid;
+  logic [1:0]                   lookup_bank_pointer;
+  logic [N_CONTEXTS-1:0]        context_live;
+  logic                         free_context_available;
+  logic [CONTEXT_WIDTH-1:0]     free_context;
+  logic [3:0]                   slot_available;
+  logic [3:0][6:0]              free_slot;
+  logic [3:0]                   bank_queue_room;
+  logic [1:0]                   tag_queue_room;
+  logic                         link_queue_room;
+  logic                         pass_queue_room;
+  logic [7:0]                   coalesce_stream;
+  logic [35:0]                  coalesce_page;
+  logic                         join_hit;
+  logic [7:0]                   join_group;
+  logic                         group_available;
+  logic [7:0]                   free_group;
+  logic                         request_room;
+  logic                         allocate;
+  logic                         open_group;
+  logic [3:0]                   slot_take;
+  logic                         park;
+  logic [CONTEXT_WIDTH-1:0]     park_context;
+  logic [1:0]                   park_bank_pointer;
+  logic [7:0]                   allocate_stream;
+  logic [19:0]                  allocate_pasid;
+  logic [MARK_WIDTH-1:0]        allocate_mark;
+  logic [CONTEXT_WIDTH-1:0]     decision_context;
+  logic                         pass_beat_valid;
+  logic                         pass_beat_ready;
+  logic                         park_beat_valid;
+  logic [3:0]                   park_beat_ready;
+  logic [8:0]                   park_beat_slot;
+  logic                         park_beat_index;
+  beat_t                        beat;
+  logic                         pass_abort_drained;
+  logic                         park_abort_drained;
+  logic [8:0]                   park_abort_slot;
+  aw_t                          s_axi_aw;
+  beat_t                        s_axi_w;
 
-  clock_gate u_core_gate (
-    .clk         (core_clk),
-    .enable      (s_axi_wvalid || core_rst),
-    .test_enable (scan_en),
-    .gclk        (core_gclk)
+  assign s_axi_aw = '{id:    s_axi_awid,
+                      addr:  s_axi_awaddr,
+                      len:   s_axi_awlen,
+                      size:  s_axi_awsize,
+                      burst: s_axi_awburst,
+                      cache: s_axi_awcache,
+                      prot:  s_axi_awprot,
+                      qos:   s_axi_awqos};
+
+  assign s_axi_w = '{data: s_axi_wdata, strobe: s_axi_wstrb, last: s_axi_wlast};
+
+  ingress #(
+    .N_CONTEXTS (N_CONTEXTS)
+  ) u_ingress (
+    .clk                    (ingress_clk),
+    .rst                    (ingress_rst),
+    .scan_en                (scan_en),
+    .busy                   (ingress_busy),
+    .deciding               (deciding),
+    .s_axi_awvalid          (aw_in_valid),
+    .s_axi_awready          (aw_in_ready),
+    .s_axi_aw               (s_axi_aw),
+    .s_axi_awuser           (s_axi_awuser),
+    .s_axi_wvalid           (w_in_valid),
+    .s_axi_wready           (w_in_ready),
+    .s_axi_w                (s_axi_w),
+    .tlb_req_valid          (tlb_out_valid),
+    .tlb_req_ready          (tlb_out_ready),
+    .tlb_req_page           (tlb_req_page),
+    .tlb_req_user           (tlb_req_user),
+    .tlb_rsp_valid          (tlb_in_valid),
+    .tlb_rsp_ready          (tlb_in_ready),
+    .tlb_rsp_stream         (tlb_rsp_stream),
+    .tlb_rsp_pasid          (tlb_rsp_pasid),
+    .tlb_rsp_fault          (tlb_rsp_fault),
+    .lookup_stream          (lookup_stream),
+    .lookup_found           (lookup_found),
+    .lookup_context         (lookup_context),
+    .lookup_pasid           (lookup_pasid),
+    .lookup_bank_pointer    (lookup_bank_pointer),
+    .context_live           (context_live),
+    .free_context_available (free_context_available),
+    .free_context           (free_context),
+    .stall_enable           (stall_enable),
+    .slot_available         (slot_available),
+    .free_slot              (free_slot),
+    .bank_queue_room        (bank_queue_room),
+    .tag_queue_room         (tag_queue_room),
+    .link_queue_room        (link_queue_room),
+    .pass_queue_room        (pass_queue_room),
+    .coalesce_stream        (coalesce_stream),
+    .coalesce_page          (coalesce_page),
+    .join_hit               (join_hit),
+    .join_group             (join_group),
+    .group_available        (group_available),
+    .free_group             (free_group),
+    .request_room           (request_room),
+    .allocate               (allocate),
+    .open_group             (open_group),
+    .slot_take              (slot_take),
+    .park                   (park),
+    .park_context           (park_context),
+    .park_bank_pointer      (park_bank_pointer),
+    .allocate_stream        (allocate_stream),
+    .allocate_pasid         (allocate_pasid),
+    .allocate_mark          (allocate_mark),
+    .decision               (decision),
+    .decision_context       (decision_context),
+    .pass_beat_valid        (pass_beat_valid),
+    .pass_beat_ready        (pass_beat_ready),
+    .park_beat_valid        (park_beat_valid),
+    .park_beat_ready        (park_beat_ready),
+    .park_beat_slot         (park_beat_slot),
+    .park_beat_index        (park_beat_index),
+    .beat                   (beat),
+    .pass_abort_drained     (pass_abort_drained),
+    .park_abort_drained     (park_abort_drained),
+    .park_abort_slot        (park_abort_slot)
   );
 
-  always_ff @(posedge core_gclk) begin
-    write_valid  <= s_axi_wvalid && !core_rst;
-    write_slot   <= s_axi_awaddr[14:6];
-    write_data   <= s_axi_wdata;
-    write_strobe <= s_axi_wstrb;
-  end
+  // --------------------------------------------------------------------------
+  // Stall buffer
+  // --------------------------------------------------------------------------
+
+  logic                  tags_queued;
+  logic [1:0]            tag_written;
+  logic [1:0][7:0]       tag_written_address;
+  logic                  read_valid;
+  logic [8:0]            read_slot;
+  logic                  read_beat;
+  logic [255:0]          read_data;
+  logic [31:0]           read_strobe;
+  logic [1:0]            slot_free;
+  logic [1:0][8:0]       slot_free_index;
+  logic [SLOT_COUNT-1:0] slot_complete;
+  logic                  completion_valid;
+  logic [8:0]            completion_slot;
 
   stall_buffer u_stall_buffer (
-    .clk          (core_clk),
-    .write_valid  (write_valid),
-    .write_slot   (write_slot),
-    .write_beat   (s_axi_wlast),
-    .write_data   (write_data),
-    .write_strobe (write_strobe),
-    .read_valid   (m_axi_wready),
-    .read_slot    (s_axi_awaddr[23:15]),
-    .read_beat    (s_axi_awlen[0]),
-    .read_data    (read_data),
-    .read_strobe  (read_strobe)
+    .clk                 (buffer_clk),
+    .rst                 (buffer_rst),
+    .scan_en             (scan_en),
+    .busy                (buffer_busy),
+    .deciding            (deciding),
+    .tags_queued         (tags_queued),
+    .slot_available      (slot_available),
+    .free_slot           (free_slot),
+    .bank_queue_room     (bank_queue_room),
+    .slot_take           (slot_take),
+    .slots_in_use        (slots_in_use),
+    .park_beat_valid     (park_beat_valid),
+    .park_beat_ready     (park_beat_ready),
+    .park_beat_slot      (park_beat_slot),
+    .park_beat_index     (park_beat_index),
+    .beat                (beat),
+    .park_abort_drained  (park_abort_drained),
+    .park_abort_slot     (park_abort_slot),
+    .tag_written         (tag_written),
+    .tag_written_address (tag_written_address),
+    .read_valid          (read_valid),
+    .read_slot           (read_slot),
+    .read_beat           (read_beat),
+    .read_data           (read_data),
+    .read_strobe         (read_strobe),
+    .slot_free           (slot_free),
+    .slot_free_index     (slot_free_index),
+    .slot_complete       (slot_complete),
+    .completion_valid    (completion_valid),
+    .completion_slot     (completion_slot)
   );
 
-  release_engine u_release_engine (
-    .clk             (core_clk),
-    .tag_write_valid (write_valid),
-    .tag_write_slot  (write_slot),
-    .tag_write_data  (write_data[127:0]),
-    .tag_read_valid  (m_axi_awready),
-    .tag_read_slot   (s_axi_awaddr[23:15]),
-    .tag_read_data   (tag_data)
+  // --------------------------------------------------------------------------
+  // Context tracker and release engine
+  // --------------------------------------------------------------------------
+
+  logic [N_CONTEXTS-1:0]    eligible;
+  logic [N_CONTEXTS-1:0]    grant;
+  entry_t                   picked;
+  logic                     picked_abort;
+  logic [CONTEXT_WIDTH-1:0] user_context;
+  logic [27:0]              user;
+  logic [GROUP_COUNT-1:0]   group_answered;
+  logic [GROUP_COUNT-1:0]   group_success;
+  logic                     answer_valid;
+  logic [7:0]               answer_group;
+  logic                     answer_success;
+  logic                     issued;
+  logic [CONTEXT_WIDTH-1:0] issued_context;
+  logic [MARK_WIDTH-1:0]    pass_issued;
+  logic                     member_done;
+  logic [7:0]               member_group;
+  logic                     release_valid;
+  issue_t                   release_head;
+  logic [CONTEXT_WIDTH-1:0] release_context;
+  logic                     release_pop;
+  logic                     release_beat_valid;
+  beat_t                    release_beat;
+  logic                     release_beat_pop;
+
+  context_tracker #(
+    .N_CONTEXTS (N_CONTEXTS)
+  ) u_context_tracker (
+    .clk                    (tracker_clk),
+    .rst                    (tracker_rst),
+    .scan_en                (scan_en),
+    .busy                   (tracker_busy),
+    .deciding               (deciding),
+    .release_pending        (release_valid),
+    .lookup_stream          (lookup_stream),
+    .lookup_found           (lookup_found),
+    .lookup_context         (lookup_context),
+    .lookup_pasid           (lookup_pasid),
+    .lookup_bank_pointer    (lookup_bank_pointer),
+    .context_live           (context_live),
+    .free_context_available (free_context_available),
+    .free_context           (free_context),
+    .link_queue_room        (link_queue_room),
+    .contexts_in_use        (contexts_in_use),
+    .allocate               (allocate),
+    .allocate_stream        (allocate_stream),
+    .allocate_pasid         (allocate_pasid),
+    .allocate_mark          (allocate_mark),
+    .park                   (park),
+    .park_context           (park_context),
+    .park_bank_pointer      (park_bank_pointer),
+    .decision               (decision),
+    .decision_context       (decision_context),
+    .eligible               (eligible),
+    .grant                  (grant),
+    .picked                 (picked),
+    .picked_abort           (picked_abort),
+    .user_context           (user_context),
+    .user                   (user),
+    .slot_complete          (slot_complete),
+    .completion_valid       (completion_valid),
+    .completion_slot        (completion_slot),
+    .group_answered         (group_answered),
+    .group_success          (group_success),
+    .answer_valid           (answer_valid),
+    .answer_group           (answer_group),
+    .answer_success         (answer_success),
+    .issued                 (issued),
+    .issued_context         (issued_context),
+    .pass_issued            (pass_issued)
   );
 
-  context_tracker u_context_tracker (
-    .clk              (core_clk),
-    .link_write_valid (write_valid),
-    .link_write_slot  (write_slot),
-    .link_write_data  (write_data[161:128]),
-    .link_read_valid  (m_axi_bvalid),
-    .link_read_slot   (s_axi_awaddr[23:15]),
-    .link_read_data   (link_data)
+  release_engine #(
+    .N_CONTEXTS (N_CONTEXTS)
+  ) u_release_engine (
+    .clk                 (release_clk),
+    .rst                 (release_rst),
+    .scan_en             (scan_en),
+    .busy                (release_busy),
+    .eligible            (eligible),
+    .grant               (grant),
+    .picked              (picked),
+    .picked_abort        (picked_abort),
+    .user_context        (user_context),
+    .user                (user),
+    .decision            (decision),
+    .tag_queue_room      (tag_queue_room),
+    .tag_written         (tag_written),
+    .tag_written_address (tag_written_address),
+    .tags_queued         (tags_queued),
+    .read_valid          (read_valid),
+    .read_slot           (read_slot),
+    .read_beat           (read_beat),
+    .read_data           (read_data),
+    .read_strobe         (read_strobe),
+    .slot_free           (slot_free),
+    .slot_free_index     (slot_free_index),
+    .member_done         (member_done),
+    .member_group        (member_group),
+    .release_valid       (release_valid),
+    .release_head        (release_head),
+    .release_context     (release_context),
+    .release_pop         (release_pop),
+    .release_beat_valid  (release_beat_valid),
+    .release_beat        (release_beat),
+    .release_beat_pop    (release_beat_pop)
   );
+
+  // --------------------------------------------------------------------------
+  // Page-request unit
+  // --------------------------------------------------------------------------
 
   page_request_unit u_page_request_unit (
-    .clk               (core_clk),
-    .table_write_valid (write_valid),
-    .table_read_valid  (page_rsp_valid),
-    .table_group       (page_rsp_group[7:0]),
-    .table_write_data  (write_data[255:192]),
-    .table_read_data   (table_data)
+    .clk             (page_clk),
+    .rst             (page_rst),
+    .scan_en         (scan_en),
+    .busy            (page_busy),
+    .deciding        (deciding),
+    .page_req_valid  (page_out_valid),
+    .page_req_ready  (page_out_ready),
+    .page_req_page   (page_req_page),
+    .page_req_group  (page_req_group),
+    .page_req_pasid  (page_req_pasid),
+    .page_req_stream (page_req_stream),
+    .page_rsp_valid  (page_in_valid),
+    .page_rsp_ready  (page_in_ready),
+    .page_rsp_group  (page_rsp_group),
+    .page_rsp_code   (page_rsp_code),
+    .page_rsp_stream (page_rsp_stream),
+    .page_rsp_pasid  (page_rsp_pasid),
+    .coalesce_stream (coalesce_stream),
+    .coalesce_page   (coalesce_page),
+    .join_hit        (join_hit),
+    .join_group      (join_group),
+    .group_available (group_available),
+    .free_group      (free_group),
+    .request_room    (request_room),
+    .open_group      (open_group),
+    .decision        (decision),
+    .member_done     (member_done),
+    .member_group    (member_group),
+    .group_answered  (group_answered),
+    .group_success   (group_success),
+    .answer_valid    (answer_valid),
+    .answer_group    (answer_group),
+    .answer_success  (answer_success),
+    .rsp_dropped     (rsp_dropped),
+    .groups_in_use   (groups_in_use)
   );
 
   // --------------------------------------------------------------------------
-  // Outputs
+  // Egress
   // --------------------------------------------------------------------------
 
-  assign s_axi_awready   = !core_rst;
-  assign s_axi_wready    = !core_rst;
-  assign s_axi_bvalid    = 1'b0;
-  assign s_axi_bid       = 8'd0;
-  assign s_axi_bresp     = 2'd0;
-  assign m_axi_awvalid   = 1'b0;
-  assign m_axi_awid      = tag_data[7:0];
-  assign m_axi_awaddr    = tag_data[55:8];
-  assign m_axi_awlen     = 8'd0;
-  assign m_axi_awsize    = 3'd5;
-  assign m_axi_awburst   = 2'd1;
-  assign m_axi_awcache   = link_data[3:0];
-  assign m_axi_awprot    = 3'd0;
-  assign m_axi_awqos     = 4'd0;
-  assign m_axi_awuser    = {table_data[19:0], stall_enable[7:0]};
-  assign m_axi_wvalid    = 1'b0;
-  assign m_axi_wdata     = read_data;
-  assign m_axi_wstrb     = read_strobe;
-  assign m_axi_wlast     = 1'b1;
-  assign m_axi_bready    = !core_rst;
-  assign tlb_req_valid   = 1'b0;
-  assign tlb_req_page    = 36'd0;
-  assign tlb_req_user    = 16'd0;
-  assign tlb_rsp_ready   = !core_rst;
-  assign page_req_valid  = 1'b0;
-  assign page_req_page   = 36'd0;
-  assign page_req_group  = 9'd0;
-  assign page_req_last   = 1'b1;
-  assign page_req_read   = 1'b0;
-  assign page_req_write  = 1'b1;
-  assign page_req_pasid  = 20'd0;
-  assign page_req_stream = 8'd0;
-  assign page_rsp_ready  = !core_rst;
-  assign scan_out        = 16'd0;
+  aw_t       m_axi_aw;
+  beat_t     m_axi_w;
+  response_t m_axi_b;
+  response_t s_axi_b;
+
+  assign m_axi_awid    = m_axi_aw.id;
+  assign m_axi_awaddr  = m_axi_aw.addr;
+  assign m_axi_awlen   = m_axi_aw.len;
+  assign m_axi_awsize  = m_axi_aw.size;
+  assign m_axi_awburst = m_axi_aw.burst;
+  assign m_axi_awcache = m_axi_aw.cache;
+  assign m_axi_awprot  = m_axi_aw.prot;
+  assign m_axi_awqos   = m_axi_aw.qos;
+  assign m_axi_wdata   = m_axi_w.data;
+  assign m_axi_wstrb   = m_axi_w.strobe;
+  assign m_axi_wlast   = m_axi_w.last;
+  assign m_axi_b       = '{id: m_axi_bid, resp: m_axi_bresp};
+  assign s_axi_bid     = s_axi_b.id;
+  assign s_axi_bresp   = s_axi_b.resp;
+
+  egress #(
+    .N_CONTEXTS (N_CONTEXTS)
+  ) u_egress (
+    .clk                (egress_clk),
+    .rst                (egress_rst),
+    .scan_en            (scan_en),
+    .busy               (egress_busy),
+    .m_axi_awvalid      (aw_out_valid),
+    .m_axi_awready      (aw_out_ready),
+    .m_axi_aw           (m_axi_aw),
+    .m_axi_awuser       (m_axi_awuser),
+    .m_axi_wvalid       (w_out_valid),
+    .m_axi_wready       (w_out_ready),
+    .m_axi_w            (m_axi_w),
+    .m_axi_bvalid       (b_in_valid),
+    .m_axi_bready       (b_in_ready),
+    .m_axi_b            (m_axi_b),
+    .s_axi_bvalid       (b_out_valid),
+    .s_axi_bready       (b_out_ready),
+    .s_axi_b            (s_axi_b),
+    .decision           (decision),
+    .pass_queue_room    (pass_queue_room),
+    .pass_abort_drained (pass_abort_drained),
+    .pass_beat_valid    (pass_beat_valid),
+    .pass_beat_ready    (pass_beat_ready),
+    .pass_beat          (beat),
+    .pass_issued        (pass_issued),
+    .release_valid      (release_valid),
+    .release_head       (release_head),
+    .release_context    (release_context),
+    .release_pop        (release_pop),
+    .release_beat_valid (release_beat_valid),
+    .release_beat       (release_beat),
+    .release_beat_pop   (release_beat_pop),
+    .issued             (issued),
+    .issued_context     (issued_context)
+  );
 
 endmodule
