@@ -59,6 +59,8 @@ export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export PLACE_PINS_ARGS       = -min_distance 2 -min_distance_in_tracks -corner_avoidance 4
 
+export FINAL_CORE_PERIOD     = 833.3
+
 export SCAN_CHAINS           = 16
 export SCAN_BUFFER           = BUFx4f_ASAP7_75t_R
 

@@ -22,6 +22,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	LOG_DIR=$(abspath $(FLOW_LOGS)) \
 	OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
+	TIMING_SDC=$(abspath $(FLOW_SDC)) \
 	NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(PNR_EXE)
 

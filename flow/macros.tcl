@@ -198,13 +198,5 @@ foreach plan [list $west_half $east_half $north_row] {
   }
 }
 
-# The middle channel keeps room for the port buffers of the south pins. Its
-# partial blockage stops short of the row ends, because the detailed placer
-# refuses fixed end caps under one.
-set west_box [[lindex $west_half end 0] getBBox]
-set east_box [[lindex $east_half 0 0] getBBox]
-set inset [expr {round(($halo + 1.0) * $dbu)}]
-set middle [odb::dbBlockage_create $block \
-  [expr {[$west_box xMax] + $inset}] [$west_box yMin] \
-  [expr {[$east_box xMin] - $inset}] [$west_box yMax]]
-$middle setMaxDensity 40.0
+# The middle channel has no macro pins. It stays open, so that the port
+# buffers and register-port logic of the south pins can sit beside them.

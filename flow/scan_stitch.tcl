@@ -263,34 +263,77 @@ proc place_near_port {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
-# The RTL ties every scan output low. The tie cell goes, and the port is
-# driven from the chain through a buffer of its own.
-proc free_output_port {bterm index} {
-  set block [ord::get_db_block]
-  set tied [$bterm getNet]
-  foreach iterm [$tied getITerms] {
-    set driver [$iterm getInst]
-    if {![$iterm isOutputSignal] || ![string match TIE* [[$driver getMaster] getName]]} {
-      utl::error FLW 924 "scan: [$bterm getName] is not tied off, [$driver getName] is on its net"
+# The RTL ties every scan output low, directly or through buffers. The last
+# buffer before the tie takes the chain's tail instead. A port tied directly
+# gets a buffer of its own, and a tie that no longer drives anything goes.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  if {[llength [$tied getBTerms]] == 1} {
-    foreach iterm [$tied getITerms] {
+  return "NULL"
+}
+
+proc remove_if_unused {tie} {
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$tie getBTerms]] == 0} {
+    foreach iterm [$tie getITerms] {
       odb::dbInst_destroy [$iterm getInst]
     }
-    return $tied
+    odb::dbNet_destroy $tie
+  }
+}
+
+proc connect_scan_output {bterm index tail buffer} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  set last_buffer "NULL"
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      utl::error FLW 924 "scan: [$bterm getName] is undriven"
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match TIE* $master_name]} {
+      break
+    }
+    if {![string match BUF* $master_name]} {
+      utl::error FLW 925 "scan: [$bterm getName] is driven by [$driver getName], not a tie cell"
+    }
+    set last_buffer $driver
+    set net [[$driver findITerm A] getNet]
   }
 
-  # A tie that drives several ports gives each port a net of its own.
-  set net [odb::dbNet_create $block "scan_chain_${index}_tail"]
-  $bterm connect $net
-  if {[llength [$tied getBTerms]] == 0} {
-    foreach iterm [$tied getITerms] {
-      odb::dbInst_destroy [$iterm getInst]
-    }
-    odb::dbNet_destroy $tied
+  if {$last_buffer ne "NULL"} {
+    set input [$last_buffer findITerm A]
+    $input disconnect
+    $input connect $tail
+    remove_if_unused $net
+    return $last_buffer
   }
-  return $net
+
+  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
+  [$out_buffer findITerm A] connect $tail
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {[llength [$net getBTerms]] == 1 && $loads == 0} {
+    odb::dbInst_destroy $driver
+    [$out_buffer findITerm Y] connect $net
+  } else {
+    set own [odb::dbNet_create $block "scan_chain_${index}_tail"]
+    $bterm connect $own
+    [$out_buffer findITerm Y] connect $own
+    remove_if_unused $net
+  }
+  place_near_port $out_buffer $bterm
+  return $out_buffer
 }
 
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
@@ -316,11 +359,7 @@ foreach chain $chains {
     set previous [output_net $inst]
   }
 
-  set out_net [free_output_port $out_port $index]
-  set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$index"]
-  [$out_buffer findITerm A] connect $previous
-  [$out_buffer findITerm Y] connect $out_net
-  place_near_port $out_buffer $out_port
+  connect_scan_output $out_port $index $previous $buffer
 
   puts $report "chain $index $domain [llength $flops]"
   foreach inst $flops {
