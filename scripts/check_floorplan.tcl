@@ -184,13 +184,25 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
   }
 }
 
-# Keep-outs: no standard cell inside a macro or its halo
+# Keep-outs: no standard cell inside a macro or its halo. Keep-outs are
+# indexed by bin, widened by the widest cell, so that each cell is tested
+# against the few near it.
 set keep_outs {}
-set halo_dbu [expr {round($halo_setting * $dbu)}]
+set keep_out_index {}
+set halo_dbu  [expr {round($halo_setting * $dbu)}]
+set index_bin [expr {round(10.0 * $dbu)}]
+set reach     [expr {round(3.0 * $dbu)}]
 foreach inst $macros {
   set box [$inst getBBox]
-  lappend keep_outs [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+  set keep_out [list [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
     [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}] [$inst getName]]
+  lappend keep_outs $keep_out
+  lassign $keep_out x0 y0 x1 y1
+  for {set column [expr {($x0 - $reach) / $index_bin}]} {$column <= ($x1 + $reach) / $index_bin} {incr column} {
+    for {set row [expr {($y0 - $reach) / $index_bin}]} {$row <= ($y1 + $reach) / $index_bin} {incr row} {
+      dict lappend keep_out_index "$column $row" $keep_out
+    }
+  }
 }
 set intruders 0
 foreach inst $cells {
@@ -198,7 +210,11 @@ foreach inst $cells {
     continue
   }
   set box [$inst getBBox]
-  foreach keep_out $keep_outs {
+  set key "[expr {([$box xMin] + [$box xMax]) / 2 / $index_bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $index_bin}]"
+  if {![dict exists $keep_out_index $key]} {
+    continue
+  }
+  foreach keep_out [dict get $keep_out_index $key] {
     lassign $keep_out x0 y0 x1 y1 macro
     if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
       if {$intruders < 5} {
@@ -357,7 +373,8 @@ foreach bterm [$block getBTerms] {
     left   [expr {[$box xMin] == [$die xMin]}] \
     right  [expr {[$box xMax] == [$die xMax]}] \
     top    [expr {[$box yMax] == [$die yMax]}] \
-    bottom [expr {[$box yMin] == [$die yMin] && [$box xCenter] > $gap_x0 && [$box xCenter] < $gap_x1}]]
+    bottom [expr {[$box yMin] == [$die yMin] && ([$box xMin] + [$box xMax]) / 2 > $gap_x0
+                && ([$box xMin] + [$box xMax]) / 2 < $gap_x1}]]
   if {![dict get $on_side $side]} {
     if {$misplaced < 10} {
       fail [format "port %s at (%.2f, %.2f) is off its %s edge" $name \
@@ -383,6 +400,8 @@ note "$pins_checked ports on their edges"
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+
+# Synchronizers are sync_cell instances, whose first flop is first_stage.
 
 proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
@@ -436,30 +455,41 @@ proc scan_loads {net} {
   return $reached
 }
 
-# Clock of a flop: its clock pin traced back through repeaters and gates
+# Clock of a flop: its clock pin traced back through repeaters and gates,
+# remembered per net because a clock net has thousands of pins
+set clock_of_net {}
 proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
+  return [net_clock [[$inst findITerm CLK] getNet] 0]
+}
+
+proc net_clock {net depth} {
+  global clock_of_net
+  if {$net eq "NULL"} {
+    return "unconnected"
+  }
+  set name [$net getName]
+  if {[dict exists $clock_of_net $name]} {
+    return [dict get $clock_of_net $name]
+  }
+  set root "undriven"
+  foreach bterm [$net getBTerms] {
+    set root [$bterm getName]
+  }
+  if {$root eq "undriven"} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+        set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        set root [[$driver getMaster] getName]
+        if {$depth < 64 && [$driver findITerm $input] ne "NULL"} {
+          set root [net_clock [[$driver findITerm $input] getNet] [expr {$depth + 1}]]
+        }
+        break
       }
     }
-    if {$driver eq ""} {
-      return "undriven"
-    }
-    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
-    set iterm [$driver findITerm $input]
-    if {$iterm eq "NULL"} {
-      return "[[$driver getMaster] getName]"
-    }
-    set net [$iterm getNet]
   }
-  return "unknown"
+  dict set clock_of_net $name $root
+  return $root
 }
 
 set scan_flops 0
@@ -493,6 +523,7 @@ for {set index 0} {$index < $target_chains} {incr index} {
   set length 0
   set clocks {}
   set ended 0
+  set previous ""
   while {!$ended} {
     set reached [scan_loads $net]
     set flops {}
@@ -512,6 +543,11 @@ for {set index 0} {$index < $target_chains} {incr index} {
       dict set on_chain $flop $index
       dict set clocks [clock_root $flop] 1
       incr length
+      if {[regexp {^(.*)\.first_stage} $previous -> synchronizer]
+          && ![string match "$synchronizer.*" [$flop getName]]} {
+        fail "chain $index leaves synchronizer $synchronizer after its first stage"
+      }
+      set previous [$flop getName]
       set net [[$flop findITerm QN] getNet]
       if {$net eq "NULL"} {
         fail "chain $index stops at [$flop getName], whose output is open"
@@ -521,6 +557,9 @@ for {set index 0} {$index < $target_chains} {incr index} {
       fail "chain $index forks or stops after $length flops ([llength $flops] scan inputs, ports: $ports)"
       break
     }
+  }
+  if {$ended && [string match *.first_stage* $previous]} {
+    fail "chain $index ends on the first stage of a synchronizer, $previous"
   }
   if {$ended} {
     incr chains
