@@ -1,0 +1,40 @@
+# ============================================================================
+# fault_stall_queue.toml : sign-off configuration, base stepping
+# ============================================================================
+
+include = "signoff/fault_stall_queue.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/fault_stall_queue.v"
+def   = "build/flow/final/fault_stall_queue.def"
+gds   = "build/flow/final/fault_stall_queue.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+# Scan is stitched in the layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
