@@ -29,7 +29,12 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-read_rtl -top $top {*}$sources
+# SYNTH_PARAMETERS (such as N_CONTEXTS=64) serves trial runs of other sizes.
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $parameter }
+}
+read_rtl -top $top {*}$parameters {*}$sources
 set_reset_inputs {core_rst_n reg_rst_n}
 
 # Registers keep their names, values and polarity, so that the RTL check of
