@@ -57,7 +57,8 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-synthesize -stages $out_dir/stages
+set effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "high"}]
+synthesize -effort $effort -stages $out_dir/stages
 
 write_netlist $out_dir/$top.v
 
@@ -129,8 +130,7 @@ foreach {label value} [list \
         "cell area um2"            [format %.1f $cell_area] \
         "scan flop delta um2"      [format %.1f $scan_delta] \
         "cell area after scan um2" [format %.1f [expr {$cell_area + $scan_delta}]] \
-        "macro area um2"           [format %.1f $macro_area] \
-        "worst slack ps"           [format %.1f [worst_slack -max]]] {
+        "macro area um2"           [format %.1f $macro_area]] {
     puts $summary [format "%-26s %s" $label $value]
 }
 close $summary
