@@ -33,13 +33,18 @@ export SYNTH_LIBS
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
+# The run writes into next/ and replaces the last results only when it ends
+# well, since the layout may be reading them.
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc constraints/common.tcl tools/synth.tcl tools/synth.mk
-	rm -rf $(SYNTH_DIR)/stages $@
-	mkdir -p $(SYNTH_DIR)
-	gatesyn --run-record $(SYNTH_DIR)/run.json \
-	    tools/synth.tcl $(SYNTH_DIR) $(THREADS) constraints/func.sdc $(RTL_FILES) \
-	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h "FLOW-040\|SEQ-011" $(SYNTH_DIR)/synth.log || true
+	rm -rf $(SYNTH_DIR)/next
+	mkdir -p $(SYNTH_DIR)/next
+	gatesyn --run-record $(SYNTH_DIR)/next/run.json \
+	    tools/synth.tcl $(SYNTH_DIR)/next $(THREADS) constraints/func.sdc $(RTL_FILES) \
+	    > $(SYNTH_DIR)/next/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/next/synth.log; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages
+	mv $(SYNTH_DIR)/next/* $(SYNTH_DIR)/
+	rmdir $(SYNTH_DIR)/next
+	grep -h "\[FLOW-040\]\|\[SEQ-011\]" $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/summary.txt
 
 # ----------------------------------------------------------------------------
