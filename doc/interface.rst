@@ -400,7 +400,9 @@ TLB, the page-request link and the NoC port must be reset with the queue. While
 the core logic is in reset, every ready and valid output of the AXI4, TLB and
 page-request ports is low, and a register request is not acknowledged. A
 register request that is held across the reset is carried out once after the
-reset ends. A read whose acknowledge is already on its way to ``reg_clk`` when
+reset ends, even if it had been carried out and acknowledged before the reset.
+Every register write is idempotent, so the repeat has no further effect. A
+read whose acknowledge is already on its way to ``reg_clk`` when
 the reset is asserted can be acknowledged with ``csr_rdata`` 0, so a requester
 that needs the value reads again after the reset.
 
@@ -414,8 +416,9 @@ transfers again no later than the eighth rising edge of ``core_clk`` after
 -----------------------
 
 ``reg_rst_n`` resets only the register port's own handshake logic. The
-registers keep their values. While it is low, ``csr_ack`` and ``csr_rdata``
-are low and requests are ignored. A transfer cut by the reset must be started
+registers keep their values. From the third rising edge of ``reg_clk`` after
+``reg_rst_n`` falls until the reset ends, ``csr_ack`` and ``csr_rdata`` are
+low and requests are ignored. A transfer cut by the reset must be started
 again by the requester, with ``csr_req`` low first. A write that the core side
 had already carried out stays done.
 
