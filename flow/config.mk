@@ -54,7 +54,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.60
+# Local density may not pass 70% anywhere. Global placement aims lower, so
+# that repair buffers and legalization have room to grow it.
+export PLACE_DENSITY         = 0.56
 export IO_PLACER_H           = M4
 export IO_PLACER_V           = M5
 export PLACE_PINS_ARGS       = -min_distance 2 -min_distance_in_tracks -corner_avoidance 4
@@ -67,4 +69,7 @@ export SCAN_BUFFER           = BUFx4f_ASAP7_75t_R
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl
+export DENSITY_BIN           = 10.0
+export SPREAD_DENSITY        = 64
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_spread.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_end.tcl

@@ -34,7 +34,7 @@ PLACE_INPUTS     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_
 .PHONY: floorplan place power-sources flow-pictures check-floorplan check-floorplan-cases
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-place: $(FLOW_RESULTS)/3_place.odb
+place: $(FLOW_REPORTS)/3_place.png
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -69,7 +69,9 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 # own database.
 LAYOUT_VIEWER ?= openroad
 
-flow-pictures: $(FLOW_RESULTS)/3_place.odb
+flow-pictures: $(FLOW_REPORTS)/3_place.png
+
+$(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_LIST=$(FLOW_RESULTS)/lefs.txt \
 	  LAYOUT_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_DIR=$(abspath $(FLOW_REPORTS)) \
 	  $(LAYOUT_VIEWER) -no_splash -exit scripts/layout_picture.tcl
