@@ -29,8 +29,10 @@ set_input_delay 0.0 -clock reg_clk  [get_ports reg_rst_n]
 
 # Both resets are asynchronous and enter a two-flop synchronizer in their own
 # domain, so each is bounded to one period of that domain with no hold check.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-set_max_delay -ignore_clock_latency $reg_period  -from [get_ports reg_rst_n]
+set core_bound [get_property [get_clocks core_clk] period]
+set reg_bound  [get_property [get_clocks reg_clk] period]
+set_max_delay -ignore_clock_latency $core_bound -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $reg_bound  -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------

@@ -17,8 +17,7 @@ set_clock_uncertainty -hold  8.0  [get_clocks core_clk]
 # ----------------------------------------------------------------------------
 # reg_clk
 # ----------------------------------------------------------------------------
-set reg_period 5000.0
-create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+create_clock -name reg_clk -period 5000.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 150.0 [get_clocks reg_clk]
 set_clock_uncertainty -hold  8.0   [get_clocks reg_clk]
 

@@ -7,10 +7,9 @@
 # ----------------------------------------------------------------------------
 # The tester pulses both clocks together at 100 MHz, so they are timed as one
 # domain and a chain that passes a lockup latch between them keeps its checks.
-set core_period 10000.0
-set reg_period  10000.0
-create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name reg_clk  -period $reg_period  [get_ports reg_clk]
+set shift_period 10000.0
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name reg_clk  -period $shift_period [get_ports reg_clk]
 set_clock_uncertainty -setup 300.0 [get_clocks {core_clk reg_clk}]
 set_clock_uncertainty -hold  8.0   [get_clocks {core_clk reg_clk}]
 
@@ -33,9 +32,10 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside  [at_mean_arrival reg_clk]
 
-port_budget $core_outside s_axi_*   [expr {0.40 * $core_period}]
-port_budget $core_outside m_axi_*   [expr {0.40 * $core_period}]
-port_budget $core_outside tlb_*     [expr {0.40 * $core_period}]
-port_budget $core_outside page_*    [expr {0.40 * $core_period}]
-port_budget $reg_outside  csr_*     [expr {0.40 * $reg_period}]
-port_budget $core_outside scan_*    [expr {0.40 * $core_period}]
+set shift_budget [expr {0.40 * $shift_period}]
+port_budget $core_outside s_axi_*   $shift_budget
+port_budget $core_outside m_axi_*   $shift_budget
+port_budget $core_outside tlb_*     $shift_budget
+port_budget $core_outside page_*    $shift_budget
+port_budget $reg_outside  csr_*     $shift_budget
+port_budget $core_outside scan_*    $shift_budget
