@@ -28,7 +28,7 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
 	flow/pdn.tcl flow/power_sources.tcl flow/floorplan_end.tcl
-PLACE_INPUTS     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl \
+PLACE_INPUTS     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_spread.tcl \
 	flow/place_end.tcl
 
 .PHONY: floorplan place power-sources flow-pictures check-floorplan check-floorplan-cases

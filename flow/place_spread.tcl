@@ -13,10 +13,46 @@ set bin       [expr {round($::env(DENSITY_BIN) * $dbu)}]
 set threshold [expr {$::env(SPREAD_DENSITY) / 100.0}]
 set halo      [expr {round($::env(MACRO_HALO) * $dbu)}]
 
-proc overlap {ax0 ay0 ax1 ay1 bx0 by0 bx1 by1} {
-  set width  [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
-  set height [expr {min($ay1, $by1) - max($ay0, $by0)}]
-  return [expr {$width > 0 && $height > 0 ? double($width) * $height : 0.0}]
+# Area of the union of rectangles {x0 y0 x1 y1}, clipped to one bin; keep-outs
+# of abutting macros overlap, and each point may be taken off only once.
+proc covered_area {bx0 by0 bx1 by1 rectangles} {
+  set clipped {}
+  set xs [list $bx0 $bx1]
+  set ys [list $by0 $by1]
+  foreach rectangle $rectangles {
+    lassign $rectangle x0 y0 x1 y1
+    set x0 [expr {max($x0, $bx0)}]
+    set y0 [expr {max($y0, $by0)}]
+    set x1 [expr {min($x1, $bx1)}]
+    set y1 [expr {min($y1, $by1)}]
+    if {$x0 < $x1 && $y0 < $y1} {
+      lappend clipped [list $x0 $y0 $x1 $y1]
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    }
+  }
+  if {[llength $clipped] == 0} {
+    return 0.0
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set area 0.0
+  for {set i 1} {$i < [llength $xs]} {incr i} {
+    set xa [lindex $xs [expr {$i - 1}]]
+    set xb [lindex $xs $i]
+    for {set j 1} {$j < [llength $ys]} {incr j} {
+      set ya [lindex $ys [expr {$j - 1}]]
+      set yb [lindex $ys $j]
+      foreach rectangle $clipped {
+        lassign $rectangle x0 y0 x1 y1
+        if {$x0 <= $xa && $xb <= $x1 && $y0 <= $ya && $yb <= $y1} {
+          set area [expr {$area + double($xb - $xa) * ($yb - $ya)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
 }
 
 # Cell area and members by bin
@@ -46,10 +82,7 @@ dict for {key area} $used {
   set y0 [expr {[$core yMin] + $row * $bin}]
   set x1 [expr {min($x0 + $bin, [$core xMax])}]
   set y1 [expr {min($y0 + $bin, [$core yMax])}]
-  set free [expr {double($x1 - $x0) * ($y1 - $y0)}]
-  foreach keep_out $keep_outs {
-    set free [expr {$free - [overlap $x0 $y0 $x1 $y1 {*}$keep_out]}]
-  }
+  set free [expr {double($x1 - $x0) * ($y1 - $y0) - [covered_area $x0 $y0 $x1 $y1 $keep_outs]}]
   if {$free < 0.25 * $bin * $bin || $area / $free <= $threshold || ![dict exists $members $key]} {
     continue
   }
