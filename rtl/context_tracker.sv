@@ -110,6 +110,8 @@ module context_tracker
       .clk               (clk),
       .rst               (rst),
       .scan_en           (scan_en),
+      .deciding          (deciding),
+      .candidate         (free_context_available && free_context == index),
       .allocate          (allocate && free_context == index),
       .allocate_stream   (allocate_stream),
       .allocate_pasid    (allocate_pasid),
@@ -172,6 +174,7 @@ module context_tracker
   // --------------------------------------------------------------------------
 
   logic refill_pending;
+  logic allocated;
 
   free_pool #(
     .SIZE (N_CONTEXTS)
@@ -188,8 +191,16 @@ module context_tracker
   always_ff @(posedge clk) begin
     if (rst) begin
       contexts_in_use <= 9'd0;
-    end else if (allocate != (freed != '0)) begin
-      contexts_in_use <= allocate ? contexts_in_use + 9'd1 : contexts_in_use - 9'd1;
+    end else if (allocated != (freed != '0)) begin
+      contexts_in_use <= allocated ? contexts_in_use + 9'd1 : contexts_in_use - 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      allocated <= 1'b0;
+    end else begin
+      allocated <= allocate;
     end
   end
 
@@ -283,62 +294,70 @@ module context_tracker
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_link_bank
-    link_write_t queue [LINK_DEPTH];
-    link_write_t queue_new [LINK_DEPTH];
+    localparam int POINTER_WIDTH = $clog2(LINK_DEPTH);
+
+    link_write_t                 queue [LINK_DEPTH];
+    logic [LINK_DEPTH-1:0]       occupied;
     logic [$clog2(LINK_DEPTH):0] queue_count;
-    logic [$clog2(LINK_DEPTH):0] kept_count;
-    logic        push;
-    logic        read_here;
-    logic        write_here;
-    logic        pop;
-    logic [$clog2(LINK_DEPTH)-1:0] hit_index;
-    logic [LINK_DEPTH-1:0] hits;
+    logic [POINTER_WIDTH-1:0]    write_pointer;
+    logic [POINTER_WIDTH-1:0]    read_pointer;
+    link_write_t                 queue_head;
+    logic                        push;
+    logic                        read_here;
+    logic                        write_here;
+    logic                        pop;
+    logic [POINTER_WIDTH-1:0]    hit_index;
+    logic [LINK_DEPTH-1:0]       hits;
 
     assign push       = append && append_slot[0] == bank;
     assign read_here  = link_read && link_read_slot[0] == bank;
-    assign pop        = queue_count != '0 && !read_here;
-    assign write_here = pop && queue[0].valid;
-    assign kept_count = queue_count - {{$clog2(LINK_DEPTH){1'b0}}, pop};
+    assign queue_head = queue[read_pointer];
+    assign pop        = occupied[read_pointer] && !read_here;
+    assign write_here = pop && queue_head.valid;
 
     // The pending decision may still append here
-    assign bank_room[bank] = queue_count + {{$clog2(LINK_DEPTH){1'b0}}, joined} < LINK_DEPTH[$clog2(LINK_DEPTH):0];
-
-    // An append supersedes a queued word for the same slot, so at most one
-    // valid entry matches any address and the forward needs no age order.
-    always_comb begin
-      for (int position = 0; position < LINK_DEPTH; position++) begin
-        if (pop && position + 1 < LINK_DEPTH) begin
-          queue_new[position] = queue[(position + 1) % LINK_DEPTH];
-        end else begin
-          queue_new[position] = queue[position];
-        end
-        if (push && queue_new[position].address == append_slot[8:1]) begin
-          queue_new[position].valid = 1'b0;
-        end
-        if (push && kept_count == position[$clog2(LINK_DEPTH):0]) begin
-          queue_new[position] = '{valid: 1'b1, address: append_slot[8:1], entry: decision.entry};
-        end
-      end
-    end
+    assign bank_room[bank] = queue_count + {{POINTER_WIDTH{1'b0}}, joined} < LINK_DEPTH[$clog2(LINK_DEPTH):0];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        queue_count <= '0;
+        queue_count   <= '0;
+        write_pointer <= '0;
+        read_pointer  <= '0;
+        occupied      <= '0;
       end else begin
-        queue_count <= kept_count + {{$clog2(LINK_DEPTH){1'b0}}, push};
+        queue_count <= queue_count + {{POINTER_WIDTH{1'b0}}, push} - {{POINTER_WIDTH{1'b0}}, pop};
+        if (push) begin
+          write_pointer <= write_pointer + 1'b1;
+        end
+        if (pop) begin
+          read_pointer <= read_pointer + 1'b1;
+        end
+        for (int position = 0; position < LINK_DEPTH; position++) begin
+          if (push && write_pointer == position[POINTER_WIDTH-1:0]) begin
+            occupied[position] <= 1'b1;
+          end else if (pop && read_pointer == position[POINTER_WIDTH-1:0]) begin
+            occupied[position] <= 1'b0;
+          end
+        end
       end
     end
 
+    // An append supersedes a queued word for the same slot, so at most one
+    // valid entry matches any address and the forward needs no age order.
     always_ff @(posedge clk) begin
-      if (push || pop) begin
-        queue <= queue_new;
+      for (int position = 0; position < LINK_DEPTH; position++) begin
+        if (push && write_pointer == position[POINTER_WIDTH-1:0]) begin
+          queue[position] <= '{valid: 1'b1, address: append_slot[8:1], entry: decision.entry};
+        end else if (push && queue[position].address == append_slot[8:1]) begin
+          queue[position].valid <= 1'b0;
+        end
       end
     end
 
-    assign queue_active[bank] = queue_count != '0;
+    assign queue_active[bank] = occupied != '0;
 
     for (genvar position = 0; position < LINK_DEPTH; position++) begin : g_hit
-      assign hits[position] = position < queue_count
+      assign hits[position] = occupied[position]
                            && queue[position].valid
                            && queue[position].address == read_slot_q[8:1];
     end
@@ -357,8 +376,8 @@ module context_tracker
       .clk          (clk),
       .enable       (read_here || write_here),
       .write_enable (write_here),
-      .address      (read_here ? link_read_slot[8:1] : queue[0].address),
-      .write_data   ({14'd0, queue[0].entry}),
+      .address      (read_here ? link_read_slot[8:1] : queue_head.address),
+      .write_data   ({14'd0, queue_head.entry}),
       .read_data    (bank_word[bank])
     );
   end

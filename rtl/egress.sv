@@ -54,12 +54,11 @@ module egress
   output logic [CONTEXT_WIDTH-1:0] issued_context
 );
 
-  localparam int PASS_DEPTH   = 8;
-  localparam int PASS_DATA    = 4;
+  localparam int PASS_DEPTH   = 4;
+  localparam int PASS_DATA    = 2;
   localparam int ORDER_DEPTH  = 8;
-  localparam int ABORT_SLOTS  = 16;
-  localparam int B_DEPTH      = 4;
-  localparam int ID_WIDTH     = 8;
+  localparam int ABORT_SLOTS  = 4;
+  localparam int ID_WIDTH     = 4;
 
   typedef struct packed {
     logic [7:0]          id;
@@ -75,7 +74,7 @@ module egress
   issue_t                        pass_head;
   logic                          pass_pop;
   logic [$clog2(PASS_DEPTH):0]   pass_count;
-  logic [3:0]                    drained;
+  logic [2:0]                    drained;
   logic                          pass_data_full;
   logic [$clog2(PASS_DATA):0]    pass_data_count;
   logic                          pass_data_valid;
@@ -138,7 +137,7 @@ module egress
 
   // A pass abort issues only after its last W beat has been drained
   assign pass_ready = pass_valid
-                   && (pass_head.aborted ? (drained != 4'd0 && abort_room)
+                   && (pass_head.aborted ? (drained != 3'd0 && abort_room)
                                        : (aw_room && order_room && !id_full[pass_head.aw.id]));
   assign release_ready = release_valid
                       && (release_head.aborted ? abort_room
@@ -159,7 +158,7 @@ module egress
     if (rst) begin
       prefer_release <= 1'b0;
       pass_issued    <= '0;
-      drained        <= 4'd0;
+      drained        <= 3'd0;
     end else begin
       if (issue_pass || issue_release) begin
         prefer_release <= issue_pass;
@@ -168,14 +167,14 @@ module egress
         pass_issued <= pass_issued + 1'b1;
       end
       drained <= drained
-               + {3'd0, pass_abort_drained}
-               - {3'd0, issue_pass && pass_head.aborted};
+               + {2'd0, pass_abort_drained}
+               - {2'd0, issue_pass && pass_head.aborted};
     end
   end
 
   register_slice #(
     .WIDTH      ($bits(aw_t) + 28),
-    .RESET_DATA (1'b1)
+    .RESET_BITS ($bits(aw_t) + 28)
   ) u_aw_out (
     .clk       (clk),
     .rst       (rst),
@@ -200,7 +199,6 @@ module egress
   logic  source_valid;
   beat_t source_beat;
   logic  w_push;
-  beat_t w_out;
 
   assign order_full = order_count == ORDER_DEPTH[$clog2(ORDER_DEPTH):0];
   assign order_room = !order_full;
@@ -227,8 +225,10 @@ module egress
   assign pass_data_pop    = w_push && !order_release;
   assign release_beat_pop = w_push && order_release;
 
+  // Only WLAST among the W payload is cleared by the reset
   register_slice #(
-    .WIDTH ($bits(beat_t))
+    .WIDTH      ($bits(beat_t)),
+    .RESET_BITS (1)
   ) u_w_out (
     .clk       (clk),
     .rst       (rst),
@@ -237,12 +237,8 @@ module egress
     .in_data   (source_beat),
     .out_valid (m_axi_wvalid),
     .out_ready (m_axi_wready),
-    .out_data  (w_out)
+    .out_data  (m_axi_w)
   );
-
-  assign m_axi_w.data   = w_out.data;
-  assign m_axi_w.strobe = w_out.strobe;
-  assign m_axi_w.last   = m_axi_wvalid && w_out.last;
 
   // --------------------------------------------------------------------------
   // Writes outstanding at the NoC, per AWID
@@ -254,12 +250,18 @@ module egress
   logic [255:0][ID_WIDTH-1:0]    outstanding;
   logic [ID_WIDTH-1:0]           abort_copy;
 
+  logic [255:0] id_up;
+  logic [255:0] id_down;
+
+  assign id_up   = {255'd0, aw_push} << chosen.aw.id;
+  assign id_down = {255'd0, noc_push} << noc_head.id;
+
   for (genvar id = 0; id < 256; id++) begin : g_id
     logic count_up;
     logic count_down;
 
-    assign count_up    = aw_push && chosen.aw.id == id;
-    assign count_down  = noc_push && noc_head.id == id;
+    assign count_up    = id_up[id];
+    assign count_down  = id_down[id];
     assign id_full[id] = outstanding[id] == '1;
 
     always_ff @(posedge clk) begin
@@ -285,12 +287,8 @@ module egress
   logic                   zero_found;
   logic [$clog2(ABORT_SLOTS)-1:0] zero_index;
   logic                   b_room;
-  logic                   b_full;
-  logic [$clog2(B_DEPTH):0] b_count;
   logic                   b_push;
   response_t              b_push_data;
-  logic                   b_valid;
-  response_t              b_head;
   logic [ABORT_SLOTS-1:0] next_valid;
   abort_t                 next_entry [ABORT_SLOTS];
   abort_t                 counted_entry [ABORT_SLOTS];
@@ -313,8 +311,6 @@ module egress
   );
 
   // A zero-count abort goes first, so a NoC response never passes it
-  assign b_full   = b_count == B_DEPTH[$clog2(B_DEPTH):0];
-  assign b_room   = !b_full;
   assign noc_push = noc_valid && !zero_found && b_room;
 
   always_comb begin
@@ -398,28 +394,24 @@ module egress
     .out_data  (noc_head)
   );
 
-  fifo #(
-    .WIDTH ($bits(response_t)),
-    .DEPTH (B_DEPTH)
+  register_slice #(
+    .WIDTH      ($bits(response_t)),
+    .RESET_BITS ($bits(response_t))
   ) u_b (
     .clk       (clk),
     .rst       (rst),
-    .scan_en   (scan_en),
-    .push      (b_push),
-    .push_data (b_push_data),
-    .pop       (s_axi_bvalid && s_axi_bready),
-    .pop_data  (b_head),
-    .not_empty (b_valid),
-    .count     (b_count)
+    .in_valid  (b_push),
+    .in_ready  (b_room),
+    .in_data   (b_push_data),
+    .out_valid (s_axi_bvalid),
+    .out_ready (s_axi_bready),
+    .out_data  (s_axi_b)
   );
-
-  assign s_axi_bvalid = b_valid && !rst;
-  assign s_axi_b      = b_valid ? b_head : '0;
 
   assign busy = pass_push
              || pass_valid
              || pass_abort_drained
-             || drained != 4'd0
+             || drained != 3'd0
              || pass_beat_valid
              || pass_data_valid
              || release_valid
@@ -430,6 +422,6 @@ module egress
              || m_axi_bvalid
              || noc_valid
              || abort_valid != '0
-             || b_valid;
+             || s_axi_bvalid;
 
 endmodule

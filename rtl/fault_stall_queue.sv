@@ -127,8 +127,12 @@ module fault_stall_queue #(
   logic release_rst;
   logic page_rst;
   logic egress_rst;
+  logic settle;
 
+  // The gates stay open one cycle past the unit resets, so that the ready
+  // flops of the port slices are set without waiting for traffic.
   always_ff @(posedge core_clk) begin
+    settle      <= ingress_rst;
     ingress_rst <= core_rst;
     buffer_rst  <= core_rst;
     tracker_rst <= core_rst;
@@ -156,94 +160,49 @@ module fault_stall_queue #(
 
   clock_gate u_ingress_gate (
     .clk         (core_clk),
-    .enable      (ingress_busy || ingress_rst),
+    .enable      (ingress_busy || ingress_rst || settle),
     .test_enable (scan_en),
     .gclk        (ingress_clk)
   );
 
   clock_gate u_buffer_gate (
     .clk         (core_clk),
-    .enable      (buffer_busy || buffer_rst),
+    .enable      (buffer_busy || buffer_rst || settle),
     .test_enable (scan_en),
     .gclk        (buffer_clk)
   );
 
   clock_gate u_tracker_gate (
     .clk         (core_clk),
-    .enable      (tracker_busy || tracker_rst),
+    .enable      (tracker_busy || tracker_rst || settle),
     .test_enable (scan_en),
     .gclk        (tracker_clk)
   );
 
   clock_gate u_release_gate (
     .clk         (core_clk),
-    .enable      (release_busy || release_rst),
+    .enable      (release_busy || release_rst || settle),
     .test_enable (scan_en),
     .gclk        (release_clk)
   );
 
   clock_gate u_page_gate (
     .clk         (core_clk),
-    .enable      (page_busy || page_rst),
+    .enable      (page_busy || page_rst || settle),
     .test_enable (scan_en),
     .gclk        (page_clk)
   );
 
   clock_gate u_egress_gate (
     .clk         (core_clk),
-    .enable      (egress_busy || egress_rst),
+    .enable      (egress_busy || egress_rst || settle),
     .test_enable (scan_en),
     .gclk        (egress_clk)
   );
 
   // --------------------------------------------------------------------------
-  // Port handshakes, closed while the core reset is asserted
+  // Constant and scan outputs
   // --------------------------------------------------------------------------
-
-  logic      open_ports;
-  logic      aw_in_valid;
-  logic      aw_in_ready;
-  logic      w_in_valid;
-  logic      w_in_ready;
-  logic      b_out_valid;
-  logic      b_out_ready;
-  logic      aw_out_valid;
-  logic      aw_out_ready;
-  logic      w_out_valid;
-  logic      w_out_ready;
-  logic      b_in_valid;
-  logic      b_in_ready;
-  logic      tlb_out_valid;
-  logic      tlb_out_ready;
-  logic      tlb_in_valid;
-  logic      tlb_in_ready;
-  logic      page_out_valid;
-  logic      page_out_ready;
-  logic      page_in_valid;
-  logic      page_in_ready;
-
-  assign open_ports = !core_rst;
-
-  assign aw_in_valid    = s_axi_awvalid && open_ports;
-  assign s_axi_awready  = aw_in_ready && open_ports;
-  assign w_in_valid     = s_axi_wvalid && open_ports;
-  assign s_axi_wready   = w_in_ready && open_ports;
-  assign s_axi_bvalid   = b_out_valid && open_ports;
-  assign b_out_ready    = s_axi_bready && open_ports;
-  assign m_axi_awvalid  = aw_out_valid && open_ports;
-  assign aw_out_ready   = m_axi_awready && open_ports;
-  assign m_axi_wvalid   = w_out_valid && open_ports;
-  assign w_out_ready    = m_axi_wready && open_ports;
-  assign b_in_valid     = m_axi_bvalid && open_ports;
-  assign m_axi_bready   = b_in_ready && open_ports;
-  assign tlb_req_valid  = tlb_out_valid && open_ports;
-  assign tlb_out_ready  = tlb_req_ready && open_ports;
-  assign tlb_in_valid   = tlb_rsp_valid && open_ports;
-  assign tlb_rsp_ready  = tlb_in_ready && open_ports;
-  assign page_req_valid = page_out_valid && open_ports;
-  assign page_out_ready = page_req_ready && open_ports;
-  assign page_in_valid  = page_rsp_valid && open_ports;
-  assign page_rsp_ready = page_in_ready && open_ports;
 
   assign page_req_last  = 1'b1;
   assign page_req_read  = 1'b0;
@@ -379,19 +338,19 @@ module fault_stall_queue #(
     .scan_en                (scan_en),
     .busy                   (ingress_busy),
     .deciding               (deciding),
-    .s_axi_awvalid          (aw_in_valid),
-    .s_axi_awready          (aw_in_ready),
+    .s_axi_awvalid          (s_axi_awvalid),
+    .s_axi_awready          (s_axi_awready),
     .s_axi_aw               (s_axi_aw),
     .s_axi_awuser           (s_axi_awuser),
-    .s_axi_wvalid           (w_in_valid),
-    .s_axi_wready           (w_in_ready),
+    .s_axi_wvalid           (s_axi_wvalid),
+    .s_axi_wready           (s_axi_wready),
     .s_axi_w                (s_axi_w),
-    .tlb_req_valid          (tlb_out_valid),
-    .tlb_req_ready          (tlb_out_ready),
+    .tlb_req_valid          (tlb_req_valid),
+    .tlb_req_ready          (tlb_req_ready),
     .tlb_req_page           (tlb_req_page),
     .tlb_req_user           (tlb_req_user),
-    .tlb_rsp_valid          (tlb_in_valid),
-    .tlb_rsp_ready          (tlb_in_ready),
+    .tlb_rsp_valid          (tlb_rsp_valid),
+    .tlb_rsp_ready          (tlb_rsp_ready),
     .tlb_rsp_stream         (tlb_rsp_stream),
     .tlb_rsp_pasid          (tlb_rsp_pasid),
     .tlb_rsp_fault          (tlb_rsp_fault),
@@ -511,6 +470,7 @@ module fault_stall_queue #(
   logic [MARK_WIDTH-1:0]    pass_issued;
   logic                     member_done;
   logic [7:0]               member_group;
+  logic [8:0]               member_slot;
   logic                     release_valid;
   issue_t                   release_head;
   logic [CONTEXT_WIDTH-1:0] release_context;
@@ -593,6 +553,7 @@ module fault_stall_queue #(
     .slot_free_index     (slot_free_index),
     .member_done         (member_done),
     .member_group        (member_group),
+    .member_slot         (member_slot),
     .release_valid       (release_valid),
     .release_head        (release_head),
     .release_context     (release_context),
@@ -612,14 +573,14 @@ module fault_stall_queue #(
     .scan_en         (scan_en),
     .busy            (page_busy),
     .deciding        (deciding),
-    .page_req_valid  (page_out_valid),
-    .page_req_ready  (page_out_ready),
+    .page_req_valid  (page_req_valid),
+    .page_req_ready  (page_req_ready),
     .page_req_page   (page_req_page),
     .page_req_group  (page_req_group),
     .page_req_pasid  (page_req_pasid),
     .page_req_stream (page_req_stream),
-    .page_rsp_valid  (page_in_valid),
-    .page_rsp_ready  (page_in_ready),
+    .page_rsp_valid  (page_rsp_valid),
+    .page_rsp_ready  (page_rsp_ready),
     .page_rsp_group  (page_rsp_group),
     .page_rsp_code   (page_rsp_code),
     .page_rsp_stream (page_rsp_stream),
@@ -635,6 +596,7 @@ module fault_stall_queue #(
     .decision        (decision),
     .member_done     (member_done),
     .member_group    (member_group),
+    .member_slot     (member_slot),
     .group_answered  (group_answered),
     .group_success   (group_success),
     .answer_valid    (answer_valid),
@@ -675,18 +637,18 @@ module fault_stall_queue #(
     .rst                (egress_rst),
     .scan_en            (scan_en),
     .busy               (egress_busy),
-    .m_axi_awvalid      (aw_out_valid),
-    .m_axi_awready      (aw_out_ready),
+    .m_axi_awvalid      (m_axi_awvalid),
+    .m_axi_awready      (m_axi_awready),
     .m_axi_aw           (m_axi_aw),
     .m_axi_awuser       (m_axi_awuser),
-    .m_axi_wvalid       (w_out_valid),
-    .m_axi_wready       (w_out_ready),
+    .m_axi_wvalid       (m_axi_wvalid),
+    .m_axi_wready       (m_axi_wready),
     .m_axi_w            (m_axi_w),
-    .m_axi_bvalid       (b_in_valid),
-    .m_axi_bready       (b_in_ready),
+    .m_axi_bvalid       (m_axi_bvalid),
+    .m_axi_bready       (m_axi_bready),
     .m_axi_b            (m_axi_b),
-    .s_axi_bvalid       (b_out_valid),
-    .s_axi_bready       (b_out_ready),
+    .s_axi_bvalid       (s_axi_bvalid),
+    .s_axi_bready       (s_axi_bready),
     .s_axi_b            (s_axi_b),
     .decision           (decision),
     .pass_queue_room    (pass_queue_room),

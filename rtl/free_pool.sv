@@ -21,6 +21,7 @@ module free_pool #(
   logic [INDEX_WIDTH-1:0] candidate;
   logic                   refill;
   logic [1:0]             prefetch_count;
+  logic [SIZE-1:0]        taken_mask;
   logic [INDEX_WIDTH-1:0] prefetch [2];
 
   // Lowest free entry
@@ -37,17 +38,13 @@ module free_pool #(
   assign refill         = candidate_valid && prefetch_count != 2'd2;
   assign refill_pending = refill;
 
+  assign taken_mask = {{(SIZE-1){1'b0}}, refill} << candidate;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_mask <= '1;
     end else begin
-      for (int position = 0; position < SIZE; position++) begin
-        if (release_mask[position]) begin
-          free_mask[position] <= 1'b1;
-        end else if (refill && candidate == position[INDEX_WIDTH-1:0]) begin
-          free_mask[position] <= 1'b0;
-        end
-      end
+      free_mask <= (free_mask & ~taken_mask) | release_mask;
     end
   end
 

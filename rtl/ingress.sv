@@ -88,7 +88,7 @@ module ingress
   output logic [8:0]               park_abort_slot
 );
 
-  localparam int AW_DEPTH    = 8;
+  localparam int AW_DEPTH    = 4;
   localparam int ROUTE_DEPTH = 8;
 
   typedef enum logic [1:0] {
@@ -160,7 +160,7 @@ module ingress
 
   register_slice #(
     .WIDTH      (52),
-    .RESET_DATA (1'b1)
+    .RESET_BITS (52)
   ) u_tlb_request (
     .clk       (clk),
     .rst       (rst),
@@ -220,19 +220,16 @@ module ingress
   logic                     decide_valid;
   pending_t                 decide_write;
   translation_t             decide_translation;
-  logic                     decide_found;
+  logic                     decide_live;
   logic [CONTEXT_WIDTH-1:0] decide_context;
-  logic [19:0]              decide_pasid;
+  logic                     decide_pasid_match;
   logic [1:0]               decide_pointer;
+  logic                     decide_stall;
   logic                     decided;
 
-  logic                     bypass_hit;
-  logic                     live_bypass;
-  logic                     live_lookup;
+  logic                     follows;
   logic                     live;
   logic                     pasid_match;
-  logic [CONTEXT_WIDTH-1:0] live_context;
-  logic [1:0]               live_pointer;
   logic                     stall_on;
   logic                     abort_kind;
   kind_t                    kind;
@@ -248,13 +245,6 @@ module ingress
   logic                     route_room;
   logic [MARK_WIDTH-1:0]    pass_count;
 
-  // The decision one cycle earlier, which the lookup could not see yet
-  logic                     bypass_valid;
-  logic [7:0]               bypass_stream;
-  logic [CONTEXT_WIDTH-1:0] bypass_context;
-  logic [19:0]              bypass_pasid;
-  logic [1:0]               bypass_pointer;
-
   assign decide_free = !decide_valid || decided;
   assign deciding    = decide_valid;
 
@@ -266,23 +256,28 @@ module ingress
     end
   end
 
+  // The lookup cannot see a write parked in this same cycle, so a write of
+  // that stream takes its context, PASID and bank pointer from the decision.
+  assign follows = decided && parked && decide_translation.stream == translation.stream;
+
   always_ff @(posedge clk) begin
     if (pending_pop) begin
       decide_write       <= pending_head;
       decide_translation <= translation;
-      decide_found       <= lookup_found;
-      decide_context     <= lookup_context;
-      decide_pasid       <= lookup_pasid;
-      decide_pointer     <= lookup_bank_pointer;
-      bypass_stream      <= decide_translation.stream;
-      bypass_context     <= park_context;
-      bypass_pasid       <= decide_translation.pasid;
-      bypass_pointer     <= park_bank_pointer;
+      decide_live        <= follows || lookup_found;
+      decide_context     <= follows ? park_context : lookup_context;
+      decide_pasid_match <= follows ? decide_translation.pasid == translation.pasid
+                                    : lookup_pasid == translation.pasid;
+      decide_pointer     <= follows ? park_bank_pointer : lookup_bank_pointer;
     end
-    if (rst) begin
-      bypass_valid <= 1'b0;
-    end else if (pending_pop) begin
-      bypass_valid <= decided && parked;
+  end
+
+  // The stall enable is sampled every cycle, so a held write sees a change
+  always_ff @(posedge clk) begin
+    if (pending_pop) begin
+      decide_stall <= stall_enable[translation.stream];
+    end else begin
+      decide_stall <= stall_enable[decide_translation.stream];
     end
   end
 
@@ -290,16 +285,11 @@ module ingress
   // Decision
   // --------------------------------------------------------------------------
 
+  // A context seen by the lookup may have freed since
+  assign live        = decide_live && context_live[decide_context];
+  assign pasid_match = decide_pasid_match;
 
-  assign bypass_hit   = bypass_valid && bypass_stream == decide_translation.stream;
-  assign live_bypass  = context_live[bypass_context];
-  assign live_lookup  = decide_found && context_live[decide_context];
-  assign live         = bypass_hit ? live_bypass : live_lookup;
-  assign live_context = bypass_hit ? bypass_context : decide_context;
-  assign live_pointer = bypass_hit ? bypass_pointer : decide_pointer;
-  assign pasid_match  = (bypass_hit ? bypass_pasid : decide_pasid) == decide_translation.pasid;
-
-  assign stall_on   = stall_enable[decide_translation.stream];
+  assign stall_on   = decide_stall;
   assign abort_kind = !decide_write.supported || (decide_translation.fault && !stall_on);
 
   always_comb begin
@@ -317,7 +307,7 @@ module ingress
   assign need_group   = kind == KIND_PARK && !join_hit;
 
   // Bank: the stream's pointer first, then the banks after it
-  assign start_bank = live ? live_pointer : global_pointer;
+  assign start_bank = live ? decide_pointer : global_pointer;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_ok
     assign bank_ok[bank] = slot_available[bank] && bank_queue_room[bank] && tag_queue_room[bank % 2];
@@ -354,7 +344,7 @@ module ingress
   assign allocate          = decided && need_context;
   assign open_group        = decided && need_group;
   assign park              = decided && parked;
-  assign park_context      = need_context ? free_context : live_context;
+  assign park_context      = need_context ? free_context : decide_context;
   assign park_bank_pointer = chosen_bank + 2'd1;
   assign allocate_stream   = decide_translation.stream;
   assign allocate_pasid    = decide_translation.pasid;

@@ -42,6 +42,7 @@ module page_request_unit
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   member_done,
   input  logic [7:0]             member_group,
+  input  logic [8:0]             member_slot,
 
   // Group state
   output logic [GROUP_COUNT-1:0] group_answered,
@@ -155,9 +156,13 @@ module page_request_unit
   logic [GROUP_COUNT-1:0]       group_in_use;
   logic [GROUP_COUNT-1:0]       group_generation;
   logic [GROUP_COUNT-1:0]       group_release;
-  logic [GROUP_COUNT-1:0][COUNT_WIDTH-1:0] member_count;
+  logic [GROUP_COUNT-1:0][8:0]  last_member;
+  logic [GROUP_COUNT-1:0]       event_decoded;
+  logic [GROUP_COUNT-1:0]       answer_decoded;
   logic                         refill_pending;
   logic                         response_success;
+  logic                         last_left;
+  logic [7:0]                   last_left_group;
 
   free_pool #(
     .SIZE (GROUP_COUNT)
@@ -171,43 +176,71 @@ module page_request_unit
     .refill_pending (refill_pending)
   );
 
-  // A number is free once its group is answered and its last member has left
+  // The members of a group are writes of one stream, picked in stream
+  // order and only after the answer, so the group is done when the write
+  // that joined it last has left. A number is then free again.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_left <= 1'b0;
+    end else begin
+      last_left <= member_done && last_member[member_group] == member_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (member_done) begin
+      last_left_group <= member_group;
+    end
+  end
+
+  assign event_decoded  = {{(GROUP_COUNT-1){1'b0}}, opened || joined} << event_group;
+  assign answer_decoded = {{(GROUP_COUNT-1){1'b0}}, response_apply} << response_group;
+  assign group_release  = {{(GROUP_COUNT-1){1'b0}}, last_left} << last_left_group;
+
+  // Each group has its own clock gate, so its 13 flops need no hold muxes
   for (genvar group = 0; group < GROUP_COUNT; group++) begin : g_group
-    logic open_here;
-    logic join_here;
-    logic leave_here;
+    logic       group_clk;
+    logic       in_use;
+    logic       answered;
+    logic       success;
+    logic       generation;
+    logic [8:0] last_slot;
 
-    assign open_here            = opened && event_group == group;
-    assign join_here            = joined && event_group == group;
-    assign leave_here           = member_done && member_group == group;
-    assign group_release[group] = group_in_use[group] && group_answered[group] && member_count[group] == '0;
+    assign group_in_use[group]     = in_use;
+    assign group_answered[group]   = answered;
+    assign group_success[group]    = success;
+    assign group_generation[group] = generation;
+    assign last_member[group]      = last_slot;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst || event_decoded[group] || answer_decoded[group] || group_release[group]),
+      .test_enable (scan_en),
+      .gclk        (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
       if (rst) begin
-        group_in_use[group]     <= 1'b0;
-        group_answered[group]   <= 1'b0;
-        group_success[group]    <= 1'b0;
-        group_generation[group] <= 1'b0;
-      end else if (open_here) begin
-        group_in_use[group]     <= 1'b1;
-        group_answered[group]   <= 1'b0;
-        group_success[group]    <= 1'b0;
-        group_generation[group] <= !group_generation[group];
+        in_use     <= 1'b0;
+        answered   <= 1'b0;
+        success    <= 1'b0;
+        generation <= 1'b0;
+      end else if (event_decoded[group] && opened) begin
+        in_use     <= 1'b1;
+        answered   <= 1'b0;
+        success    <= 1'b0;
+        generation <= !generation;
       end else if (group_release[group]) begin
-        group_in_use[group] <= 1'b0;
-      end else if (response_apply && response_group == group) begin
-        group_answered[group] <= 1'b1;
-        group_success[group]  <= response_success;
+        in_use <= 1'b0;
+      end else if (answer_decoded[group]) begin
+        answered <= 1'b1;
+        success  <= response_success;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        member_count[group] <= '0;
-      end else if (open_here || join_here || leave_here) begin
-        member_count[group] <= member_count[group]
-                             + {{(COUNT_WIDTH-1){1'b0}}, open_here || join_here}
-                             - {{(COUNT_WIDTH-1){1'b0}}, leave_here};
+    always_ff @(posedge group_clk) begin
+      if (event_decoded[group]) begin
+        last_slot <= decision.entry.slot;
       end
     end
   end
@@ -215,7 +248,7 @@ module page_request_unit
   always_ff @(posedge clk) begin
     if (rst) begin
       groups_in_use <= 9'd0;
-    end else if (opened != (group_release != '0)) begin
+    end else if (opened != last_left) begin
       groups_in_use <= opened ? groups_in_use + 9'd1 : groups_in_use - 9'd1;
     end
   end
@@ -231,17 +264,16 @@ module page_request_unit
   logic [$clog2(REQUEST_DEPTH):0] request_count;
   logic           request_read_valid;
   logic [8:0]     request_read_group;
-  logic           out_valid;
-  logic [1:0]     out_count;
-  request_word_t  out_head;
-  logic           out_pop;
+  logic           out_ready;
 
   assign table_write         = opened;
   assign table_read_response = response_valid && !table_write;
+  // One request read at a time, so the output slice always has room for it
   assign table_read_request  = request_valid
                             && !table_write
                             && !table_read_response
-                            && out_count + {1'b0, request_read_valid} < 2'd2;
+                            && !request_read_valid
+                            && out_ready;
   assign table_write_data    = '{pasid: decision.pasid, stream: decision.stream, page: decision.aw.addr[47:12]};
 
   always_comb begin
@@ -298,28 +330,19 @@ module page_request_unit
     end
   end
 
-  fifo #(
-    .WIDTH ($bits(request_word_t)),
-    .DEPTH (2)
+  register_slice #(
+    .WIDTH      ($bits(request_word_t)),
+    .RESET_BITS ($bits(request_word_t))
   ) u_request_out (
     .clk       (clk),
     .rst       (rst),
-    .scan_en   (scan_en),
-    .push      (request_read_valid),
-    .push_data ({table_read_data.page, request_read_group, table_read_data.pasid, table_read_data.stream}),
-    .pop       (out_pop),
-    .pop_data  (out_head),
-    .not_empty (out_valid),
-    .count     (out_count)
+    .in_valid  (request_read_valid),
+    .in_ready  (out_ready),
+    .in_data   ({table_read_data.page, request_read_group, table_read_data.pasid, table_read_data.stream}),
+    .out_valid (page_req_valid),
+    .out_ready (page_req_ready),
+    .out_data  ({page_req_page, page_req_group, page_req_pasid, page_req_stream})
   );
-
-  // Payload is zero while no request is offered, so no unknown leaves the port
-  assign page_req_valid  = out_valid && !rst;
-  assign out_pop         = page_req_valid && page_req_ready;
-  assign page_req_page   = out_valid ? out_head.page : 36'd0;
-  assign page_req_group  = out_valid ? out_head.group : 9'd0;
-  assign page_req_pasid  = out_valid ? out_head.pasid : 20'd0;
-  assign page_req_stream = out_valid ? out_head.stream : 8'd0;
 
   // --------------------------------------------------------------------------
   // Page responses
@@ -390,12 +413,12 @@ module page_request_unit
              || check_valid
              || request_valid
              || request_read_valid
-             || out_valid
+             || page_req_valid
              || deciding
              || decision.valid
              || member_done
              || refill_pending
-             || group_release != '0
+             || last_left
              || answer_valid
              || rsp_dropped;
 

@@ -4,7 +4,7 @@
 
 module register_slice #(
   parameter int WIDTH      = 8,
-  parameter bit RESET_DATA = 1'b0
+  parameter int RESET_BITS = 0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -19,40 +19,57 @@ module register_slice #(
   logic             main_valid;
   logic [WIDTH-1:0] main_data;
   logic             spare_valid;
+  logic             spare_valid_new;
   logic [WIDTH-1:0] spare_data;
+  logic             ready;
   logic             accept;
   logic             main_load;
 
-  // Both ready and valid are held low through reset, so no transfer is
-  // taken while the logic behind the slice is still clearing.
-  assign in_ready  = !spare_valid && !rst;
-  assign out_valid = main_valid && !rst;
+  // Ready and valid come straight from flops, so a port slice meets its
+  // budget and stays closed until the reset has cleared it.
+  assign in_ready  = ready;
+  assign out_valid = main_valid;
   assign out_data  = main_data;
 
-  assign accept    = in_valid && in_ready;
-  assign main_load = !main_valid || out_ready;
+  assign accept          = in_valid && ready;
+  assign main_load       = !main_valid || out_ready;
+  assign spare_valid_new = !main_load && (spare_valid || accept);
 
   // Control
   always_ff @(posedge clk) begin
     if (rst) begin
       main_valid  <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (main_load) begin
-      main_valid  <= spare_valid || accept;
-      spare_valid <= 1'b0;
-    end else if (accept) begin
-      spare_valid <= 1'b1;
+      ready       <= 1'b0;
+    end else begin
+      if (main_load) begin
+        main_valid <= spare_valid || accept;
+      end
+      spare_valid <= spare_valid_new;
+      ready       <= !spare_valid_new;
     end
   end
 
-  // Data
-  always_ff @(posedge clk) begin
-    if (rst && RESET_DATA) begin
-      main_data <= '0;
-    end else if (main_load && spare_valid) begin
-      main_data <= spare_data;
-    end else if (main_load && accept) begin
-      main_data <= in_data;
+  // Data, with the low RESET_BITS bits cleared by the reset
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_main
+    if (bit_index < RESET_BITS) begin : g_reset
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          main_data[bit_index] <= 1'b0;
+        end else if (main_load && spare_valid) begin
+          main_data[bit_index] <= spare_data[bit_index];
+        end else if (main_load && accept) begin
+          main_data[bit_index] <= in_data[bit_index];
+        end
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        if (main_load && spare_valid) begin
+          main_data[bit_index] <= spare_data[bit_index];
+        end else if (main_load && accept) begin
+          main_data[bit_index] <= in_data[bit_index];
+        end
+      end
     end
   end
 

@@ -41,6 +41,7 @@ module release_engine
   output logic [1:0][8:0]          slot_free_index,
   output logic                     member_done,
   output logic [7:0]               member_group,
+  output logic [8:0]               member_slot,
 
   // Egress
   output logic                     release_valid,
@@ -55,7 +56,7 @@ module release_engine
   localparam int TAG_DEPTH     = 4;
   localparam int ISSUE_DEPTH   = 4;
   localparam int READ_DEPTH    = 4;
-  localparam int DATA_DEPTH    = 4;
+  localparam int DATA_DEPTH    = 2;
 
   typedef struct packed {
     logic [7:0] address;
@@ -77,7 +78,7 @@ module release_engine
   // --------------------------------------------------------------------------
 
   logic [N_CONTEXTS-1:0]    above;
-  logic [CONTEXT_WIDTH-1:0] pointer;
+  logic [N_CONTEXTS-1:0]    above_mask;
   logic                     above_found;
   logic [CONTEXT_WIDTH-1:0] above_index;
   logic                     any_found;
@@ -86,10 +87,9 @@ module release_engine
   logic                     pick_enable;
   logic                     pick;
 
-  logic [N_CONTEXTS-1:0] at_pointer;
-
-  assign at_pointer = {{(N_CONTEXTS-1){1'b0}}, 1'b1} << pointer;
-  assign above      = eligible & ~((at_pointer << 1) - {{(N_CONTEXTS-1){1'b0}}, 1'b1});
+  // The contexts above the last pick come first; the mask is kept in flops
+  // so the loop starts from a single AND.
+  assign above = eligible & above_mask;
 
   lowest_one #(
     .WIDTH (N_CONTEXTS)
@@ -116,9 +116,9 @@ module release_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer <= '0;
+      above_mask <= '1;
     end else if (pick) begin
-      pointer <= winner;
+      above_mask <= ~(({{(N_CONTEXTS-1){1'b0}}, 1'b1} << winner) - {{(N_CONTEXTS-1){1'b0}}, 1'b1}) & ~grant;
     end
   end
 
@@ -277,6 +277,7 @@ module release_engine
   assign read_push     = tag_valid && !tag_abort;
   assign member_done   = tag_valid && tag_member;
   assign member_group  = tag_group;
+  assign member_slot   = tag_slot;
 
   // An aborted write needs no data, so its slot frees after the tag read
   assign slot_free[0]       = tag_valid && tag_abort;
@@ -308,8 +309,10 @@ module release_engine
   logic [$clog2(DATA_DEPTH):0] data_count;
 
   assign last_beat  = beat == read_head.two_beats;
+  // A beat leaving for the egress this cycle frees its entry in time
   assign read_valid = read_valid_head
-                   && data_count + {{$clog2(DATA_DEPTH){1'b0}}, data_valid} < DATA_DEPTH[$clog2(DATA_DEPTH):0];
+                   && data_count + {{$clog2(DATA_DEPTH){1'b0}}, data_valid}
+                    < DATA_DEPTH[$clog2(DATA_DEPTH):0] + {{$clog2(DATA_DEPTH){1'b0}}, release_beat_pop};
   assign read_slot  = read_head.slot;
   assign read_beat  = beat;
   assign read_pop   = read_valid && last_beat;

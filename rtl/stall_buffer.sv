@@ -49,7 +49,7 @@ module stall_buffer
   output logic [8:0]            completion_slot
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
 
   // A bank takes a new write only with room for both of its beats
   localparam logic [$clog2(QUEUE_DEPTH):0] ROOM_LIMIT = QUEUE_DEPTH[$clog2(QUEUE_DEPTH):0] - 2'd2;
@@ -73,6 +73,7 @@ module stall_buffer
   logic [3:0][255:0]  bank_data;
   logic [3:0][31:0]   bank_strobe;
   logic [1:0]         read_bank;
+  logic [SLOT_COUNT-1:0] free_event;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic         read_here;
@@ -86,8 +87,7 @@ module stall_buffer
 
     // Free slots of the bank
     for (genvar index = 0; index < 128; index++) begin : g_release
-      assign bank_release[bank][index] = (slot_free[0] && slot_free_index[0] == {index[6:0], bank[1:0]})
-                                      || (slot_free[1] && slot_free_index[1] == {index[6:0], bank[1:0]});
+      assign bank_release[bank][index] = free_event[4*index + bank];
     end
 
     free_pool #(
@@ -179,7 +179,6 @@ module stall_buffer
   logic [SLOT_COUNT-1:0] pending;
   logic [SLOT_COUNT-1:0] tag_event;
   logic [SLOT_COUNT-1:0] data_event;
-  logic [SLOT_COUNT-1:0] free_event;
   logic [SLOT_COUNT-1:0] pending_set;
   logic [SLOT_COUNT-1:0] served;
   logic                  state_enable;
@@ -196,13 +195,29 @@ module stall_buffer
   logic [4:0]            chosen_bit;
   logic                  state_clk;
 
+  // Event decoders
+  logic [1:0][255:0]     tag_decoded;
+  logic [3:0][127:0]     data_decoded;
+  logic [SLOT_COUNT-1:0] drain_decoded;
+  logic [1:0][SLOT_COUNT-1:0] free_decoded;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_tag_decode
+    assign tag_decoded[bank] = {255'd0, tag_written[bank]} << tag_written_address[bank];
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_data_decode
+    assign data_decoded[bank] = {127'd0, data_written[bank]} << data_written_address[bank][7:1];
+  end
+
+  assign drain_decoded   = {511'd0, park_abort_drained} << park_abort_slot;
+  assign free_decoded[0] = {511'd0, slot_free[0]} << slot_free_index[0];
+  assign free_decoded[1] = {511'd0, slot_free[1]} << slot_free_index[1];
+  assign free_event      = free_decoded[0] | free_decoded[1];
+
   // Slot s keeps its tag in tag bank s[0] and its data in bank s[1:0]
   for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : g_slot_event
-    assign tag_event[slot]  = tag_written[slot % 2] && tag_written_address[slot % 2] == slot[8:1];
-    assign data_event[slot] = (data_written[slot % 4] && data_written_address[slot % 4][7:1] == slot[8:2])
-                           || (park_abort_drained && park_abort_slot == slot[8:0]);
-    assign free_event[slot] = (slot_free[0] && slot_free_index[0] == slot[8:0])
-                           || (slot_free[1] && slot_free_index[1] == slot[8:0]);
+    assign tag_event[slot]  = tag_decoded[slot % 2][slot / 2];
+    assign data_event[slot] = data_decoded[slot % 4][slot / 4] || drain_decoded[slot];
   end
 
   assign pending_set   = (tag_event & (data_done | data_event)) | (data_event & tag_done);
@@ -275,9 +290,7 @@ module stall_buffer
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  for (genvar slot = 0; slot < SLOT_COUNT; slot++) begin : g_served
-    assign served[slot] = completion_pick && {chosen_group, chosen_bit} == slot[8:0];
-  end
+  assign served = {511'd0, completion_pick} << {chosen_group, chosen_bit};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -301,17 +314,21 @@ module stall_buffer
   // Occupancy
   // --------------------------------------------------------------------------
 
-  logic [2:0] taken_count;
+  // A decision takes one slot at most, counted a cycle later
+  logic       taken;
   logic [1:0] freed_count;
 
-  assign taken_count = {2'b00, slot_take[0]} + {2'b00, slot_take[1]} + {2'b00, slot_take[2]} + {2'b00, slot_take[3]};
   assign freed_count = {1'b0, slot_free[0]} + {1'b0, slot_free[1]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      taken        <= 1'b0;
       slots_in_use <= 10'd0;
-    end else if (slot_take != 4'b0000 || slot_free != 2'b00) begin
-      slots_in_use <= slots_in_use + {7'd0, taken_count} - {8'd0, freed_count};
+    end else begin
+      taken <= slot_take != 4'b0000;
+      if (taken || slot_free != 2'b00) begin
+        slots_in_use <= slots_in_use + {9'd0, taken} - {8'd0, freed_count};
+      end
     end
   end
 
@@ -324,6 +341,7 @@ module stall_buffer
              || queue_valid != 4'b0000
              || refill_pending != 4'b0000
              || completion_pick
-             || completion_valid;
+             || completion_valid
+             || taken;
 
 endmodule

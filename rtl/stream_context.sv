@@ -10,6 +10,8 @@ module stream_context
   input  logic                   scan_en,
 
   // Decision cycle
+  input  logic                   deciding,
+  input  logic                   candidate,
   input  logic                   allocate,
   input  logic [7:0]             allocate_stream,
   input  logic [19:0]            allocate_pasid,
@@ -134,17 +136,16 @@ module stream_context
   logic   head_complete_new;
   logic   head_answered_new;
   logic   head_success_new;
-  logic   load_head;
   entry_t next_new;
   logic   next_complete_new;
   logic   next_answered_new;
   logic   next_success_new;
-  logic   load_next;
   logic   occupied_new;
   logic   ready_new;
 
+  // Head and next load in every clocked cycle; where the chain has no
+  // head or next, the value loaded is not used.
   always_comb begin
-    load_head         = 1'b1;
     head_new          = head;
     head_complete_new = head_complete_now;
     head_answered_new = head_answered_now;
@@ -159,13 +160,10 @@ module stream_context
       head_complete_new = 1'b0;
       head_answered_new = attach_answered;
       head_success_new  = attach_success;
-    end else if (count_zero || grant) begin
-      load_head = 1'b0;
     end
   end
 
   always_comb begin
-    load_next         = 1'b1;
     next_new          = upcoming;
     next_complete_new = upcoming_complete;
     next_answered_new = upcoming_answered;
@@ -175,8 +173,6 @@ module stream_context
       next_complete_new = 1'b0;
       next_answered_new = attach_answered;
       next_success_new  = attach_success;
-    end else if (grant || count_zero || count_one) begin
-      load_next = 1'b0;
     end
   end
 
@@ -195,7 +191,7 @@ module stream_context
 
   assign idle            = valid && count_zero && in_flight == '0;
   assign free_now        = dying && !attach;
-  assign mark_passed_new = !allocate && (mark_passed || pass_issued == mark);
+  assign mark_passed_new = valid && (mark_passed || pass_issued == mark);
 
   assign live         = valid && !free_now;
   assign match        = valid && stream == lookup_stream;
@@ -215,12 +211,14 @@ module stream_context
 
   // Housekeeping comes from flops only, for the tracker's coarse gate
   assign housekeeping  = link_pending_q || (valid && !mark_passed) || idle || dying;
+  // The gate opens on flop states only: a pick needs an eligible context,
+  // an issue a write in flight, and an allocation or bank update a pending
+  // decision on a valid context or on the next free one.
   assign enable        = rst || clock_request;
-  assign clock_request = allocate
-               || park
+  assign clock_request = (deciding && (valid || candidate))
                || attach
-               || grant
-               || issued
+               || eligible
+               || in_flight != '0
                || completion_head
                || completion_next
                || answer_head
@@ -259,7 +257,9 @@ module stream_context
   end
 
   always_ff @(posedge context_clk) begin
-    if (allocate) begin
+    // A free context follows the decision, so it holds the right values in
+    // the cycle it is allocated.
+    if (!valid) begin
       stream <= allocate_stream;
       pasid  <= allocate_pasid;
       mark   <= allocate_mark;
@@ -270,18 +270,14 @@ module stream_context
     if (attach) begin
       tail <= attach_entry.slot;
     end
-    if (load_head) begin
-      head          <= head_new;
-      head_complete <= head_complete_new;
-      head_answered <= head_answered_new;
-      head_success  <= head_success_new;
-    end
-    if (load_next) begin
-      next          <= next_new;
-      next_complete <= next_complete_new;
-      next_answered <= next_answered_new;
-      next_success  <= next_success_new;
-    end
+    head          <= head_new;
+    head_complete <= head_complete_new;
+    head_answered <= head_answered_new;
+    head_success  <= head_success_new;
+    next          <= next_new;
+    next_complete <= next_complete_new;
+    next_answered <= next_answered_new;
+    next_success  <= next_success_new;
   end
 
 endmodule
