@@ -1,0 +1,54 @@
+# ============================================================================
+# bench.mk : testbench build and runs in Verilator
+# ============================================================================
+
+BENCH_TOP      := fault_stall_queue_tb
+BENCH_DIR      := build/bench
+BENCH_THREADS  ?= 2
+CORE_PERIOD_NS ?= 0.8696
+
+BENCH_RTL    ?= $(filter %_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_MODELS := $(wildcard tb/models/*.sv)
+BENCH_FILES  := tb/bench_pkg.sv tb/axi_write_checker.sv tb/dma_master.sv tb/tlb_responder.sv \
+                tb/page_responder.sv tb/noc_slave.sv tb/register_requester.sv tb/reference_model.sv \
+                tb/fault_stall_queue_tb.sv
+
+# One entry a run, plusargs joined by ':'
+BENCH_RUNS := test=workload test=latency test=abort_order test=hazards test=groups test=limits \
+              test=registers test=reset_core test=reset_reg test=reset_both:verilator+rand+reset+2 \
+              test=random:seed=1 test=random:seed=2
+
+BENCH_BIN := $(BENCH_DIR)/verilator/bench
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --build-jobs $(BENCH_THREADS) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o bench \
+	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+# A run passes when its last line is BENCH PASS and nothing reported an
+# error. A run that hangs is stopped and fails.
+.PHONY: sim
+sim: $(BENCH_BIN)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr ':' ','); \
+	  log=$(BENCH_DIR)/$$name.log; \
+	  timeout 300 $(BENCH_BIN) +$$(echo $$run | sed 's/:/ +/g') +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	  last=$$(grep -v -e '^FIGURE ' -e '^SIGNOFF ' -e '^- ' -e '^ *$$' $$log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name: $$last"; \
+	    failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -1,0 +1,1922 @@
+// ============================================================================
+// fault_stall_queue_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module fault_stall_queue_tb;
+
+  import bench_pkg::*;
+
+  localparam real REG_PERIOD_NS     = 5.0;
+  localparam int  CORE_RESET_CYCLES = 16;
+  localparam int  REG_RESET_CYCLES  = 8;
+  localparam int  CORE_READY_EDGES  = 8;
+  localparam real WATCHDOG_NS       = 200000.0;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  core_period_ns = 0.0;
+  logic core_clk = 0;
+  logic reg_clk = 0;
+  logic core_rst_n = 0;
+  logic reg_rst_n = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 0.8696;
+    end
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [7:0]   s_axi_awid;
+  logic [47:0]  s_axi_awaddr;
+  logic [7:0]   s_axi_awlen;
+  logic [2:0]   s_axi_awsize;
+  logic [1:0]   s_axi_awburst;
+  logic [3:0]   s_axi_awcache;
+  logic [2:0]   s_axi_awprot;
+  logic [3:0]   s_axi_awqos;
+  logic [15:0]  s_axi_awuser;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [255:0] s_axi_wdata;
+  logic [31:0]  s_axi_wstrb;
+  logic         s_axi_wlast;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [7:0]   s_axi_bid;
+  logic [1:0]   s_axi_bresp;
+
+  logic         m_axi_awvalid;
+  logic         m_axi_awready;
+  logic [7:0]   m_axi_awid;
+  logic [47:0]  m_axi_awaddr;
+  logic [7:0]   m_axi_awlen;
+  logic [2:0]   m_axi_awsize;
+  logic [1:0]   m_axi_awburst;
+  logic [3:0]   m_axi_awcache;
+  logic [2:0]   m_axi_awprot;
+  logic [3:0]   m_axi_awqos;
+  logic [27:0]  m_axi_awuser;
+  logic         m_axi_wvalid;
+  logic         m_axi_wready;
+  logic [255:0] m_axi_wdata;
+  logic [31:0]  m_axi_wstrb;
+  logic         m_axi_wlast;
+  logic         m_axi_bvalid;
+  logic         m_axi_bready;
+  logic [7:0]   m_axi_bid;
+  logic [1:0]   m_axi_bresp;
+
+  logic         tlb_req_valid;
+  logic         tlb_req_ready;
+  logic [35:0]  tlb_req_page;
+  logic [15:0]  tlb_req_user;
+  logic         tlb_rsp_valid;
+  logic         tlb_rsp_ready;
+  logic [7:0]   tlb_rsp_stream;
+  logic [19:0]  tlb_rsp_pasid;
+  logic         tlb_rsp_fault;
+
+  logic         page_req_valid;
+  logic         page_req_ready;
+  logic [35:0]  page_req_page;
+  logic [8:0]   page_req_group;
+  logic         page_req_last;
+  logic         page_req_read;
+  logic         page_req_write;
+  logic [19:0]  page_req_pasid;
+  logic [7:0]   page_req_stream;
+  logic         page_rsp_valid;
+  logic         page_rsp_ready;
+  logic [8:0]   page_rsp_group;
+  logic [3:0]   page_rsp_code;
+  logic [7:0]   page_rsp_stream;
+  logic [19:0]  page_rsp_pasid;
+
+  logic         csr_req;
+  logic         csr_ack;
+  logic         csr_write;
+  logic [9:0]   csr_addr;
+  logic [31:0]  csr_wdata;
+  logic [31:0]  csr_rdata;
+
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  // ==========================================================================
+  // Bench models
+  // ==========================================================================
+
+  // outputs of the models, before the random start mux
+  logic         dma_awvalid;
+  logic [7:0]   dma_awid;
+  logic [47:0]  dma_awaddr;
+  logic [7:0]   dma_awlen;
+  logic [2:0]   dma_awsize;
+  logic [1:0]   dma_awburst;
+  logic [3:0]   dma_awcache;
+  logic [2:0]   dma_awprot;
+  logic [3:0]   dma_awqos;
+  logic [15:0]  dma_awuser;
+  logic         dma_wvalid;
+  logic [255:0] dma_wdata;
+  logic [31:0]  dma_wstrb;
+  logic         dma_wlast;
+  logic         dma_bready;
+  logic         noc_awready;
+  logic         noc_wready;
+  logic         noc_bvalid;
+  logic [7:0]   noc_bid;
+  logic [1:0]   noc_bresp;
+  logic         tlb_model_req_ready;
+  logic         tlb_model_rsp_valid;
+  logic [7:0]   tlb_model_rsp_stream;
+  logic [19:0]  tlb_model_rsp_pasid;
+  logic         tlb_model_rsp_fault;
+  logic         software_req_ready;
+  logic         software_rsp_valid;
+  logic [8:0]   software_rsp_group;
+  logic [3:0]   software_rsp_code;
+  logic [7:0]   software_rsp_stream;
+  logic [19:0]  software_rsp_pasid;
+  logic         requester_req;
+  logic         requester_write;
+  logic [9:0]   requester_addr;
+  logic [31:0]  requester_wdata;
+
+  // Before the random start every input is driven at random, with the
+  // models held in reset.
+  logic         scramble = 0;
+  logic [543:0] random_inputs = '0;
+  logic         models_rst_n;
+
+  assign models_rst_n = core_rst_n && !scramble;
+
+  assign {s_axi_awvalid, s_axi_awid, s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst, s_axi_awcache,
+          s_axi_awprot, s_axi_awqos, s_axi_awuser, s_axi_wvalid, s_axi_wdata, s_axi_wstrb, s_axi_wlast,
+          s_axi_bready, m_axi_awready, m_axi_wready, m_axi_bvalid, m_axi_bid, m_axi_bresp, tlb_req_ready,
+          tlb_rsp_valid, tlb_rsp_stream, tlb_rsp_pasid, tlb_rsp_fault, page_req_ready, page_rsp_valid,
+          page_rsp_group, page_rsp_code, page_rsp_stream, page_rsp_pasid, csr_req, csr_write, csr_addr,
+          csr_wdata, scan_en, scan_in} =
+    scramble ? random_inputs[535:0] :
+    {dma_awvalid, dma_awid, dma_awaddr, dma_awlen, dma_awsize, dma_awburst, dma_awcache, dma_awprot,
+     dma_awqos, dma_awuser, dma_wvalid, dma_wdata, dma_wstrb, dma_wlast, dma_bready, noc_awready, noc_wready,
+     noc_bvalid, noc_bid, noc_bresp, tlb_model_req_ready, tlb_model_rsp_valid, tlb_model_rsp_stream,
+     tlb_model_rsp_pasid, tlb_model_rsp_fault, software_req_ready, software_rsp_valid, software_rsp_group,
+     software_rsp_code, software_rsp_stream, software_rsp_pasid, requester_req, requester_write,
+     requester_addr, requester_wdata, 1'b0, 16'h0000};
+
+  always @(posedge core_clk) begin
+    if (scramble) begin
+      for (int word = 0; word < 17; word++) begin
+        random_inputs[word * 32 +: 32] <= $urandom;
+      end
+    end
+  end
+
+  dma_master dma (
+    .clk     (core_clk),
+    .rst_n   (models_rst_n),
+    .awvalid (dma_awvalid),
+    .awready (s_axi_awready),
+    .awid    (dma_awid),
+    .awaddr  (dma_awaddr),
+    .awlen   (dma_awlen),
+    .awsize  (dma_awsize),
+    .awburst (dma_awburst),
+    .awcache (dma_awcache),
+    .awprot  (dma_awprot),
+    .awqos   (dma_awqos),
+    .awuser  (dma_awuser),
+    .wvalid  (dma_wvalid),
+    .wready  (s_axi_wready),
+    .wdata   (dma_wdata),
+    .wstrb   (dma_wstrb),
+    .wlast   (dma_wlast),
+    .bvalid  (s_axi_bvalid),
+    .bready  (dma_bready),
+    .bid     (s_axi_bid),
+    .bresp   (s_axi_bresp)
+  );
+
+  tlb_responder tlb (
+    .clk        (core_clk),
+    .rst_n      (models_rst_n),
+    .req_valid  (tlb_req_valid),
+    .req_ready  (tlb_model_req_ready),
+    .req_page   (tlb_req_page),
+    .req_user   (tlb_req_user),
+    .rsp_valid  (tlb_model_rsp_valid),
+    .rsp_ready  (tlb_rsp_ready),
+    .rsp_stream (tlb_model_rsp_stream),
+    .rsp_pasid  (tlb_model_rsp_pasid),
+    .rsp_fault  (tlb_model_rsp_fault)
+  );
+
+  page_responder software (
+    .clk        (core_clk),
+    .rst_n      (models_rst_n),
+    .req_valid  (page_req_valid),
+    .req_ready  (software_req_ready),
+    .req_page   (page_req_page),
+    .req_group  (page_req_group),
+    .req_pasid  (page_req_pasid),
+    .req_stream (page_req_stream),
+    .rsp_valid  (software_rsp_valid),
+    .rsp_ready  (page_rsp_ready),
+    .rsp_group  (software_rsp_group),
+    .rsp_code   (software_rsp_code),
+    .rsp_stream (software_rsp_stream),
+    .rsp_pasid  (software_rsp_pasid)
+  );
+
+  noc_slave noc (
+    .clk     (core_clk),
+    .rst_n   (models_rst_n),
+    .awvalid (m_axi_awvalid),
+    .awready (noc_awready),
+    .awid    (m_axi_awid),
+    .awaddr  (m_axi_awaddr),
+    .wvalid  (m_axi_wvalid),
+    .wready  (noc_wready),
+    .wlast   (m_axi_wlast),
+    .bvalid  (noc_bvalid),
+    .bready  (m_axi_bready),
+    .bid     (noc_bid),
+    .bresp   (noc_bresp)
+  );
+
+  register_requester requester (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .req   (requester_req),
+    .ack   (csr_ack),
+    .write (requester_write),
+    .addr  (requester_addr),
+    .wdata (requester_wdata),
+    .rdata (csr_rdata)
+  );
+
+  // ==========================================================================
+  // Design, reference model and protocol checkers
+  // ==========================================================================
+
+  fault_stall_queue dut (.*);
+
+  reference_model model (.*);
+
+  logic started = 0;
+  logic axi_checking;
+
+  assign axi_checking = started && core_rst_n;
+
+  axi_write_checker #(
+    .SIDE    ("slave"),
+    .AW_BITS (97),
+    .W_BITS  (289)
+  ) slave_checker (
+    .clk        (core_clk),
+    .enable     (axi_checking),
+    .awvalid    (s_axi_awvalid),
+    .awready    (s_axi_awready),
+    .awid       (s_axi_awid),
+    .awlen      (s_axi_awlen),
+    .aw_payload ({s_axi_awid, s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst, s_axi_awcache,
+                  s_axi_awprot, s_axi_awqos, s_axi_awuser, s_axi_awvalid}),
+    .wvalid     (s_axi_wvalid),
+    .wready     (s_axi_wready),
+    .wlast      (s_axi_wlast),
+    .w_payload  ({s_axi_wdata, s_axi_wstrb, s_axi_wlast}),
+    .bvalid     (s_axi_bvalid),
+    .bready     (s_axi_bready),
+    .bid        (s_axi_bid),
+    .bresp      (s_axi_bresp)
+  );
+
+  axi_write_checker #(
+    .SIDE    ("master"),
+    .AW_BITS (109),
+    .W_BITS  (289)
+  ) master_checker (
+    .clk        (core_clk),
+    .enable     (axi_checking),
+    .awvalid    (m_axi_awvalid),
+    .awready    (m_axi_awready),
+    .awid       (m_axi_awid),
+    .awlen      (m_axi_awlen),
+    .aw_payload ({m_axi_awid, m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awcache,
+                  m_axi_awprot, m_axi_awqos, m_axi_awuser, m_axi_awvalid}),
+    .wvalid     (m_axi_wvalid),
+    .wready     (m_axi_wready),
+    .wlast      (m_axi_wlast),
+    .w_payload  ({m_axi_wdata, m_axi_wstrb, m_axi_wlast}),
+    .bvalid     (m_axi_bvalid),
+    .bready     (m_axi_bready),
+    .bid        (m_axi_bid),
+    .bresp      (m_axi_bresp)
+  );
+
+  // ==========================================================================
+  // Beat and activity counters
+  // ==========================================================================
+
+  int ingress_beats = 0;
+  int egress_beats = 0;
+  int ingress_addresses = 0;
+  int port_activity = 0;
+
+  always @(posedge core_clk) begin
+    if (s_axi_wvalid && s_axi_wready) begin
+      ingress_beats <= ingress_beats + 1;
+    end
+    if (m_axi_wvalid && m_axi_wready) begin
+      egress_beats <= egress_beats + 1;
+    end
+    if (s_axi_awvalid && s_axi_awready) begin
+      ingress_addresses <= ingress_addresses + 1;
+    end
+    if (s_axi_awvalid || s_axi_wvalid || s_axi_bvalid || m_axi_awvalid || m_axi_wvalid || m_axi_bvalid ||
+        tlb_req_valid || tlb_rsp_valid || page_req_valid || page_rsp_valid) begin
+      port_activity <= port_activity + 1;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  string test_name = "";
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("ERROR %0.3f ns: watchdog, test %s did not finish (%0d writes accepted, %0d answered, %0d queued)",
+             $realtime, test_name, model.accepted, model.completed, dma_queue.size());
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Stimulus and waits
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reg_cycles(int count);
+    repeat (count) @(posedge reg_clk);
+  endtask
+
+  // page number {stream, page}, 64-byte line within the page
+  function automatic logic [47:0] page_address(int stream, int page, int line = 0);
+    return {8'(stream), 28'(page), 6'(line), 6'd0};
+  endfunction
+
+  function automatic logic [19:0] pasid_of(int stream);
+    return 20'(stream * 4099 + 17);
+  endfunction
+
+  function automatic write_item make_write(int stream, bit fault, logic [47:0] addr, int len = 1, int id = -1);
+    write_item write;
+    write = new();
+    write.tag = next_tag++;
+    if (write.tag > 16'hFFFF) begin
+      fail("bench: more writes than the AWUSER tag can name");
+    end
+    write.stream = 8'(stream);
+    write.pasid = pasid_of(stream);
+    write.fault = fault;
+    write.id = id < 0 ? 8'(stream) : 8'(id);
+    write.addr = addr;
+    write.len = 8'(len);
+    write.size = 3'd5;
+    write.burst = BURST_INCR;
+    write.cache = 4'($urandom);
+    write.prot = 3'($urandom);
+    write.qos = 4'($urandom);
+    for (int beat = 0; beat <= len; beat++) begin
+      logic [255:0] data;
+      for (int word = 0; word < 8; word++) begin
+        data[word * 32 +: 32] = $urandom;
+      end
+      write.data.push_back(data);
+      write.strb.push_back($urandom);
+    end
+    item_by_tag[write.tag] = write;
+    return write;
+  endfunction
+
+  task automatic send(write_item write);
+    dma_queue.push_back(write);
+  endtask
+
+  task automatic send_all(write_item writes [$]);
+    foreach (writes[index]) begin
+      dma_queue.push_back(writes[index]);
+    end
+  endtask
+
+  task automatic wait_decided(write_item write, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!write.decided && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!write.decided) begin
+      fail($sformatf("%s was not decided within %0d cycles", write.describe(), limit));
+    end
+  endtask
+
+  task automatic wait_requested(write_item write, int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!(write.decided && write.group != null && write.group.requested) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!(write.decided && write.group != null && write.group.requested)) begin
+      fail($sformatf("%s has no page request within %0d cycles", write.describe(), limit));
+    end
+  endtask
+
+  task automatic wait_done(write_item write, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!write.b_done && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!write.b_done) begin
+      fail($sformatf("%s got no B response within %0d cycles", write.describe(), limit));
+    end
+  endtask
+
+  task automatic wait_all_done(write_item writes [$], int limit = 10000);
+    foreach (writes[index]) begin
+      wait_done(writes[index], limit);
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!(dma_queue.size() == 0 && dma.idle() && model.idle()) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!model.idle()) begin
+      fail($sformatf("queue not idle %0d cycles after the last write was queued", limit));
+      model.report_left();
+    end
+    cycles(4);
+  endtask
+
+  // answer the page group of a write once its request has been seen
+  task automatic answer(write_item write, logic [3:0] code, int delay = 0);
+    wait_requested(write);
+    if (write.group != null && write.group.requested) begin
+      void'(software.answer(write.group.index, code, write.group.stream, write.group.pasid, delay));
+    end
+  endtask
+
+  // answer every distinct group among the writes, once
+  task automatic answer_groups(write_item writes [$], logic [3:0] code);
+    page_group answered [$];
+    foreach (writes[index]) begin
+      wait_decided(writes[index], 8000);
+      if (writes[index].group != null) begin
+        wait_requested(writes[index]);
+      end
+      if (writes[index].group != null && writes[index].group.requested && !writes[index].group.answered) begin
+        bit seen;
+        seen = 0;
+        foreach (answered[other]) begin
+          if (answered[other] == writes[index].group) begin
+            seen = 1;
+          end
+        end
+        if (!seen) begin
+          answered.push_back(writes[index].group);
+          void'(software.answer(writes[index].group.index, code, writes[index].group.stream,
+                                writes[index].group.pasid));
+        end
+      end
+    end
+  endtask
+
+  function automatic void expect_order(write_item writes [$], string what);
+    for (int index = 1; index < writes.size(); index++) begin
+      if (writes[index].b_cycle >= 0 && writes[index - 1].b_cycle >= 0 &&
+          writes[index].b_cycle <= writes[index - 1].b_cycle) begin
+        fail($sformatf("%s: B of %s before B of %s", what, writes[index].describe(), writes[index - 1].describe()));
+      end
+    end
+  endfunction
+
+  function automatic void expect_response(write_item write, logic [1:0] response, string what);
+    if (!write.b_done || write.b_resp != response) begin
+      fail($sformatf("%s: %s answered %0d (done %0d), expected %0d", what, write.describe(), write.b_resp,
+                     write.b_done, response));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  task automatic register_access(bit write, logic [9:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    register_transfer transfer;
+    int waited;
+    transfer = new();
+    transfer.write = write;
+    transfer.addr = addr;
+    transfer.wdata = wdata;
+    register_queue.push_back(transfer);
+    waited = 0;
+    while (!transfer.done && waited < 2000) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (!transfer.done) begin
+      fail($sformatf("register transfer to %h not finished", addr));
+    end
+    rdata = transfer.rdata;
+  endtask
+
+  // Decisions are held off while a stall enable is written, because the
+  // moment the core takes the new value is not visible at the ports. Lookups
+  // already taken get a few cycles to be decided first.
+  task automatic register_write(logic [9:0] addr, logic [31:0] wdata);
+    logic [31:0] unused;
+    int waited;
+    if (addr < 10'd8) begin
+      tlb_pause = 1;
+      waited = 0;
+      while (tlb_rsp_valid && waited < 5000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (tlb_rsp_valid) begin
+        fail("bench: TLB response not taken before a stall enable write");
+      end
+      cycles(JOIN_GUARD_CYCLES);
+    end
+    register_access(1, addr, wdata, unused);
+    tlb_pause = 0;
+  endtask
+
+  task automatic register_read(logic [9:0] addr, output logic [31:0] value);
+    register_access(0, addr, '0, value);
+  endtask
+
+  task automatic register_expect(logic [9:0] addr, logic [31:0] expected);
+    logic [31:0] value;
+    register_read(addr, value);
+    if (value != expected) begin
+      fail($sformatf("register %h read %h, expected %h", addr, value, expected));
+    end
+  endtask
+
+  task automatic set_stall(int stream, bit enable);
+    logic [31:0] value;
+    value = model.stall_register(stream / 32);
+    value[stream % 32] = enable;
+    register_write(10'(stream / 32), value);
+  endtask
+
+  task automatic set_stall_streams(int first, int last, bit enable);
+    for (int index = 0; index < 8; index++) begin
+      logic [31:0] value;
+      value = model.stall_register(index);
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (index * 32 + bit_index >= first && index * 32 + bit_index <= last) begin
+          value[bit_index] = enable;
+        end
+      end
+      if (value != model.stall_register(index)) begin
+        register_write(10'(index), value);
+      end
+    end
+  endtask
+
+  task automatic expect_status(int contexts, int slots, int groups);
+    logic [31:0] value;
+    register_read(ADDR_STATUS, value);
+    if (int'(value[8:0]) != contexts || int'(value[18:9]) != slots || int'(value[27:19]) != groups) begin
+      fail($sformatf("STATUS shows %0d contexts, %0d slots, %0d groups; expected %0d, %0d, %0d",
+                     value[8:0], value[18:9], value[27:19], contexts, slots, groups));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic first_reset();
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    reg_cycles(REG_RESET_CYCLES + 2);
+    #0.37;
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    cycles(CORE_READY_EDGES);
+    reg_cycles(4);
+  endtask
+
+  task automatic core_reset(int length = CORE_RESET_CYCLES);
+    #(core_period_ns * 0.3);
+    core_rst_n = 0;
+    #(core_period_ns * length);
+    core_rst_n = 1;
+  endtask
+
+  task automatic reg_reset(int length = REG_RESET_CYCLES);
+    reg_rst_n = 0;
+    #(REG_PERIOD_NS * length);
+    reg_rst_n = 1;
+  endtask
+
+  // An address write and a stray page response, started in the first cycle
+  // after the core reset ends, must be taken by the eighth edge.
+  task automatic access_after_core_reset(int stream);
+    write_item write;
+    page_answer stray;
+    write = make_write(stream, 0, page_address(stream, 900, 0), 1);
+    send(write);
+    stray = software.answer(9'h1FF, CODE_SUCCESS, 8'(stream), 20'h0, 0);
+    repeat (CORE_READY_EDGES) @(posedge core_clk);
+    #0.05;
+    if (!write.accepted) begin
+      fail($sformatf("AW presented after the core reset not taken by edge %0d", CORE_READY_EDGES));
+    end
+    if (!stray.done) begin
+      fail($sformatf("page response presented after the core reset not taken by edge %0d", CORE_READY_EDGES));
+    end
+    wait_done(write);
+  endtask
+
+  task automatic expect_registers_reset(int dropped);
+    for (int index = 0; index < 8; index++) begin
+      register_expect(10'(index), 32'h0);
+    end
+    register_expect(ADDR_STATUS, 32'h0);
+    register_expect(ADDR_DROPPED, 32'(dropped));
+    register_expect(ADDR_FAULT_COUNT, 32'h0);
+    register_expect(ADDR_FAULT_COUNT + 10'd100, 32'h0);
+    register_expect(ADDR_FAULT_COUNT + 10'd255, 32'h0);
+  endtask
+
+  // random writes of a set of streams, mostly supported
+  function automatic write_item random_write(int first_stream, int streams, int fault_pct, int pages = 4);
+    write_item write;
+    int stream;
+    int size;
+    int len;
+    int offset;
+    stream = first_stream + int'($urandom_range(streams - 1));
+    size = random_range(0, 5);
+    len = size == 5 ? random_range(0, 1) : 0;
+    offset = int'($urandom_range(63)) & ~((1 << size) - 1);
+    if (size == 5) begin
+      offset = 0;
+    end
+    write = make_write(stream, chance(fault_pct), page_address(stream, random_range(0, pages - 1),
+                       random_range(0, 63)) + 48'(offset), len, (stream % 64) * 4 + random_range(0, 3));
+    write.size = 3'(size);
+    if (chance(3)) begin
+      write.len = 8'(random_range(2, 5));
+      while (write.data.size() <= int'(write.len)) begin
+        write.data.push_back({8{32'h5A5A_0000 + 32'(write.data.size())}});
+        write.strb.push_back('1);
+      end
+    end
+    return write;
+  endfunction
+
+  // ==========================================================================
+  // Sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    localparam int FIRST = 16;
+    localparam int STREAMS = 4;
+    localparam int WRITES = 720;
+    localparam int WINDOW = 1024;
+    write_item writes [$];
+    int start_ingress;
+    int start_egress;
+    int start_activity;
+    int waited;
+    real park_pct;
+    real release_pct;
+    real window_start;
+    real idle_start;
+
+    set_stall_streams(FIRST, FIRST + STREAMS - 1, 1);
+    software_auto = 1;
+    software_delay_min = 12;
+    software_delay_max = 12;
+    noc_delay_min = 2;
+    noc_delay_max = 6;
+
+    // streams A to D park round-robin, four writes to a page
+    for (int index = 0; index < WRITES; index++) begin
+      int stream;
+      int serial;
+      stream = FIRST + index % STREAMS;
+      serial = index / STREAMS;
+      writes.push_back(make_write(stream, 1, page_address(stream, serial / 4, serial % 4), 1));
+    end
+    send_all(writes);
+
+    // the window opens once releases flow
+    waited = 0;
+    while (egress_beats < 128 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    start_ingress = ingress_beats;
+    start_egress = egress_beats;
+    window_start = $realtime;
+    cycles(WINDOW);
+    park_pct = 100.0 * (ingress_beats - start_ingress) / WINDOW;
+    release_pct = 100.0 * (egress_beats - start_egress) / WINDOW;
+    $display("workload window: %0d beats parked and %0d released in %0d cycles", ingress_beats - start_ingress,
+             egress_beats - start_egress, WINDOW);
+    $display("FIGURE park_beats_pct %0.1f", park_pct);
+    $display("FIGURE release_beats_pct %0.1f", release_pct);
+    $display("FIGURE workload_start_ns %0.1f", window_start);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+
+    wait_all_done(writes);
+    wait_idle();
+    software_auto = 0;
+
+    // idle phase
+    cycles(50);
+    start_activity = port_activity;
+    idle_start = $realtime;
+    cycles(600);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    if (port_activity != start_activity) begin
+      fail("port activity during the idle phase");
+    end
+  endtask
+
+  // ==========================================================================
+  // Resume latency and back-to-back release
+  // ==========================================================================
+
+  task automatic test_latency();
+    int worst_latency;
+    int worst_gap;
+    worst_latency = 0;
+    worst_gap = 0;
+    set_stall_streams(5, 6, 1);
+
+    // page group response to the first egress AW of its group
+    for (int trial = 0; trial < 3; trial++) begin
+      write_item write;
+      int latency;
+      write = make_write(5, 1, page_address(5, trial, 0), trial % 2);
+      send(write);
+      wait_requested(write);
+      cycles(40);
+      answer(write, CODE_SUCCESS);
+      wait_done(write);
+      latency = write.egress_cycle - write.group.answer_cycle;
+      $display("resume latency %0d cycles (trial %0d)", latency, trial);
+      if (latency > worst_latency) begin
+        worst_latency = latency;
+      end
+    end
+    $display("FIGURE resume_latency_cycles %0d", worst_latency);
+
+    // one stream, the only ready one: single-beat writes behind a faulted
+    // head, as followers and as members of its group
+    for (int variant = 0; variant < 2; variant++) begin
+      write_item writes [$];
+      writes.push_back(make_write(6, 1, page_address(6, 10 + variant, 0), 0));
+      for (int index = 1; index < 9; index++) begin
+        writes.push_back(make_write(6, variant == 1, page_address(6, 10 + variant, index), 0));
+      end
+      send_all(writes);
+      foreach (writes[index]) begin
+        wait_decided(writes[index]);
+      end
+      cycles(40);
+      answer(writes[0], CODE_SUCCESS);
+      wait_all_done(writes);
+      for (int index = 1; index < writes.size(); index++) begin
+        int gap;
+        gap = writes[index].egress_cycle - writes[index - 1].egress_cycle;
+        $display("release gap %0d cycles (variant %0d, write %0d)", gap, variant, index);
+        if (gap > worst_gap) begin
+          worst_gap = gap;
+        end
+      end
+    end
+    $display("FIGURE repick_gap_cycles %0d", worst_gap);
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Abort order
+  // ==========================================================================
+
+  task automatic test_abort_order();
+    write_item writes [$];
+    write_item late;
+    set_stall_streams(9, 10, 1);
+
+    // DR-01 case 1: a stall-disabled fault between two passed writes of its AWID
+    writes.push_back(make_write(8, 0, page_address(8, 1, 0), 1, 8'h21));
+    writes.push_back(make_write(8, 1, page_address(8, 1, 1), 1, 8'h21));
+    writes.push_back(make_write(8, 0, page_address(8, 1, 2), 1, 8'h21));
+    noc.delay_for(writes[0].addr, 80);
+    noc.delay_for(writes[2].addr, 1);
+    send_all(writes);
+    wait_all_done(writes);
+    expect_order(writes, "DR-01 case 1");
+    expect_response(writes[1], RESP_SLVERR, "DR-01 case 1");
+
+    // the same with the AWID kept busy behind the abort
+    writes.delete();
+    writes.push_back(make_write(8, 0, page_address(8, 2, 0), 1, 8'h21));
+    writes.push_back(make_write(8, 1, page_address(8, 2, 1), 1, 8'h21));
+    noc.delay_for(writes[0].addr, 60);
+    for (int index = 2; index < 14; index++) begin
+      writes.push_back(make_write(8, 0, page_address(8, 2, index), 1, 8'h21));
+      noc.delay_for(writes[index].addr, 30);
+    end
+    send_all(writes);
+    wait_all_done(writes);
+    expect_order(writes, "DR-01 case 1, busy AWID");
+
+    // DR-01 case 2: an unsupported burst behind a parked write of its AWID
+    writes.delete();
+    writes.push_back(make_write(9, 1, page_address(9, 1, 0), 1, 8'h22));
+    writes.push_back(make_write(9, 0, page_address(9, 1, 1), 2, 8'h22));
+    send_all(writes);
+    wait_decided(writes[1]);
+    cycles(60);
+    if (writes[1].b_done) begin
+      fail("DR-01 case 2: SLVERR of the unsupported burst before the parked write of its AWID");
+    end
+    answer(writes[0], CODE_SUCCESS);
+    wait_all_done(writes);
+    expect_order(writes, "DR-01 case 2");
+    expect_response(writes[1], RESP_SLVERR, "DR-01 case 2");
+
+    // DR-01 case 3: a release right after an aborted write of the AWID
+    for (int variant = 0; variant < 2; variant++) begin
+      writes.delete();
+      writes.push_back(make_write(10, 1, page_address(10, 3 * variant + 1, 0), 1, 8'h23));
+      writes.push_back(make_write(10, 1, page_address(10, 3 * variant + 2, 0), 1, 8'h23));
+      writes.push_back(make_write(10, variant == 0, page_address(10, 3 * variant + 3, 0), 1, 8'h23));
+      noc.delay_for(writes[0].addr, 40);
+      noc.delay_for(writes[2].addr, 1);
+      send_all(writes);
+      wait_requested(writes[1]);
+      wait_decided(writes[2]);
+      answer(writes[0], CODE_SUCCESS);
+      answer(writes[1], CODE_INVALID);
+      if (variant == 0) begin
+        answer(writes[2], CODE_SUCCESS);
+      end
+      wait_all_done(writes);
+      expect_order(writes, "DR-01 case 3");
+      expect_response(writes[1], RESP_SLVERR, "DR-01 case 3");
+    end
+
+    // pass-queue abort whose W beats come 50 cycles after its AW
+    late = make_write(11, 1, page_address(11, 1, 0), 1, 8'h24);
+    late.w_delay = 50;
+    send(late);
+    wait_done(late);
+    expect_response(late, RESP_SLVERR, "late W, pass-queue abort");
+    if (late.b_cycle <= late.last_w_cycle) begin
+      fail("late W, pass-queue abort: B before the last W beat");
+    end
+
+    // parked abort with late W beats
+    writes.delete();
+    writes.push_back(make_write(9, 1, page_address(9, 2, 0), 1, 8'h22));
+    writes.push_back(make_write(9, 1, page_address(9, 2, 1), 3, 8'h22));
+    writes[1].w_delay = 50;
+    send_all(writes);
+    answer(writes[0], CODE_SUCCESS);
+    wait_all_done(writes);
+    expect_order(writes, "late W, parked abort");
+    if (writes[1].b_cycle <= writes[1].last_w_cycle) begin
+      fail("late W, parked abort: B before the last W beat");
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Hazards of the release pipeline
+  // ==========================================================================
+
+  task automatic test_hazards();
+    write_item writes [$];
+    set_stall_streams(20, 21, 1);
+    set_stall_streams(23, 25, 1);
+
+    // DR-02: append swept across the head advance
+    for (int step = 0; step < 20; step++) begin
+      write_item head;
+      write_item next;
+      write_item appended;
+      head = make_write(20, 1, page_address(20, 100 + step, 0), 1, 8'h40);
+      next = make_write(20, 0, page_address(20, 100 + step, 1), 1, 8'h40);
+      send(head);
+      send(next);
+      wait_requested(head);
+      wait_decided(next);
+      cycles(20);
+      answer(head, CODE_SUCCESS, 4);
+      appended = make_write(20, 0, page_address(20, 100 + step, 2), 1, 8'h40);
+      appended.aw_delay = step;
+      send(appended);
+      wait_done(head);
+      wait_done(next);
+      wait_done(appended);
+      $display("DR-02 step %0d: appended write decided %0d cycles after the answer", step,
+               appended.decide_cycle - head.group.answer_cycle);
+    end
+
+    // DR-03: W beats held back past the page response, success then invalid
+    for (int variant = 0; variant < 2; variant++) begin
+      writes.delete();
+      writes.push_back(make_write(21, 1, page_address(21, variant, 0), 1, 8'h41));
+      writes.push_back(make_write(21, 0, page_address(21, variant, 1), 1, 8'h41));
+      writes.push_back(make_write(22, 0, page_address(22, variant, 0), 1, 8'h42));
+      writes[0].w_delay = 60;
+      send_all(writes);
+      answer(writes[0], variant == 0 ? CODE_SUCCESS : CODE_INVALID);
+      wait_all_done(writes);
+      for (int index = 0; index < 2; index++) begin
+        if (writes[index].egress_cycle >= 0 && writes[index].egress_cycle <= writes[index].last_w_cycle) begin
+          fail($sformatf("DR-03: %s left the egress before its last W beat arrived", writes[index].describe()));
+        end
+        if (writes[index].b_cycle <= writes[index].last_w_cycle) begin
+          fail($sformatf("DR-03: B of %s before its last W beat", writes[index].describe()));
+        end
+      end
+      expect_response(writes[0], variant == 0 ? RESP_OKAY : RESP_SLVERR, "DR-03");
+    end
+
+    // DR-05: AWREADY low with a fast page response behind a pass write
+    writes.delete();
+    noc_aw_hold = 1;
+    writes.push_back(make_write(22, 0, page_address(22, 5, 0), 1, 8'h42));
+    writes.push_back(make_write(23, 0, page_address(23, 5, 0), 1, 8'h43));
+    writes.push_back(make_write(23, 1, page_address(23, 6, 0), 1, 8'h43));
+    send_all(writes);
+    answer(writes[2], CODE_SUCCESS);
+    cycles(60);
+    noc_aw_hold = 0;
+    wait_all_done(writes);
+    if (writes[2].egress_cycle <= writes[1].egress_cycle) begin
+      fail("DR-05: the released write overtook the pass write of its stream");
+    end
+
+    // group number kept while a parked write still depends on it
+    writes.delete();
+    for (int index = 0; index < 3; index++) begin
+      writes.push_back(make_write(24, 1, page_address(24, index + 1, 0), 1, 8'h44));
+    end
+    send_all(writes);
+    foreach (writes[index]) begin
+      wait_requested(writes[index]);
+    end
+    answer(writes[2], CODE_SUCCESS);
+    cycles(30);
+    writes.push_back(make_write(25, 1, page_address(25, 9, 0), 1, 8'h45));
+    send(writes[3]);
+    wait_requested(writes[3]);
+    for (int index = 0; index < 3; index++) begin
+      if (writes[3].group.index[7:0] == writes[index].group.index[7:0]) begin
+        fail($sformatf("group number %0d reused while %s depends on it", writes[3].group.index[7:0],
+                       writes[index].describe()));
+      end
+    end
+    answer(writes[0], CODE_SUCCESS);
+    answer(writes[1], CODE_SUCCESS);
+    wait_done(writes[2]);
+    expect_response(writes[2], RESP_OKAY, "reused group number");
+    if (!writes[2].egressed) begin
+      fail("reused group number: the write of the early answer was not released");
+    end
+    answer(writes[3], CODE_SUCCESS);
+    wait_all_done(writes);
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Page groups
+  // ==========================================================================
+
+  task automatic test_groups();
+    write_item writes [$];
+    write_item waiting;
+    page_group other;
+    int requests_at_start;
+    int stray;
+    set_stall_streams(30, 35, 1);
+
+    // DR-09: one stream alternating between two unmapped pages
+    requests_at_start = model.page_requests;
+    for (int index = 0; index < 24; index++) begin
+      writes.push_back(make_write(30, 1, page_address(30, 1 + index % 2, index), 1));
+    end
+    send_all(writes);
+    foreach (writes[index]) begin
+      wait_decided(writes[index]);
+    end
+    cycles(20);
+    if (model.page_requests - requests_at_start != 2) begin
+      fail($sformatf("DR-09: %0d page requests for two interleaved pages", model.page_requests - requests_at_start));
+    end
+    answer_groups(writes, CODE_SUCCESS);
+    wait_all_done(writes);
+
+    // coalescing within the 16 most recently opened groups
+    for (int pages = 16; pages <= 17; pages++) begin
+      writes.delete();
+      requests_at_start = model.page_requests;
+      for (int index = 0; index < 2 * pages; index++) begin
+        writes.push_back(make_write(31, 1, page_address(31, 10 * pages + index % pages, index / pages), 0));
+      end
+      send_all(writes);
+      foreach (writes[index]) begin
+        wait_decided(writes[index]);
+      end
+      cycles(20);
+      if (model.page_requests - requests_at_start != (pages == 16 ? 16 : 34)) begin
+        fail($sformatf("%0d page requests for two rounds over %0d pages", model.page_requests - requests_at_start, pages));
+      end
+      answer_groups(writes, CODE_SUCCESS);
+      wait_all_done(writes);
+    end
+
+    // two streams on one page, then a fault on an answered page
+    writes.delete();
+    requests_at_start = model.page_requests;
+    writes.push_back(make_write(32, 1, page_address(40, 7, 0), 1));
+    writes.push_back(make_write(33, 1, page_address(40, 7, 1), 1));
+    send_all(writes);
+    answer_groups(writes, CODE_SUCCESS);
+    wait_all_done(writes);
+    writes.push_back(make_write(32, 1, page_address(40, 7, 2), 1));
+    send(writes[2]);
+    answer(writes[2], CODE_SUCCESS);
+    wait_done(writes[2]);
+    if (model.page_requests - requests_at_start != 3) begin
+      fail($sformatf("%0d page requests for two streams on one page and a later fault", model.page_requests - requests_at_start));
+    end
+
+    // response codes, in stream order
+    writes.delete();
+    for (int index = 0; index < 5; index++) begin
+      writes.push_back(make_write(30, 1, page_address(30, 20 + index, 0), 1, 8'h31));
+    end
+    send_all(writes);
+    answer(writes[0], CODE_SUCCESS);
+    answer(writes[1], CODE_INVALID);
+    answer(writes[2], CODE_SUCCESS);
+    answer(writes[3], CODE_FAILURE);
+    answer(writes[4], 4'd9);
+    wait_all_done(writes);
+    expect_order(writes, "response codes");
+    expect_response(writes[1], RESP_SLVERR, "invalid request");
+    expect_response(writes[3], RESP_SLVERR, "response failure");
+    expect_response(writes[4], RESP_SLVERR, "unknown code");
+
+    // responses for groups that are not outstanding
+    register_write(ADDR_DROPPED, 32'h0);
+    waiting = make_write(34, 1, page_address(34, 1, 0), 1);
+    send(waiting);
+    wait_requested(waiting);
+    stray = -1;
+    for (int number = 255; number >= 0 && stray < 0; number--) begin
+      if (model.number_owner[number] == null) begin
+        stray = number;
+      end
+    end
+    other = writes[0].group;
+    void'(software.answer({1'b0, 8'(stray < 0 ? 0 : stray)}, CODE_SUCCESS, 8'd34, waiting.pasid));
+    void'(software.answer(other.index, CODE_SUCCESS, other.stream, other.pasid));
+    void'(software.answer({~waiting.group.index[8], waiting.group.index[7:0]}, CODE_SUCCESS, 8'd34, waiting.pasid));
+    void'(software.answer(waiting.group.index, CODE_SUCCESS, 8'd35, waiting.pasid));
+    void'(software.answer(waiting.group.index, CODE_SUCCESS, 8'd34, waiting.pasid ^ 20'h1));
+    cycles(40);
+    if (waiting.b_done) begin
+      fail("a discarded page response released a write");
+    end
+    register_expect(ADDR_DROPPED, 32'd5);
+    answer(waiting, CODE_SUCCESS);
+    wait_done(waiting);
+    expect_response(waiting, RESP_OKAY, "after discarded responses");
+
+    // a joining write swept across the response of its group
+    for (int offset = 0; offset < 16; offset++) begin
+      write_item first;
+      write_item second;
+      first = make_write(35, 1, page_address(35, offset, 0), 1);
+      send(first);
+      wait_requested(first);
+      cycles(10);
+      answer(first, CODE_SUCCESS, 10);
+      second = make_write(35, 1, page_address(35, offset, 1), 1);
+      second.aw_delay = offset;
+      send(second);
+      wait_decided(second);
+      if (second.group != first.group) begin
+        answer(second, CODE_SUCCESS);
+      end
+      wait_done(first);
+      wait_done(second);
+      $display("race offset %0d: second write %s the group", offset, second.group == first.group ? "joined" : "did not join");
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Limits
+  // ==========================================================================
+
+  task automatic test_limits();
+    write_item writes [$];
+    write_item held;
+    write_item behind;
+    int requested;
+    int contexts;
+    int waited;
+    int quiet;
+    int last_addresses;
+
+    // shapes: offset, length, size, burst
+    int shape_offset [14] = '{0, 0, 0, 0, 0, 0, 0, 0, 32, 56, 32, 60, 63, 48};
+    int shape_len [14] = '{0, 1, 0, 2, 7, 255, 0, 0, 1, 1, 1, 0, 0, 0};
+    int shape_size [14] = '{5, 5, 5, 5, 3, 0, 6, 7, 5, 4, 4, 2, 0, 5};
+    int shape_burst [14] = '{0, 2, 3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+
+    set_stall(40, 1);
+
+    // unsupported bursts, on a stream that is not live and on a live one
+    for (int live = 0; live < 2; live++) begin
+      writes.delete();
+      if (live) begin
+        writes.push_back(make_write(40, 1, page_address(40, 1, 0), 1, 8'h50));
+      end
+      for (int shape = 0; shape < 14; shape++) begin
+        write_item write;
+        write = make_write(live ? 40 : 41, shape % 3 == 0, page_address(live ? 40 : 41, 2, shape) +
+                           48'(shape_offset[shape]), shape_len[shape], live ? 8'h50 : 8'h51);
+        write.size = 3'(shape_size[shape]);
+        write.burst = 2'(shape_burst[shape]);
+        writes.push_back(write);
+      end
+      send_all(writes);
+      foreach (writes[index]) begin
+        wait_decided(writes[index]);
+      end
+      answer_groups(writes, CODE_SUCCESS);
+      wait_all_done(writes);
+      expect_order(writes, live ? "unsupported bursts, live stream" : "unsupported bursts");
+      for (int shape = 0; shape < 14; shape++) begin
+        if (!writes[shape + live].supported()) begin
+          expect_response(writes[shape + live], RESP_SLVERR, "unsupported burst");
+        end
+      end
+    end
+
+    // PASID change on a live stream holds the AW channel
+    set_stall(42, 1);
+    writes.delete();
+    writes.push_back(make_write(42, 1, page_address(42, 1, 0), 1));
+    writes.push_back(make_write(42, 0, page_address(42, 2, 0), 1));
+    writes[1].pasid = pasid_of(42) ^ 20'hF0F0F;
+    behind = make_write(43, 0, page_address(43, 1, 0), 1);
+    writes.push_back(behind);
+    send_all(writes);
+    wait_requested(writes[0]);
+    cycles(80);
+    if (writes[1].decided || behind.decided) begin
+      fail("TLB response of a write with another PASID on a live stream taken before the stream's context freed");
+    end
+    answer(writes[0], CODE_SUCCESS);
+    wait_all_done(writes);
+    if (writes[1].decide_cycle <= writes[0].group.answer_cycle) begin
+      fail("TLB response of the write with another PASID taken before its stream's parked write was answered");
+    end
+
+    // all 512 slots in use
+    set_stall_streams(44, 47, 1);
+    writes.delete();
+    for (int index = 0; index < SLOTS; index++) begin
+      writes.push_back(make_write(44 + index % 4, 1, page_address(44 + index % 4, 1, index / 4 % 64), 0));
+    end
+    held = make_write(44, 1, page_address(44, 2, 0), 0);
+    send_all(writes);
+    send(held);
+    foreach (writes[index]) begin
+      wait_decided(writes[index], 8000);
+    end
+    cycles(100);
+    if (held.decided) begin
+      fail("TLB response of a faulting write taken with all 512 slots in use");
+    end
+    expect_status(4, SLOTS, 4);
+    answer(writes[0], CODE_SUCCESS);
+    wait_requested(held);
+    answer(held, CODE_SUCCESS);
+    answer_groups(writes, CODE_SUCCESS);
+    wait_all_done(writes);
+    wait_done(held);
+
+    // all 256 groups in use
+    set_stall(48, 1);
+    writes.delete();
+    for (int index = 0; index < GROUP_NUMBERS; index++) begin
+      writes.push_back(make_write(48, 1, page_address(48, 100 + index, 0), 0));
+    end
+    held = make_write(48, 1, page_address(48, 99, 0), 0);
+    send_all(writes);
+    send(held);
+    foreach (writes[index]) begin
+      wait_requested(writes[index], 8000);
+    end
+    cycles(100);
+    if (held.decided) begin
+      fail("TLB response of a write needing a new page group taken with all 256 in use");
+    end
+    expect_status(1, GROUP_NUMBERS, GROUP_NUMBERS);
+    answer(writes[0], CODE_SUCCESS);
+    wait_requested(held);
+    if (held.group.index[7:0] != writes[0].group.index[7:0]) begin
+      fail($sformatf("group number %0d given out while only %0d was free", held.group.index[7:0],
+                     writes[0].group.index[7:0]));
+    end
+    answer_groups(writes, CODE_SUCCESS);
+    answer(held, CODE_SUCCESS);
+    wait_all_done(writes);
+    wait_done(held);
+    wait_idle();
+
+    // every context in use, then a stream beyond them
+    set_stall_streams(0, 255, 1);
+    writes.delete();
+    for (int index = 0; index < 170; index++) begin
+      writes.push_back(make_write(100 + index, 1, page_address(100 + index, 1, 0), 0));
+    end
+    send_all(writes);
+    requested = 0;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 300 && waited < 8000) begin
+      int count;
+      count = 0;
+      foreach (writes[index]) begin
+        count += writes[index].group != null && writes[index].group.requested;
+      end
+      quiet = count == requested ? quiet + 1 : 0;
+      requested = count;
+      @(posedge core_clk);
+      waited++;
+    end
+    contexts = requested;
+    $display("contexts found from page requests: %0d", contexts);
+    if (contexts < CONTEXTS_LEAST || contexts > CONTEXTS_MOST) begin
+      fail($sformatf("%0d contexts, outside the %0d to %0d of the specification", contexts, CONTEXTS_LEAST,
+                     CONTEXTS_MOST));
+    end
+    if (contexts < writes.size() && writes[contexts].decided) begin
+      fail($sformatf("TLB response of %s taken while no context was free", writes[contexts].describe()));
+    end
+    expect_status(contexts, contexts, contexts);
+    last_addresses = ingress_addresses;
+    cycles(100);
+    if (ingress_addresses != last_addresses || !s_axi_awvalid) begin
+      fail("AW not held while a stream waits for a context");
+    end
+    answer(writes[0], CODE_SUCCESS);
+    if (contexts < writes.size()) begin
+      wait_decided(writes[contexts]);
+    end
+    software_auto = 1;
+    software_delay_min = 1;
+    software_delay_max = 1;
+    for (int index = 1; index < contexts; index++) begin
+      answer(writes[index], CODE_SUCCESS);
+    end
+    wait_all_done(writes, 20000);
+    software_auto = 0;
+    wait_idle();
+    set_stall_streams(0, 255, 0);
+  endtask
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  task automatic test_registers();
+    write_item writes [$];
+    logic [31:0] value;
+    logic [9:0] unlisted [5] = '{10'h00A, 10'h0FF, 10'h200, 10'h2FF, 10'h3FF};
+
+    // every register kind
+    for (int index = 0; index < 8; index++) begin
+      register_write(10'(index), 32'hA5C3_0000 ^ (32'h1111_1111 * index));
+    end
+    for (int index = 0; index < 8; index++) begin
+      register_expect(10'(index), 32'hA5C3_0000 ^ (32'h1111_1111 * index));
+    end
+    set_stall_streams(0, 255, 0);
+    register_expect(ADDR_STATUS, 32'h0);
+    register_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    register_expect(ADDR_STATUS, 32'h0);
+    register_write(ADDR_DROPPED, 32'h1234_5678);
+    register_expect(ADDR_DROPPED, 32'h0000_5678);
+    register_write(ADDR_DROPPED, 32'h0);
+    register_expect(ADDR_DROPPED, 32'h0);
+    for (int index = 0; index < 3; index++) begin
+      logic [9:0] addr;
+      addr = ADDR_FAULT_COUNT + 10'(index * 127 + (index == 2 ? 1 : 0));
+      register_write(addr, 32'hABCD_0000 | 32'(addr));
+      register_expect(addr, 32'(addr));
+      register_write(addr, 32'h0);
+    end
+    foreach (unlisted[index]) begin
+      register_expect(unlisted[index], 32'h0);
+      register_write(unlisted[index], 32'hFFFF_FFFF);
+      register_expect(unlisted[index], 32'h0);
+    end
+
+    // fault counter saturation, and faults counted whatever the outcome
+    register_write(ADDR_FAULT_COUNT + 10'd50, 32'h0000_FFFE);
+    for (int index = 0; index < 3; index++) begin
+      writes.push_back(make_write(50, 1, page_address(50, index, 0), 1));
+    end
+    send_all(writes);
+    wait_all_done(writes);
+    register_expect(ADDR_FAULT_COUNT + 10'd50, 32'h0000_FFFF);
+    set_stall(51, 1);
+    writes.delete();
+    for (int index = 0; index < 3; index++) begin
+      writes.push_back(make_write(51, 1, page_address(51, index, 0), 1));
+    end
+    writes.push_back(make_write(51, 1, page_address(51, 3, 0), 3));
+    writes.push_back(make_write(51, 0, page_address(51, 4, 0), 1));
+    send_all(writes);
+    foreach (writes[index]) begin
+      wait_decided(writes[index]);
+    end
+    register_expect(ADDR_FAULT_COUNT + 10'd51, 32'd4);
+    answer_groups(writes, CODE_SUCCESS);
+    wait_all_done(writes);
+
+    // dropped counter saturation
+    register_write(ADDR_DROPPED, 32'h0000_FFFD);
+    for (int index = 0; index < 4; index++) begin
+      void'(software.answer(9'(index), CODE_SUCCESS, 8'd200, 20'd200));
+    end
+    cycles(30);
+    register_expect(ADDR_DROPPED, 32'h0000_FFFF);
+
+    // stall enable cleared and set again under parked writes
+    writes.delete();
+    set_stall(52, 1);
+    writes.push_back(make_write(52, 1, page_address(52, 1, 0), 1, 8'h60));
+    send(writes[0]);
+    wait_requested(writes[0]);
+    set_stall(52, 0);
+    writes.push_back(make_write(52, 1, page_address(52, 2, 0), 1, 8'h60));
+    writes.push_back(make_write(52, 0, page_address(52, 3, 0), 1, 8'h60));
+    send(writes[1]);
+    send(writes[2]);
+    wait_decided(writes[2]);
+    set_stall(52, 1);
+    writes.push_back(make_write(52, 1, page_address(52, 4, 0), 1, 8'h60));
+    send(writes[3]);
+    answer(writes[3], CODE_SUCCESS);
+    cycles(20);
+    answer(writes[0], CODE_SUCCESS);
+    wait_all_done(writes);
+    expect_order(writes, "stall enable changes");
+    expect_response(writes[0], RESP_OKAY, "parked before the stall enable was cleared");
+    expect_response(writes[1], RESP_SLVERR, "fault with the stall enable cleared");
+    expect_response(writes[2], RESP_OKAY, "follower");
+    expect_response(writes[3], RESP_OKAY, "fault with the stall enable set again");
+
+    // register accesses racing fault counter increments
+    writes.delete();
+    for (int index = 0; index < 40; index++) begin
+      writes.push_back(make_write(53, 1, page_address(53, index, 0), 0));
+      writes[index].aw_delay = 2;
+    end
+    send_all(writes);
+    cycles(10);
+    register_read(ADDR_FAULT_COUNT + 10'd53, value);
+    register_write(ADDR_FAULT_COUNT + 10'd53, 32'h0000_0100);
+    register_read(ADDR_FAULT_COUNT + 10'd53, value);
+    register_read(ADDR_STATUS, value);
+    register_read(ADDR_FAULT_COUNT + 10'd53, value);
+    wait_all_done(writes);
+    register_read(ADDR_FAULT_COUNT + 10'd53, value);
+    if (value < 32'h100 || value > 32'h100 + 40) begin
+      fail($sformatf("FAULT_COUNT of stream 53 reads %h after the racing write", value));
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Traffic for the reset tests
+  // ==========================================================================
+
+  task automatic start_traffic(int first_stream, int count);
+    software_auto = 1;
+    software_delay_min = 5;
+    software_delay_max = 30;
+    noc_delay_min = 1;
+    noc_delay_max = 20;
+    for (int index = 0; index < count; index++) begin
+      send(random_write(first_stream, 6, 50));
+    end
+  endtask
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    write_item ghost;
+    write_item writes [$];
+    register_transfer transfer;
+    real started_at;
+    int transfer_cycles;
+
+    // DR-04: a waiting context from idle, with the clock gates closed
+    set_stall(70, 1);
+    ghost = make_write(70, 1, page_address(70, 1, 0), 1);
+    send(ghost);
+    wait_requested(ghost);
+    cycles(200);
+    core_reset();
+    access_after_core_reset(71);
+    expect_registers_reset(1);
+    set_stall(70, 1);
+    writes.push_back(make_write(70, 1, page_address(70, 1, 0), 1));
+    writes.push_back(make_write(70, 0, page_address(70, 2, 0), 1));
+    send_all(writes);
+    wait_requested(writes[0]);
+    wait_decided(writes[1]);
+    expect_status(1, 2, 1);
+    answer(writes[0], CODE_SUCCESS);
+    wait_all_done(writes);
+    expect_status(0, 0, 0);
+
+    // alone, in mid-traffic
+    set_stall_streams(72, 74, 1);
+    start_traffic(72, 200);
+    while (ingress_addresses < 100) begin
+      @(posedge core_clk);
+    end
+    core_reset();
+    access_after_core_reset(75);
+    expect_registers_reset(1);
+    set_stall_streams(72, 74, 1);
+    start_traffic(72, 60);
+    wait_idle();
+    software_auto = 0;
+
+    // swept across one register transfer
+    transfer = new();
+    transfer.write = 1;
+    transfer.addr = 10'd2;
+    transfer.wdata = 32'h0000_0011;
+    register_queue.push_back(transfer);
+    while (!csr_req) begin
+      @(posedge core_clk);
+    end
+    started_at = $realtime;
+    while (!transfer.done) begin
+      @(posedge core_clk);
+    end
+    transfer_cycles = int'(($realtime - started_at) / core_period_ns);
+    $display("register transfer takes %0d core cycles", transfer_cycles);
+    for (int step = 0; step <= transfer_cycles + 4; step++) begin
+      logic [31:0] pattern;
+      logic [31:0] value;
+      bit request_held;
+      pattern = 32'hC0DE_0000 + 32'(step);
+      transfer = new();
+      transfer.write = 1;
+      transfer.addr = 10'd2;
+      transfer.wdata = pattern;
+      register_queue.push_back(transfer);
+      while (!csr_req) begin
+        @(posedge core_clk);
+      end
+      cycles(step);
+      #(core_period_ns * 0.3);
+      core_rst_n = 0;
+      #(core_period_ns * CORE_RESET_CYCLES);
+      request_held = csr_req;
+      core_rst_n = 1;
+      while (!transfer.done) begin
+        @(posedge core_clk);
+      end
+      register_read(10'd2, value);
+
+      // A write held across the reset is carried out after it. One whose
+      // request fell during the reset may or may not be repeated.
+      if (request_held && value != pattern) begin
+        fail($sformatf("core reset at step %0d: a write held across the reset reads back %h", step, value));
+      end else if (value != pattern && value != 0) begin
+        fail($sformatf("core reset at step %0d: STALL_EN2 reads %h", step, value));
+      end
+      if (!request_held && value == pattern) begin
+        $display("core reset at step %0d: a write whose request fell during the reset was repeated", step);
+      end
+    end
+    register_write(10'd2, 32'h0);
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Register-port reset
+  // ==========================================================================
+
+  task automatic test_reset_reg();
+    register_transfer transfer;
+    register_transfer first;
+    real started_at;
+    real transfer_ns;
+
+    // alone, in mid-traffic, with a transfer in flight
+    set_stall_streams(80, 82, 1);
+    register_write(ADDR_FAULT_COUNT + 10'd200, 32'h0000_1234);
+    start_traffic(80, 200);
+    while (ingress_addresses < 60) begin
+      @(posedge core_clk);
+    end
+    transfer = new();
+    transfer.write = 1;
+    transfer.addr = ADDR_DROPPED;
+    transfer.wdata = 32'h0000_0777;
+    register_queue.push_back(transfer);
+    while (!csr_req) begin
+      @(posedge reg_clk);
+    end
+    reg_cycles(1);
+    #0.7;
+    reg_rst_n = 0;
+    first = new();
+    first.addr = ADDR_FAULT_COUNT + 10'd200;
+    register_queue.push_back(first);
+    #(REG_PERIOD_NS * REG_RESET_CYCLES);
+    reg_rst_n = 1;
+    while (!first.done) begin
+      @(posedge reg_clk);
+    end
+    if (transfer.cuts != 1) begin
+      fail("the register transfer was not cut by the register reset");
+    end
+    if (first.rdata != 32'h0000_1234) begin
+      fail($sformatf("FAULT_COUNT read %h after the register reset", first.rdata));
+    end
+    register_expect(ADDR_DROPPED, 32'h0000_0777);
+    wait_idle();
+    software_auto = 0;
+
+    // stall enables of streams 80 to 82 kept
+    register_expect(10'd2, 32'h0007_0000);
+
+    // swept across one register transfer
+    transfer = new();
+    transfer.write = 1;
+    transfer.addr = 10'd5;
+    transfer.wdata = 32'h0000_0055;
+    register_queue.push_back(transfer);
+    while (!csr_req) begin
+      #0.1;
+    end
+    started_at = $realtime;
+    while (!transfer.done) begin
+      #0.1;
+    end
+    transfer_ns = $realtime - started_at;
+    $display("register transfer takes %0.1f ns", transfer_ns);
+    for (int step = 0; step <= int'(transfer_ns) + 5; step++) begin
+      logic [31:0] pattern;
+      logic [31:0] value;
+      pattern = 32'hBEEF_0000 + 32'(step);
+      transfer = new();
+      transfer.write = 1;
+      transfer.addr = 10'd5;
+      transfer.wdata = pattern;
+      register_queue.push_back(transfer);
+      while (!csr_req) begin
+        #0.1;
+      end
+      #(1.0 * step);
+      reg_reset();
+      while (!transfer.done) begin
+        @(posedge reg_clk);
+      end
+      register_read(10'd5, value);
+      if (value != pattern) begin
+        fail($sformatf("register reset %0d ns into a transfer: STALL_EN5 reads %h, expected %h", step, value,
+                       pattern));
+      end
+    end
+    register_write(10'd5, 32'h0);
+    wait_idle();
+  endtask
+
+  // ==========================================================================
+  // Both resets, from a random start
+  // ==========================================================================
+
+  register_transfer first_status;
+
+  // Both resets at their minimum length, with an access in the first cycle
+  // after each ends.
+  task automatic random_start();
+    scramble = 1;
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    cycles(40);
+    #(core_period_ns * 0.4);
+    core_rst_n = 0;
+    reg_rst_n = 0;
+    scramble = 0;
+    fork
+      begin
+        #(core_period_ns * CORE_RESET_CYCLES);
+        core_rst_n = 1;
+        started = 1;
+        model.start();
+        access_after_core_reset(90);
+      end
+      begin
+        #(REG_PERIOD_NS * REG_RESET_CYCLES);
+        reg_rst_n = 1;
+        first_status = new();
+        first_status.addr = ADDR_STATUS;
+        register_queue.push_back(first_status);
+      end
+    join
+  endtask
+
+  task automatic test_reset_both();
+    register_transfer transfer;
+
+    // first accesses after the random start
+    while (!first_status.done) begin
+      @(posedge reg_clk);
+    end
+    if (first_status.rdata != 0) begin
+      fail($sformatf("STATUS read %h after the random start", first_status.rdata));
+    end
+    expect_registers_reset(1);
+    set_stall_streams(90, 92, 1);
+    start_traffic(90, 80);
+    wait_idle();
+
+    // together in mid-traffic, register reset first
+    start_traffic(90, 150);
+    while (ingress_addresses < 120) begin
+      @(posedge core_clk);
+    end
+    transfer = new();
+    transfer.write = 1;
+    transfer.addr = 10'd3;
+    transfer.wdata = 32'h3333_0000;
+    register_queue.push_back(transfer);
+    while (!csr_req) begin
+      @(posedge reg_clk);
+    end
+    fork
+      reg_reset();
+      begin
+        #(core_period_ns * 3.5);
+        core_reset();
+        access_after_core_reset(93);
+      end
+    join
+    while (!transfer.done) begin
+      @(posedge reg_clk);
+    end
+    register_expect(10'd3, 32'h3333_0000);
+    set_stall_streams(90, 92, 1);
+    start_traffic(90, 60);
+    wait_idle();
+
+    // core reset first and last out
+    start_traffic(90, 100);
+    while (ingress_addresses < 40) begin
+      @(posedge core_clk);
+    end
+    fork
+      core_reset(60);
+      begin
+        #5.0;
+        reg_reset();
+      end
+    join
+    access_after_core_reset(94);
+    expect_registers_reset(1);
+    set_stall_streams(90, 92, 1);
+    start_traffic(90, 60);
+    wait_idle();
+    software_auto = 0;
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  // the forked register traffic shares these with the test
+  bit background_stop = 0;
+  bit background_stopped = 0;
+
+  task automatic test_random(int seed);
+    localparam int FIRST = 60;
+    localparam int STREAMS = 12;
+    write_item writes [$];
+    background_stop = 0;
+    background_stopped = 0;
+
+    for (int stream = FIRST; stream < FIRST + STREAMS; stream++) begin
+      if (chance(66)) begin
+        set_stall(stream, 1);
+      end
+    end
+    dma_aw_gap_pct = 20;
+    dma_w_gap_pct = 20;
+    dma_bready_pct = 70;
+    tlb_req_ready_pct = 80;
+    tlb_latency_min = 1;
+    tlb_latency_max = 6;
+    page_req_ready_pct = 70;
+    software_auto = 1;
+    software_delay_min = 4;
+    software_delay_max = 60;
+    software_invalid_pct = 8;
+    software_failure_pct = 6;
+    noc_awready_pct = 70;
+    noc_wready_pct = 70;
+    noc_delay_min = 1;
+    noc_delay_max = 40;
+    noc_error_pct = 10;
+
+    for (int index = 0; index < 2000; index++) begin
+      write_item write;
+      write = random_write(FIRST, STREAMS, 40, 6);
+      write.aw_delay = random_range(0, 2);
+      write.w_delay = chance(5) ? random_range(20, 60) : random_range(0, 3);
+      if (chance(1)) begin
+        write.pasid = write.pasid ^ 20'h00100;
+      end
+      writes.push_back(write);
+    end
+    send_all(writes);
+
+    // register traffic, stall enable changes and stray responses alongside
+    fork
+      begin
+        while (!background_stop) begin
+          logic [31:0] value;
+          int pick;
+          pick = random_range(0, 3);
+          case (pick)
+            0: register_read(ADDR_FAULT_COUNT + 10'(random_range(FIRST, FIRST + STREAMS - 1)), value);
+            1: register_read(ADDR_DROPPED, value);
+            2: set_stall(random_range(FIRST, FIRST + STREAMS - 1), chance(70));
+            default: void'(software.answer(9'(random_range(0, 511)), CODE_SUCCESS, 8'd250, 20'd250));
+          endcase
+          cycles(random_range(50, 300));
+        end
+        background_stopped = 1;
+      end
+    join_none
+
+    wait_all_done(writes, 60000);
+    background_stop = 1;
+    while (!background_stopped) begin
+      @(posedge core_clk);
+    end
+    wait_idle(60000);
+    software_auto = 0;
+  endtask
+
+  // ==========================================================================
+  // Broken AWID rule
+  // ==========================================================================
+
+  // Two streams with one AWID outstanding at once, which the DMA cluster must
+  // never do. The assertion of the reference model must fire on it.
+  task automatic break_awid_rule_stimulus();
+    write_item first;
+    write_item second;
+    $display("breaking the AWID rule on purpose: streams 12 and 13 share AWID 30");
+    first = make_write(12, 0, page_address(12, 1, 0), 1, 8'h30);
+    second = make_write(13, 0, page_address(13, 1, 0), 1, 8'h30);
+    noc.delay_for(first.addr, 200);
+    send(first);
+    send(second);
+    wait_done(first);
+    wait_done(second);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    int failures;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    break_awid_rule = $test$plusargs("break_awid_rule");
+    default_settings();
+    wait (core_period_ns > 0.0);
+
+    if (test_name == "reset_both") begin
+      random_start();
+    end else begin
+      first_reset();
+    end
+    started = 1;
+    model.start();
+    cycles(2);
+
+    if (break_awid_rule) begin
+      break_awid_rule_stimulus();
+    end
+    case (test_name)
+      "workload":    test_workload();
+      "latency":     test_latency();
+      "abort_order": test_abort_order();
+      "hazards":     test_hazards();
+      "groups":      test_groups();
+      "limits":      test_limits();
+      "registers":   test_registers();
+      "reset_core":  test_reset_core();
+      "reset_reg":   test_reset_reg();
+      "reset_both":  test_reset_both();
+      "random":      test_random(seed);
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    model.report_left();
+    failures = model.errors + slave_checker.failures + master_checker.failures + tlb.unknown_requests +
+               requester.timeouts;
+    $display("test %s: %0d writes accepted, %0d page requests, %0d page responses, %0d discarded",
+             test_name, model.accepted, model.page_requests, model.page_answers, model.dropped_answers);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", failures);
+    end
+    $finish;
+  end
+
+endmodule
