@@ -60,6 +60,8 @@ module context_tracker
   input  logic                     answer_valid,
   input  logic [7:0]               answer_group,
   input  logic                     answer_success,
+  input  logic                     join_answered,
+  input  logic                     join_success,
 
   // Egress
   input  logic                     issued,
@@ -93,17 +95,12 @@ module context_tracker
   logic [N_CONTEXTS-1:0]        freed;
   logic [N_CONTEXTS-1:0]        housekeeping;
   logic                         joined;
-  logic                         join_answered;
-  logic                         join_success;
   entry_t                       link_entry;
   logic                         link_complete;
   logic                         link_answered;
   logic                         link_success;
 
-  // A group opened by this write is new, whatever its number last held
   assign joined        = decision.valid && decision.parked;
-  assign join_answered = !decision.open && group_answered[decision.entry.group];
-  assign join_success  = !decision.open && group_success[decision.entry.group];
 
   for (genvar index = 0; index < N_CONTEXTS; index++) begin : g_context
     stream_context u_context (
@@ -120,7 +117,7 @@ module context_tracker
       .park_bank_pointer (park_bank_pointer),
       .attach              (joined && decision_context == index),
       .attach_entry        (decision.entry),
-      .attach_answered     (join_answered),
+      .attach_answered     (!decision.open && join_answered),
       .attach_success      (join_success),
       .grant             (grant[index]),
       .link_entry        (link_entry),

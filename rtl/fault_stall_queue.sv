@@ -465,6 +465,8 @@ module fault_stall_queue #(
   logic                     answer_valid;
   logic [7:0]               answer_group;
   logic                     answer_success;
+  logic                     join_answered;
+  logic                     join_success;
   logic                     issued;
   logic [CONTEXT_WIDTH-1:0] issued_context;
   logic [MARK_WIDTH-1:0]    pass_issued;
@@ -521,6 +523,8 @@ module fault_stall_queue #(
     .answer_valid           (answer_valid),
     .answer_group           (answer_group),
     .answer_success         (answer_success),
+    .join_answered          (join_answered),
+    .join_success           (join_success),
     .issued                 (issued),
     .issued_context         (issued_context),
     .pass_issued            (pass_issued)
@@ -602,6 +606,8 @@ module fault_stall_queue #(
     .answer_valid    (answer_valid),
     .answer_group    (answer_group),
     .answer_success  (answer_success),
+    .join_answered   (join_answered),
+    .join_success    (join_success),
     .rsp_dropped     (rsp_dropped),
     .groups_in_use   (groups_in_use)
   );

@@ -50,6 +50,8 @@ module page_request_unit
   output logic                   answer_valid,
   output logic [7:0]             answer_group,
   output logic                   answer_success,
+  output logic                   join_answered,
+  output logic                   join_success,
   output logic                   rsp_dropped,
   output logic [8:0]             groups_in_use
 );
@@ -406,6 +408,20 @@ module page_request_unit
       answer_group   <= response_group;
       answer_success <= response_success;
     end
+  end
+
+  // A write joins only an unanswered group, so the group state it must see
+  // one cycle later is just an answer applied in its decision cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      join_answered <= 1'b0;
+    end else begin
+      join_answered <= response_apply && response_group == join_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    join_success <= response_success;
   end
 
   assign busy = page_rsp_valid
