@@ -41,7 +41,9 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc constraints/common.tcl 
 	gatesyn --run-record $(SYNTH_DIR)/next/run.json \
 	    tools/synth.tcl $(SYNTH_DIR)/next $(THREADS) constraints/func.sdc $(RTL_FILES) \
 	    > $(SYNTH_DIR)/next/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/next/synth.log; exit 1; }
-	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)/next/sources
+	cp $(RTL_FILES) $(SYNTH_DIR)/next/sources/
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/sources
 	mv $(SYNTH_DIR)/next/* $(SYNTH_DIR)/
 	rmdir $(SYNTH_DIR)/next
 	grep -h "\[FLOW-040\]\|\[SEQ-011\]" $(SYNTH_DIR)/synth.log || true
@@ -51,7 +53,9 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc constraints/common.tcl 
 # Equivalence
 # ----------------------------------------------------------------------------
 # NETLIST defaults to the synthesized netlist, and may name a netlist of the
-# layout. The stages of the last synthesis guide the proof.
+# layout. The stages of the last synthesis guide the proof. A layout netlist
+# whose synthesis was older than the RTL can be checked against the sources
+# of that synthesis with RTL_FILES="$(wildcard build/synth/sources/*.sv)".
 NETLIST    ?= $(SYNTH_DIR)/$(TOP).v
 EQUIV_RUN  := $(EQUIV_DIR)/$(notdir $(basename $(NETLIST)))
 
