@@ -2,13 +2,14 @@
 # fault_stall_queue.toml : sign-off configuration, base stepping
 # ============================================================================
 
-include = "signoff/fault_stall_queue.limits.toml"
+# The bump feed points are generated from the floorplan
+include = ["signoff/fault_stall_queue.limits.toml", "flow/power_sources.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/synth/fault_stall_queue.v"
-def   = "build/flow/final/fault_stall_queue.def"
-gds   = "build/flow/final/fault_stall_queue.gds"
+def   = "build/flow/results/6_final.def"
+gds   = "build/flow/results/6_final.gds"
 
 # Modes
 [[mode]]
