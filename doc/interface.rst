@@ -204,8 +204,11 @@ TLB, so that its stream is known, and is then aborted (section 3.2).
 3.2 Decision
 ------------
 
-Writes are decided one at a time, in AW acceptance order, when the write's TLB
-response is taken. The stream is live when it has a context, that is, when it
+Writes are decided one at a time, in AW acceptance order. A write is decided
+in the cycle after its TLB response is taken at the earliest, and later while
+an older write is held. While a write waits to be decided, the TLB responses of
+at most the two writes behind it can already have been taken. The stream is
+live when it has a context, that is, when it
 has parked writes that have not yet been issued on the egress AW channel. The
 table gives the decision. The first row that matches applies.
 
@@ -222,8 +225,7 @@ Row  Condition                              Stall enable Outcome
 8    No fault, stream not live              any          Passed
 ==== ====================================== ============ ==========================================
 
-A write is also held, and waits with its TLB response until it can be taken,
-when it must park and no slot is free (512 in use), when it needs a new
+A write is also held, and waits undecided, when it must park and no slot is free (512 in use), when it needs a new
 context and none is free, or when it must open a page group and none is free
 (256 in use) or the page request queue is full. Holding the decision holds the
 AW channel behind it, so later writes of every stream wait too.
@@ -304,10 +306,13 @@ Two writes of one stream on one page, both fault    The second joins the first's
 Two streams fault on one page                       Separate groups and page requests
 A write faults on a page whose group was answered   A new group and page request
 One slot                                            A slot holds one write from park to issue or abort
-Group response racing a park into that group        A write that joins is decided before the response
-                                                    is taken and follows the answer; a group that has
-                                                    been answered is no longer open, so a later write
-                                                    opens a new group
+Group response racing a park into that group        A write decided before the response is taken
+                                                    joins and follows the answer; a group that has
+                                                    been answered is no longer open, so a write
+                                                    decided later opens a new group. Where the
+                                                    response is taken after the write's TLB response
+                                                    but before its decision, which of the two happens
+                                                    is free
 Response for a group that is not outstanding        Discarded, accepted with ``page_rsp_ready``, and
 (free number, already answered, other generation,   counted in ``DROPPED``; nothing else changes
 other stream or PASID)
