@@ -3,7 +3,7 @@
 // ============================================================================
 
 module fault_stall_queue #(
-  parameter int N_CONTEXTS = 128
+  parameter int N_CONTEXTS = 40
 ) (
   // clocks and resets
   input  logic         core_clk,
