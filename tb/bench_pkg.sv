@@ -254,11 +254,14 @@ package bench_pkg;
   // Automatic page responses keep clear of lookups of their own page, so
   // that only the directed race test meets a response in flight with a write
   // that could still join its group. A response waits this long after such a
-  // lookup was taken, and neither side offers while the other does.
+  // lookup was taken, and neither side starts to offer while the other does.
+  // A lookup that the design has held for as long stops holding responses
+  // back, because the response may be what releases it.
   localparam int    JOIN_GUARD_CYCLES = 8;
 
   int               lookup_taken [longint];
   longint           lookup_offered = -1;
+  int               lookup_offered_cycle = 0;
   longint           answer_offered = -1;
 
   function automatic longint page_key(logic [7:0] stream, logic [35:0] page);

@@ -61,7 +61,10 @@ module page_responder
   function automatic bit joinable(page_answer entry);
     longint key;
     key = page_key(entry.stream, entry.page);
-    return key == lookup_offered || (lookup_taken.exists(key) && cycle - lookup_taken[key] < JOIN_GUARD_CYCLES);
+    if (key == lookup_offered && cycle - lookup_offered_cycle < JOIN_GUARD_CYCLES) begin
+      return 1;
+    end
+    return lookup_taken.exists(key) && cycle - lookup_taken[key] < JOIN_GUARD_CYCLES;
   endfunction
 
   // queue an answer for the test, due after delay cycles

@@ -82,6 +82,7 @@ module tlb_responder
           rsp_pasid <= answers[0] == null ? 20'd0 : answers[0].pasid;
           rsp_fault <= answers[0] == null ? 1'b0 : answers[0].fault;
           lookup_offered = key;
+          lookup_offered_cycle = cycle;
         end else begin
           rsp_valid <= 0;
           lookup_offered = -1;
