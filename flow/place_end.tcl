@@ -63,3 +63,6 @@ foreach line [list \
 close $summary
 
 write_def $::env(RESULTS_DIR)/3_place.def
+
+# Netlist with the scan chains, for equivalence checking
+write_verilog $::env(RESULTS_DIR)/3_place.v
