@@ -99,6 +99,7 @@ module context_tracker
   logic                         link_complete;
   logic                         link_answered;
   logic                         link_success;
+  logic                         link_ready;
 
   assign joined        = decision.valid && decision.parked;
 
@@ -124,6 +125,7 @@ module context_tracker
       .link_complete     (link_complete),
       .link_answered     (link_answered),
       .link_success      (link_success),
+      .link_ready        (link_ready),
       .completion_valid  (completion_valid),
       .completion_slot   (completion_slot),
       .answer_valid      (answer_valid),
@@ -385,18 +387,34 @@ module context_tracker
   // Link word, state of its slot and group
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    if (forward_hit[read_slot_q[0]]) begin
-      link_entry = forward_entry[read_slot_q[0]];
-    end else begin
-      link_entry = bank_word[read_slot_q[0]][$bits(entry_t)-1:0];
-    end
-  end
+  // The queued word and the macro word are looked up separately, so the
+  // macro output meets only the final select.
+  entry_t queued_entry;
+  entry_t macro_entry;
+  logic   forward_taken;
+  logic   queued_complete;
+  logic   macro_complete;
+  logic   queued_answered;
+  logic   macro_answered;
+  logic   queued_success;
+  logic   macro_success;
 
+  assign forward_taken = forward_hit[read_slot_q[0]];
+  assign queued_entry  = forward_entry[read_slot_q[0]];
+  assign macro_entry   = bank_word[read_slot_q[0]][$bits(entry_t)-1:0];
+  assign link_entry    = forward_taken ? queued_entry : macro_entry;
 
-  assign link_complete = slot_complete[link_entry.slot];
-  assign link_answered = group_answered[link_entry.group];
-  assign link_success  = group_success[link_entry.group];
+  assign queued_complete = slot_complete[queued_entry.slot];
+  assign macro_complete  = slot_complete[macro_entry.slot];
+  assign queued_answered = group_answered[queued_entry.group];
+  assign macro_answered  = group_answered[macro_entry.group];
+  assign queued_success  = group_success[queued_entry.group];
+  assign macro_success   = group_success[macro_entry.group];
+
+  assign link_complete = forward_taken ? queued_complete : macro_complete;
+  assign link_answered = forward_taken ? queued_answered : macro_answered;
+  assign link_success  = forward_taken ? queued_success : macro_success;
+  assign link_ready    = link_complete && (link_entry.follower || link_entry.aborted || link_answered);
 
   // Only flops feed the coarse gate: a decision or pick can happen only
   // while the ingress holds a write or some context is eligible.

@@ -225,6 +225,7 @@ module ingress
   logic                     decide_pasid_match;
   logic [1:0]               decide_pointer;
   logic                     decide_stall;
+  logic [7:0]               stall_stream;
   logic                     decided;
 
   logic                     follows;
@@ -272,12 +273,20 @@ module ingress
     end
   end
 
-  // The stall enable is sampled every cycle, so a held write sees a change
+  // The stall enable is sampled every cycle, so a held write sees a change.
+  // The stream is kept a second time for this lookup alone, because the
+  // 256-way select would otherwise load the decision's stream flops.
+  always_ff @(posedge clk) begin
+    if (pending_pop) begin
+      stall_stream <= translation.stream;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (pending_pop) begin
       decide_stall <= stall_enable[translation.stream];
     end else begin
-      decide_stall <= stall_enable[decide_translation.stream];
+      decide_stall <= stall_enable[stall_stream];
     end
   end
 

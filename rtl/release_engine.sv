@@ -79,46 +79,55 @@ module release_engine
 
   logic [N_CONTEXTS-1:0]    above;
   logic [N_CONTEXTS-1:0]    above_mask;
+  logic [N_CONTEXTS-1:0]    above_before;
+  logic [N_CONTEXTS-1:0]    any_before;
+  logic [N_CONTEXTS-1:0]    above_first;
+  logic [N_CONTEXTS-1:0]    any_first;
   logic                     above_found;
-  logic [CONTEXT_WIDTH-1:0] above_index;
   logic                     any_found;
-  logic [CONTEXT_WIDTH-1:0] any_index;
+  logic [N_CONTEXTS-1:0]    winner_mask;
   logic [CONTEXT_WIDTH-1:0] winner;
   logic                     pick_enable;
   logic                     pick;
 
+  // Prefix OR in log steps: bit i is set when some bit below i is set
+  function automatic logic [N_CONTEXTS-1:0] set_below(logic [N_CONTEXTS-1:0] bits);
+    logic [N_CONTEXTS-1:0] spread;
+    spread = bits << 1;
+    for (int step = 1; step < N_CONTEXTS; step = step * 2) begin
+      spread = spread | (spread << step);
+    end
+    return spread;
+  endfunction
+
   // The contexts above the last pick come first; the mask is kept in flops
-  // so the loop starts from a single AND.
-  assign above = eligible & above_mask;
+  // so the loop starts from a single AND. The grant is built one-hot, with
+  // no index in the loop.
+  assign above        = eligible & above_mask;
+  assign above_before = set_below(above);
+  assign any_before   = set_below(eligible);
+  assign above_first  = above & ~above_before;
+  assign any_first    = eligible & ~any_before;
+  assign above_found  = above != '0;
+  assign any_found    = eligible != '0;
+  assign pick         = any_found && pick_enable;
+  assign grant        = pick ? (above_found ? above_first : any_first) : '0;
 
-  lowest_one #(
-    .WIDTH (N_CONTEXTS)
-  ) u_above (
-    .bits  (above),
-    .found (above_found),
-    .index (above_index)
-  );
+  // Contexts above the winner, for the next round
+  assign winner_mask = above_found ? above_before : any_before;
 
-  lowest_one #(
-    .WIDTH (N_CONTEXTS)
-  ) u_any (
-    .bits  (eligible),
-    .found (any_found),
-    .index (any_index)
-  );
-
-  assign winner = above_found ? above_index : any_index;
-  assign pick   = any_found && pick_enable;
-
-  for (genvar index = 0; index < N_CONTEXTS; index++) begin : g_grant
-    assign grant[index] = pick && winner == index;
+  always_comb begin
+    winner = '0;
+    for (int index = 0; index < N_CONTEXTS; index++) begin
+      winner = winner | (grant[index] ? index[CONTEXT_WIDTH-1:0] : '0);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       above_mask <= '1;
     end else if (pick) begin
-      above_mask <= ~(({{(N_CONTEXTS-1){1'b0}}, 1'b1} << winner) - {{(N_CONTEXTS-1){1'b0}}, 1'b1}) & ~grant;
+      above_mask <= winner_mask;
     end
   end
 

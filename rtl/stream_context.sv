@@ -31,6 +31,7 @@ module stream_context
   input  logic                   link_complete,
   input  logic                   link_answered,
   input  logic                   link_success,
+  input  logic                   link_ready,
 
   // Broadcasts
   input  logic                   completion_valid,
@@ -140,8 +141,6 @@ module stream_context
   logic   next_complete_new;
   logic   next_answered_new;
   logic   next_success_new;
-  logic   occupied_new;
-  logic   ready_new;
 
   // Head and next load in every clocked cycle; where the chain has no
   // head or next, the value loaded is not used.
@@ -176,8 +175,24 @@ module stream_context
     end
   end
 
-  assign occupied_new = attach || count_three || count_two || (count_one && !grant);
-  assign ready_new    = head_complete_new && (head_new.follower || head_new.aborted || head_answered_new);
+  // --------------------------------------------------------------------------
+  // Eligibility, precomputed for both outcomes of the pick
+  // --------------------------------------------------------------------------
+
+  // The pick arrives late, so each outcome is prepared from flops and the
+  // link word, and the grant only selects. An appended write is never
+  // complete, so it never makes the new head ready.
+  logic head_ready_now;
+  logic next_ready_now;
+  logic upcoming_ready;
+  logic eligible_held;
+  logic eligible_granted;
+
+  assign head_ready_now   = head_complete_now && (head.follower || head.aborted || head_answered_now);
+  assign next_ready_now   = next_complete_now && (next.follower || next.aborted || next_answered_now);
+  assign upcoming_ready   = link_pending ? link_ready : next_ready_now;
+  assign eligible_held    = !count_zero && head_ready_now;
+  assign eligible_granted = !count_one && upcoming_ready;
 
   // --------------------------------------------------------------------------
   // Lifetime
@@ -192,6 +207,16 @@ module stream_context
   assign idle            = valid && count_zero && in_flight == '0;
   assign free_now        = dying && !attach;
   assign mark_passed_new = valid && (mark_passed || pass_issued == mark);
+
+  logic [COUNT_WIDTH-1:0]  count_held;
+  logic [COUNT_WIDTH-1:0]  count_granted;
+  logic [FLIGHT_WIDTH-1:0] flight_held;
+  logic [FLIGHT_WIDTH-1:0] flight_granted;
+
+  assign count_held     = count + COUNT_WIDTH'(attach);
+  assign count_granted  = count - COUNT_WIDTH'(!attach);
+  assign flight_held    = in_flight - FLIGHT_WIDTH'(issued);
+  assign flight_granted = in_flight + FLIGHT_WIDTH'(!issued);
 
   assign live         = valid && !free_now;
   assign match        = valid && stream == lookup_stream;
@@ -249,10 +274,10 @@ module stream_context
       valid          <= allocate || (valid && !free_now);
       dying          <= idle && !attach && !free_now;
       mark_passed    <= mark_passed_new;
-      count          <= count - COUNT_WIDTH'(grant) + COUNT_WIDTH'(attach);
-      in_flight      <= in_flight + FLIGHT_WIDTH'(grant) - FLIGHT_WIDTH'(issued);
+      count          <= grant ? count_granted : count_held;
+      in_flight      <= grant ? flight_granted : flight_held;
       link_pending_q <= grant && count_three;
-      eligible       <= occupied_new && ready_new && mark_passed_new;
+      eligible       <= mark_passed_new && (grant ? eligible_granted : eligible_held);
     end
   end
 
