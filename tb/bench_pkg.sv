@@ -47,8 +47,19 @@ package bench_pkg;
   // Page group
   // ==========================================================================
 
+  typedef class write_item;
+
+  // A placeholder stands for a group that a write may have opened after a
+  // page response that it may or may not have been decided before. It is
+  // settled by the page requests that follow.
   class page_group;
     int          ordinal;
+    int          order;
+    bit          placeholder;
+    bit          certain;
+    write_item   opener;
+    page_group   base;
+    write_item   member_list [$];
     logic [7:0]  stream;
     logic [19:0] pasid;
     logic [35:0] page;
@@ -59,12 +70,15 @@ package bench_pkg;
     int          open_cycle;
     int          request_cycle;
     int          answer_cycle;
-    int          unreleased;
     int          members;
-    bit [255:0]  blocked_numbers;
 
     function new();
       ordinal = -1;
+      order = -1;
+      placeholder = 0;
+      certain = 0;
+      opener = null;
+      base = null;
       stream = '0;
       pasid = '0;
       page = '0;
@@ -75,18 +89,28 @@ package bench_pkg;
       open_cycle = -1;
       request_cycle = -1;
       answer_cycle = -1;
-      unreleased = 0;
       members = 0;
-      blocked_numbers = '0;
     endfunction
 
     function bit success();
       return answered && code == CODE_SUCCESS;
     endfunction
 
-    // a number stays taken until every write that waits on it has left
+    // A number stays taken until every write that waits on it has left. A
+    // write that may belong to a later group does not keep it.
     function bit holds_number();
-      return !answered || (code == CODE_SUCCESS && unreleased > 0);
+      if (!answered) begin
+        return 1;
+      end
+      if (code != CODE_SUCCESS) begin
+        return 0;
+      end
+      foreach (member_list[index]) begin
+        if (!member_list[index].presented && member_list[index].maybe == null) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
   endclass
 
@@ -119,20 +143,23 @@ package bench_pkg;
 
     // filled in by the reference model
     bit           accepted;
-    bit           decided;
+    bit           taken;
+    bit           proven;
     bit           presented;
     bit           egressed;
     bit           noc_done;
     bit           b_done;
     outcome_t     outcome;
     page_group    group;
+    page_group    maybe;
     logic [255:0] data_in [$];
     logic [31:0]  strb_in [$];
     int           beats_out;
     logic [1:0]   noc_resp;
     logic [1:0]   b_resp;
     int           accept_cycle;
-    int           decide_cycle;
+    int           take_cycle;
+    int           take_index;
     int           last_w_cycle;
     int           egress_cycle;
     int           b_cycle;
@@ -154,18 +181,21 @@ package bench_pkg;
       w_delay = 0;
       noc_delay = -1;
       accepted = 0;
-      decided = 0;
+      taken = 0;
+      proven = 0;
       presented = 0;
       egressed = 0;
       noc_done = 0;
       b_done = 0;
       outcome = PENDING;
       group = null;
+      maybe = null;
       beats_out = 0;
       noc_resp = RESP_OKAY;
       b_resp = RESP_OKAY;
       accept_cycle = -1;
-      decide_cycle = -1;
+      take_cycle = -1;
+      take_index = -1;
       last_w_cycle = -1;
       egress_cycle = -1;
       b_cycle = -1;
@@ -192,6 +222,8 @@ package bench_pkg;
       return $sformatf("write %0d (stream %0d, id %0h, addr %h, len %0d)", tag, stream, id, addr, len);
     endfunction
   endclass
+
+  typedef write_item write_item_queue_t [$];
 
   // ==========================================================================
   // Page response and register transfer
@@ -254,12 +286,14 @@ package bench_pkg;
   // Automatic page responses keep clear of lookups of their own page, so
   // that only the directed race test meets a response in flight with a write
   // that could still join its group. A response waits this long after such a
-  // lookup was taken, and neither side starts to offer while the other does.
-  // A lookup that the design has held for as long stops holding responses
-  // back, because the response may be what releases it.
+  // lookup was taken, and eight times as long while such a write is not known
+  // decided. Neither side starts to offer while the other does. A lookup that
+  // the design has held for the guard time stops holding responses back,
+  // because the response may be what releases it.
   localparam int    JOIN_GUARD_CYCLES = 8;
 
   int               lookup_taken [longint];
+  int               unproven_faults [longint];
   longint           lookup_offered = -1;
   int               lookup_offered_cycle = 0;
   longint           answer_offered = -1;

@@ -14,6 +14,10 @@ module fault_stall_queue_tb;
   localparam int  CORE_READY_EDGES  = 8;
   localparam real WATCHDOG_NS       = 200000.0;
 
+  // longest wait for taken lookups to be known decided before a stall
+  // enable changes
+  localparam int  DECISION_WAIT_CYCLES = 64;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -442,28 +446,39 @@ module fault_stall_queue_tb;
     end
   endtask
 
-  task automatic wait_decided(write_item write, int limit = 3000);
+  task automatic wait_taken(write_item write, int limit = 3000);
     int waited;
     waited = 0;
-    while (!write.decided && waited < limit) begin
+    while (!write.taken && waited < limit) begin
       @(posedge core_clk);
       waited++;
     end
-    if (!write.decided) begin
-      fail($sformatf("%s was not decided within %0d cycles", write.describe(), limit));
+    if (!write.taken) begin
+      fail($sformatf("TLB response of %s not taken within %0d cycles", write.describe(), limit));
     end
   endtask
 
   task automatic wait_requested(write_item write, int limit = 3000);
     int waited;
     waited = 0;
-    while (!(write.decided && write.group != null && write.group.requested) && waited < limit) begin
+    while (!(write.taken && write.group != null && write.group.requested) && waited < limit) begin
       @(posedge core_clk);
       waited++;
     end
-    if (!(write.decided && write.group != null && write.group.requested)) begin
+    if (!(write.taken && write.group != null && write.group.requested)) begin
       fail($sformatf("%s has no page request within %0d cycles", write.describe(), limit));
     end
+  endtask
+
+  // every page request that the decisions so far call for, then some margin
+  task automatic wait_requests_out(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (model.requests_expected() > 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(20);
   endtask
 
   task automatic wait_done(write_item write, int limit = 5000);
@@ -510,7 +525,7 @@ module fault_stall_queue_tb;
   task automatic answer_groups(write_item writes [$], logic [3:0] code);
     page_group answered [$];
     foreach (writes[index]) begin
-      wait_decided(writes[index], 8000);
+      wait_taken(writes[index], 8000);
       if (writes[index].group != null) begin
         wait_requested(writes[index]);
       end
@@ -572,7 +587,7 @@ module fault_stall_queue_tb;
 
   // Decisions are held off while a stall enable is written, because the
   // moment the core takes the new value is not visible at the ports. Lookups
-  // already taken get a few cycles to be decided first.
+  // already taken get some time to be known decided first.
   task automatic register_write(logic [9:0] addr, logic [31:0] wdata);
     logic [31:0] unused;
     int waited;
@@ -586,7 +601,11 @@ module fault_stall_queue_tb;
       if (tlb_rsp_valid) begin
         fail("bench: TLB response not taken before a stall enable write");
       end
-      cycles(JOIN_GUARD_CYCLES);
+      waited = 0;
+      while (model.undecided() > 0 && waited < DECISION_WAIT_CYCLES) begin
+        @(posedge core_clk);
+        waited++;
+      end
     end
     register_access(1, addr, wdata, unused);
     tlb_pause = 0;
@@ -830,7 +849,7 @@ module fault_stall_queue_tb;
       end
       send_all(writes);
       foreach (writes[index]) begin
-        wait_decided(writes[index]);
+        wait_taken(writes[index]);
       end
       cycles(40);
       answer(writes[0], CODE_SUCCESS);
@@ -886,7 +905,7 @@ module fault_stall_queue_tb;
     writes.push_back(make_write(9, 1, page_address(9, 1, 0), 1, 8'h22));
     writes.push_back(make_write(9, 0, page_address(9, 1, 1), 2, 8'h22));
     send_all(writes);
-    wait_decided(writes[1]);
+    wait_taken(writes[1]);
     cycles(60);
     if (writes[1].b_done) begin
       fail("DR-01 case 2: SLVERR of the unsupported burst before the parked write of its AWID");
@@ -906,7 +925,7 @@ module fault_stall_queue_tb;
       noc.delay_for(writes[2].addr, 1);
       send_all(writes);
       wait_requested(writes[1]);
-      wait_decided(writes[2]);
+      wait_taken(writes[2]);
       answer(writes[0], CODE_SUCCESS);
       answer(writes[1], CODE_INVALID);
       if (variant == 0) begin
@@ -961,7 +980,7 @@ module fault_stall_queue_tb;
       send(head);
       send(next);
       wait_requested(head);
-      wait_decided(next);
+      wait_taken(next);
       cycles(20);
       answer(head, CODE_SUCCESS, 4);
       appended = make_write(20, 0, page_address(20, 100 + step, 2), 1, 8'h40);
@@ -970,8 +989,8 @@ module fault_stall_queue_tb;
       wait_done(head);
       wait_done(next);
       wait_done(appended);
-      $display("DR-02 step %0d: appended write decided %0d cycles after the answer", step,
-               appended.decide_cycle - head.group.answer_cycle);
+      $display("DR-02 step %0d: TLB response of the appended write taken %0d cycles after the answer", step,
+               appended.take_cycle - head.group.answer_cycle);
     end
 
     // DR-03: W beats held back past the page response, success then invalid
@@ -1052,6 +1071,7 @@ module fault_stall_queue_tb;
     page_group other;
     int requests_at_start;
     int stray;
+    int waited;
     set_stall_streams(30, 35, 1);
 
     // DR-09: one stream alternating between two unmapped pages
@@ -1061,9 +1081,9 @@ module fault_stall_queue_tb;
     end
     send_all(writes);
     foreach (writes[index]) begin
-      wait_decided(writes[index]);
+      wait_taken(writes[index]);
     end
-    cycles(20);
+    wait_requests_out();
     if (model.page_requests - requests_at_start != 2) begin
       fail($sformatf("DR-09: %0d page requests for two interleaved pages", model.page_requests - requests_at_start));
     end
@@ -1079,9 +1099,9 @@ module fault_stall_queue_tb;
       end
       send_all(writes);
       foreach (writes[index]) begin
-        wait_decided(writes[index]);
+        wait_taken(writes[index]);
       end
-      cycles(20);
+      wait_requests_out();
       if (model.page_requests - requests_at_start != (pages == 16 ? 16 : 34)) begin
         fail($sformatf("%0d page requests for two rounds over %0d pages", model.page_requests - requests_at_start, pages));
       end
@@ -1160,8 +1180,15 @@ module fault_stall_queue_tb;
       second = make_write(35, 1, page_address(35, offset, 1), 1);
       second.aw_delay = offset;
       send(second);
-      wait_decided(second);
-      if (second.group != first.group) begin
+      wait_taken(second);
+
+      // settled by its B if it joined, or by the request of its own group
+      waited = 0;
+      while (!second.b_done && !(second.group != first.group && second.group.requested) && waited < 3000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!second.b_done && second.group != first.group) begin
         answer(second, CODE_SUCCESS);
       end
       wait_done(first);
@@ -1175,10 +1202,37 @@ module fault_stall_queue_tb;
   // Limits
   // ==========================================================================
 
+  // A held write waits undecided, and so do the writes behind it, of which
+  // at most two can have had their TLB responses taken.
+  function automatic void expect_held(write_item held, write_item behind [$], string what);
+    int taken;
+    taken = 0;
+    foreach (behind[index]) begin
+      taken += behind[index].taken;
+      if (behind[index].egressed) begin
+        fail($sformatf("%s: %s left behind the held write", what, behind[index].describe()));
+      end
+    end
+    if (taken > 2) begin
+      fail($sformatf("%s: TLB responses of %0d writes behind the held write taken", what, taken));
+    end
+    if (held.egressed || (held.group != null && held.group.requested)) begin
+      fail($sformatf("%s: %s went on while it should be held", what, held.describe()));
+    end
+  endfunction
+
+  function automatic write_item_queue_t pass_writes(int stream, int count, int page);
+    write_item_queue_t writes;
+    for (int index = 0; index < count; index++) begin
+      writes.push_back(make_write(stream, 0, page_address(stream, page, index), 0));
+    end
+    return writes;
+  endfunction
+
   task automatic test_limits();
     write_item writes [$];
     write_item held;
-    write_item behind;
+    write_item behind [$];
     int requested;
     int contexts;
     int waited;
@@ -1209,7 +1263,7 @@ module fault_stall_queue_tb;
       end
       send_all(writes);
       foreach (writes[index]) begin
-        wait_decided(writes[index]);
+        wait_taken(writes[index]);
       end
       answer_groups(writes, CODE_SUCCESS);
       wait_all_done(writes);
@@ -1227,18 +1281,17 @@ module fault_stall_queue_tb;
     writes.push_back(make_write(42, 1, page_address(42, 1, 0), 1));
     writes.push_back(make_write(42, 0, page_address(42, 2, 0), 1));
     writes[1].pasid = pasid_of(42) ^ 20'hF0F0F;
-    behind = make_write(43, 0, page_address(43, 1, 0), 1);
-    writes.push_back(behind);
+    behind = pass_writes(43, 4, 1);
     send_all(writes);
+    send_all(behind);
     wait_requested(writes[0]);
     cycles(80);
-    if (writes[1].decided || behind.decided) begin
-      fail("TLB response of a write with another PASID on a live stream taken before the stream's context freed");
-    end
+    expect_held(writes[1], behind, "PASID change");
     answer(writes[0], CODE_SUCCESS);
     wait_all_done(writes);
-    if (writes[1].decide_cycle <= writes[0].group.answer_cycle) begin
-      fail("TLB response of the write with another PASID taken before its stream's parked write was answered");
+    wait_all_done(behind);
+    if (writes[1].egress_cycle <= writes[0].group.answer_cycle) begin
+      fail("PASID change: the write with another PASID left before its stream's parked write was answered");
     end
 
     // all 512 slots in use
@@ -1248,22 +1301,26 @@ module fault_stall_queue_tb;
       writes.push_back(make_write(44 + index % 4, 1, page_address(44 + index % 4, 1, index / 4 % 64), 0));
     end
     held = make_write(44, 1, page_address(44, 2, 0), 0);
+    behind = pass_writes(49, 3, 1);
     send_all(writes);
     send(held);
+    send_all(behind);
     foreach (writes[index]) begin
-      wait_decided(writes[index], 8000);
+      wait_taken(writes[index], 8000);
     end
     cycles(100);
-    if (held.decided) begin
-      fail("TLB response of a faulting write taken with all 512 slots in use");
-    end
+    expect_held(held, behind, "512 slots in use");
     expect_status(4, SLOTS, 4);
     answer(writes[0], CODE_SUCCESS);
     wait_requested(held);
+    if (held.group.request_cycle <= writes[0].group.answer_cycle) begin
+      fail("512 slots in use: the held write opened its group before a slot was freed");
+    end
     answer(held, CODE_SUCCESS);
     answer_groups(writes, CODE_SUCCESS);
     wait_all_done(writes);
     wait_done(held);
+    wait_all_done(behind);
 
     // all 256 groups in use
     set_stall(48, 1);
@@ -1272,15 +1329,15 @@ module fault_stall_queue_tb;
       writes.push_back(make_write(48, 1, page_address(48, 100 + index, 0), 0));
     end
     held = make_write(48, 1, page_address(48, 99, 0), 0);
+    behind = pass_writes(49, 3, 2);
     send_all(writes);
     send(held);
+    send_all(behind);
     foreach (writes[index]) begin
       wait_requested(writes[index], 8000);
     end
     cycles(100);
-    if (held.decided) begin
-      fail("TLB response of a write needing a new page group taken with all 256 in use");
-    end
+    expect_held(held, behind, "256 groups in use");
     expect_status(1, GROUP_NUMBERS, GROUP_NUMBERS);
     answer(writes[0], CODE_SUCCESS);
     wait_requested(held);
@@ -1292,6 +1349,7 @@ module fault_stall_queue_tb;
     answer(held, CODE_SUCCESS);
     wait_all_done(writes);
     wait_done(held);
+    wait_all_done(behind);
     wait_idle();
 
     // every context in use, then a stream beyond them
@@ -1321,8 +1379,8 @@ module fault_stall_queue_tb;
       fail($sformatf("%0d contexts, outside the %0d to %0d of the specification", contexts, CONTEXTS_LEAST,
                      CONTEXTS_MOST));
     end
-    if (contexts < writes.size() && writes[contexts].decided) begin
-      fail($sformatf("TLB response of %s taken while no context was free", writes[contexts].describe()));
+    if (contexts < writes.size()) begin
+      expect_held(writes[contexts], writes[contexts + 1:writes.size() - 1], "every context in use");
     end
     expect_status(contexts, contexts, contexts);
     last_addresses = ingress_addresses;
@@ -1330,13 +1388,16 @@ module fault_stall_queue_tb;
     if (ingress_addresses != last_addresses || !s_axi_awvalid) begin
       fail("AW not held while a stream waits for a context");
     end
-    answer(writes[0], CODE_SUCCESS);
-    if (contexts < writes.size()) begin
-      wait_decided(writes[contexts]);
-    end
     software_auto = 1;
     software_delay_min = 1;
     software_delay_max = 1;
+    answer(writes[0], CODE_SUCCESS);
+    if (contexts < writes.size()) begin
+      wait_requested(writes[contexts]);
+      if (writes[contexts].group.request_cycle <= writes[0].group.answer_cycle) begin
+        fail("every context in use: a stream beyond them opened a group before a context freed");
+      end
+    end
     for (int index = 1; index < contexts; index++) begin
       answer(writes[index], CODE_SUCCESS);
     end
@@ -1399,12 +1460,9 @@ module fault_stall_queue_tb;
     writes.push_back(make_write(51, 1, page_address(51, 3, 0), 3));
     writes.push_back(make_write(51, 0, page_address(51, 4, 0), 1));
     send_all(writes);
-    foreach (writes[index]) begin
-      wait_decided(writes[index]);
-    end
-    register_expect(ADDR_FAULT_COUNT + 10'd51, 32'd4);
     answer_groups(writes, CODE_SUCCESS);
     wait_all_done(writes);
+    register_expect(ADDR_FAULT_COUNT + 10'd51, 32'd4);
 
     // dropped counter saturation
     register_write(ADDR_DROPPED, 32'h0000_FFFD);
@@ -1425,7 +1483,7 @@ module fault_stall_queue_tb;
     writes.push_back(make_write(52, 0, page_address(52, 3, 0), 1, 8'h60));
     send(writes[1]);
     send(writes[2]);
-    wait_decided(writes[2]);
+    wait_taken(writes[2]);
     set_stall(52, 1);
     writes.push_back(make_write(52, 1, page_address(52, 4, 0), 1, 8'h60));
     send(writes[3]);
@@ -1500,7 +1558,7 @@ module fault_stall_queue_tb;
     writes.push_back(make_write(70, 0, page_address(70, 2, 0), 1));
     send_all(writes);
     wait_requested(writes[0]);
-    wait_decided(writes[1]);
+    wait_taken(writes[1]);
     expect_status(1, 2, 1);
     answer(writes[0], CODE_SUCCESS);
     wait_all_done(writes);

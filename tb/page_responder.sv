@@ -64,6 +64,10 @@ module page_responder
     if (key == lookup_offered && cycle - lookup_offered_cycle < JOIN_GUARD_CYCLES) begin
       return 1;
     end
+    if (unproven_faults.exists(key) && unproven_faults[key] > 0 && lookup_taken.exists(key) &&
+        cycle - lookup_taken[key] < 8 * JOIN_GUARD_CYCLES) begin
+      return 1;
+    end
     return lookup_taken.exists(key) && cycle - lookup_taken[key] < JOIN_GUARD_CYCLES;
   endfunction
 

@@ -125,9 +125,15 @@ module reference_model
   int        completed;
   int        outstanding;
 
+  // Writes are known decided from the third lookup after them, or from any
+  // output that their decision or a later one caused.
+  int        takes;
+  write_item unproven [$];
+
   // page groups
   page_group recent [$];
   page_group awaiting_request [$];
+  page_group chains [longint][$];
   page_group number_owner [256];
   bit        generation_known [256];
   logic      last_generation [256];
@@ -143,6 +149,8 @@ module reference_model
   int          fault_low [256];
   int          fault_high [256];
   int          fault_events [256];
+  int          fault_proven [256];
+  int          low_from [256];
   int          dropped_low;
   int          dropped_high;
   int          dropped_events;
@@ -176,6 +184,7 @@ module reference_model
     accepted = 0;
     completed = 0;
     outstanding = 0;
+    takes = 0;
     groups_opened = 0;
     page_requests = 0;
     page_answers = 0;
@@ -239,7 +248,13 @@ module reference_model
       fault_low[index] = 0;
       fault_high[index] = 0;
       fault_events[index] = 0;
+      fault_proven[index] = 0;
+      low_from[index] = 0;
     end
+    takes = 0;
+    unproven.delete();
+    chains.delete();
+    unproven_faults.delete();
     egress_data_order.delete();
     egress_data.delete();
     egress_strb.delete();
@@ -307,10 +322,31 @@ module reference_model
     return value > COUNTER_MAX ? COUNTER_MAX : value;
   endfunction
 
+  // A fault is counted at its decision, so the counter reads at least the
+  // faults known decided and at most those whose lookup was taken.
   function automatic void count_fault(logic [7:0] stream);
     fault_events[stream]++;
-    fault_low[stream] = saturate(fault_low[stream] + 1);
     fault_high[stream] = saturate(fault_high[stream] + 1);
+  endfunction
+
+  function automatic void prove_upto(int index);
+    while (unproven.size() > 0) begin
+      write_item write;
+      if (unproven[0].take_index > index) begin
+        break;
+      end
+      write = unproven.pop_front();
+      write.proven = 1;
+      if (write.fault) begin
+        fault_proven[write.stream]++;
+        if (write.take_index >= low_from[write.stream]) begin
+          fault_low[write.stream] = saturate(fault_low[write.stream] + 1);
+        end
+      end
+      if (write.outcome == GROUP) begin
+        unproven_faults[page_key(write.stream, write.addr[47:12])]--;
+      end
+    end
   endfunction
 
   function automatic void count_dropped();
@@ -334,7 +370,7 @@ module reference_model
       return dropped_events;
     end
     if (addr[9:8] == 2'b01) begin
-      return fault_events[addr[7:0]];
+      return fault_proven[addr[7:0]];
     end
     return 0;
   endfunction
@@ -371,7 +407,8 @@ module reference_model
       dropped_high = saturate(int'(wdata[15:0]) + events);
     end else if (addr[9:8] == 2'b01) begin
       fault_low[addr[7:0]] = int'(wdata[15:0]);
-      fault_high[addr[7:0]] = saturate(int'(wdata[15:0]) + events);
+      fault_high[addr[7:0]] = saturate(int'(wdata[15:0]) + fault_events[addr[7:0]] - events_at_request);
+      low_from[addr[7:0]] = takes;
     end
   endfunction
 
@@ -406,20 +443,47 @@ module reference_model
   // Decision
   // ==========================================================================
 
-  function automatic page_group open_group(logic [7:0] stream, logic [19:0] pasid, logic [35:0] page);
+  // Groups wait for their page requests in the order of their openers.
+  function automatic void await_request(page_group group);
+    int position;
+    position = awaiting_request.size();
+    while (position > 0 && awaiting_request[position - 1].order > group.order) begin
+      position--;
+    end
+    awaiting_request.insert(position, group);
+  endfunction
+
+  function automatic page_group open_group(write_item opener, bit placeholder, bit certain);
     page_group group;
     group = new();
     group.ordinal = groups_opened++;
-    group.stream = stream;
-    group.pasid = pasid;
-    group.page = page;
+    group.order = opener.take_index;
+    group.opener = opener;
+    group.placeholder = placeholder;
+    group.certain = certain;
+    group.stream = opener.stream;
+    group.pasid = opener.pasid;
+    group.page = opener.addr[47:12];
     group.open_cycle = cycle;
-    recent.push_back(group);
+    if (!placeholder) begin
+      remember(group);
+    end
+    await_request(group);
+    return group;
+  endfunction
+
+  // The window holds the most recently opened groups, by opener order, also
+  // for a group that was only found to exist later.
+  function automatic void remember(page_group group);
+    int position;
+    position = recent.size();
+    while (position > 0 && recent[position - 1].order > group.order) begin
+      position--;
+    end
+    recent.insert(position, group);
     if (recent.size() > RECENT_GROUPS) begin
       void'(recent.pop_front());
     end
-    awaiting_request.push_back(group);
-    return group;
   endfunction
 
   function automatic page_group open_group_for(logic [7:0] stream, logic [35:0] page);
@@ -431,16 +495,125 @@ module reference_model
     return null;
   endfunction
 
+  function automatic void join_group(write_item write, page_group group);
+    group.member_list.push_back(write);
+    group.members++;
+    write.group = group;
+  endfunction
+
+  function automatic void move_member(write_item write, page_group group);
+    page_group old;
+    old = write.group;
+    for (int index = 0; index < old.member_list.size(); index++) begin
+      if (old.member_list[index] == write) begin
+        old.member_list.delete(index);
+        break;
+      end
+    end
+    old.members--;
+    join_group(write, group);
+  endfunction
+
+  function automatic void drop_placeholder(page_group group);
+    longint key;
+    key = page_key(group.stream, group.page);
+    for (int index = 0; index < awaiting_request.size(); index++) begin
+      if (awaiting_request[index] == group) begin
+        awaiting_request.delete(index);
+        break;
+      end
+    end
+    if (chains.exists(key)) begin
+      for (int index = 0; index < chains[key].size(); index++) begin
+        if (chains[key][index] == group) begin
+          chains[key].delete(index);
+          break;
+        end
+      end
+      if (chains[key].size() == 0) begin
+        chains.delete(key);
+      end
+    end
+    if (group.opener.maybe == group) begin
+      group.opener.maybe = null;
+    end
+  endfunction
+
+  // The write behind an unsettled placeholder stayed in its first group.
+  function automatic void settle_joined(write_item write);
+    if (write.maybe != null) begin
+      note($sformatf("%s stayed in group %0d", write.describe(), write.group.ordinal));
+      drop_placeholder(write.maybe);
+    end
+  endfunction
+
+  // A placeholder got its page request: its opener and every later write of
+  // the chain belong to it.
+  function automatic void materialize(page_group group);
+    longint key;
+    page_group others [$];
+    key = page_key(group.stream, group.page);
+    if (!group.certain) begin
+      move_member(group.opener, group);
+      group.opener.maybe = null;
+    end
+    if (chains.exists(key)) begin
+      others = chains[key];
+    end
+    foreach (others[index]) begin
+      if (others[index] != group && others[index].order > group.order) begin
+        write_item moved [$];
+        moved = others[index].member_list;
+        if (!others[index].certain) begin
+          moved.push_front(others[index].opener);
+        end
+        drop_placeholder(others[index]);
+        foreach (moved[member]) begin
+          move_member(moved[member], group);
+          moved[member].maybe = null;
+        end
+      end
+    end
+    chains.delete(key);
+    group.placeholder = 0;
+    group.certain = 0;
+    remember(group);
+    note($sformatf("%s opened group %0d after all", group.opener.describe(), group.ordinal));
+  endfunction
+
+  // Members of an answered group that may have been decided after the answer
+  // may have opened a group of their own instead.
+  function automatic void answered_members(page_group group);
+    foreach (group.member_list[index]) begin
+      write_item write;
+      write = group.member_list[index];
+      if (!write.proven && write.maybe == null) begin
+        page_group maybe;
+        longint key;
+        key = page_key(group.stream, group.page);
+        maybe = open_group(write, 1, 0);
+        maybe.base = group;
+        write.maybe = maybe;
+        chains[key].push_back(maybe);
+        note($sformatf("%s may have been decided after the answer of group %0d", write.describe(),
+                       group.ordinal));
+      end
+    end
+  endfunction
+
   function automatic void decide(write_item write, logic [7:0] stream, logic [19:0] pasid, logic fault);
-    write.decided = 1;
-    write.decide_cycle = cycle;
+    write.taken = 1;
+    write.take_cycle = cycle;
+    write.take_index = takes++;
     write.stream = stream;
     write.pasid = pasid;
     write.fault = fault;
+    prove_upto(write.take_index - 3);
+    unproven.push_back(write);
 
     // DR-10: outstanding writes of one AWID belong to one stream
     for (int index = 0; index < response_order[write.id].size(); index++) begin
-      if (response_order[write.id][index] != write && response_order[write.id][index].decided) begin
+      if (response_order[write.id][index] != write && response_order[write.id][index].taken) begin
         assert (response_order[write.id][index].stream == stream)
           else begin
             errors++;
@@ -459,21 +632,30 @@ module reference_model
       write.outcome = ABORT;
     end else if (fault) begin
       page_group group;
+      longint key;
+      key = page_key(stream, write.addr[47:12]);
       group = open_group_for(stream, write.addr[47:12]);
-      if (group == null) begin
-        group = open_group(stream, pasid, write.addr[47:12]);
+      if (group == null && chains.exists(key)) begin
+        if (chains[key][chains[key].size() - 1].certain) begin
+          group = chains[key][chains[key].size() - 1];
+        end else begin
+          group = open_group(write, 1, 1);
+          chains[key].push_back(group);
+        end
       end
-      group.members++;
-      group.unreleased++;
-      write.group = group;
+      if (group == null) begin
+        group = open_group(write, 0, 0);
+      end
+      join_group(write, group);
       write.outcome = GROUP;
+      unproven_faults[key]++;
     end else begin
       write.outcome = FORWARD;
     end
     if (write.outcome != ABORT) begin
       stream_order[stream].push_back(write);
     end
-    note($sformatf("decided %s fault %0d: %s, group %0d", write.describe(), fault, write.outcome.name(),
+    note($sformatf("lookup of %s taken, fault %0d: %s, group %0d", write.describe(), fault, write.outcome.name(),
                    write.group == null ? -1 : write.group.ordinal));
   endfunction
 
@@ -481,8 +663,11 @@ module reference_model
   // Egress matching
   // ==========================================================================
 
+  // An address on the egress of a stream shows that its oldest write waits
+  // for no group that is still to be requested.
   function automatic write_item next_on_stream(logic [7:0] stream);
     while (stream_order[stream].size() > 0) begin
+      settle_joined(stream_order[stream][0]);
       if (!stream_order[stream][0].will_abort()) begin
         break;
       end
@@ -514,9 +699,6 @@ module reference_model
       if (write.will_forward() && egress_matches(write)) begin
         presenting = write;
         write.presented = 1;
-        if (write.group != null) begin
-          write.group.unreleased--;
-        end
       end
     end
     if (!m_axi_awready) begin
@@ -537,6 +719,7 @@ module reference_model
       return;
     end
     void'(stream_order[stream].pop_front());
+    prove_upto(write.take_index);
     note($sformatf("egress AW %s", write.describe()));
     write.egressed = 1;
     write.egress_cycle = cycle;
@@ -640,6 +823,26 @@ module reference_model
       end
     end
 
+    // page group responses, ahead of the lookups, because a write whose
+    // lookup is taken in the same cycle is decided after the response
+    if (page_rsp_valid && page_rsp_ready) begin
+      page_group group;
+      group = number_owner[page_rsp_group[7:0]];
+      if (group != null && group.requested && group.index == page_rsp_group && !group.answered &&
+          group.stream == page_rsp_stream && group.pasid == page_rsp_pasid) begin
+        group.answered = 1;
+        group.code = page_rsp_code;
+        group.answer_cycle = cycle;
+        page_answers++;
+        note($sformatf("page response group %0d index %h code %0d", group.ordinal, page_rsp_group, page_rsp_code));
+        answered_members(group);
+      end else begin
+        note($sformatf("page response index %h discarded", page_rsp_group));
+        dropped_answers++;
+        count_dropped();
+      end
+    end
+
     // TLB lookups, in acceptance order
     if (tlb_req_valid && tlb_req_ready) begin
       if (awaiting_lookup.size() == 0) begin
@@ -670,14 +873,31 @@ module reference_model
 
     // page requests, in the order their groups were opened
     if (page_req_valid && page_req_ready) begin
+      page_group group;
+      bit found;
       page_requests++;
-      if (awaiting_request.size() == 0) begin
+      group = null;
+      found = 0;
+      while (awaiting_request.size() > 0 && !found) begin
+        page_group front;
+        front = awaiting_request[0];
+        if (front.placeholder && !front.certain && (page_req_page != front.page || page_req_stream != front.stream ||
+                                                    page_req_pasid != front.pasid)) begin
+          settle_joined(front.opener);
+        end else begin
+          group = awaiting_request.pop_front();
+          found = 1;
+        end
+      end
+      if (!found) begin
         fail($sformatf("page request for page %h stream %0d with no page group opened", page_req_page,
                        page_req_stream));
       end else begin
-        page_group group;
         int number;
-        group = awaiting_request.pop_front();
+        if (group.placeholder) begin
+          materialize(group);
+        end
+        prove_upto(group.order);
         number = int'(page_req_group[7:0]);
         if (page_req_page != group.page || page_req_stream != group.stream || page_req_pasid != group.pasid) begin
           fail($sformatf("page request page %h stream %0d pasid %h, expected page %h stream %0d pasid %h",
@@ -701,24 +921,6 @@ module reference_model
         group.requested = 1;
         group.request_cycle = cycle;
         note($sformatf("page request group %0d index %h page %h", group.ordinal, page_req_group, page_req_page));
-      end
-    end
-
-    // page group responses
-    if (page_rsp_valid && page_rsp_ready) begin
-      page_group group;
-      group = number_owner[page_rsp_group[7:0]];
-      if (group != null && group.requested && group.index == page_rsp_group && !group.answered &&
-          group.stream == page_rsp_stream && group.pasid == page_rsp_pasid) begin
-        group.answered = 1;
-        group.code = page_rsp_code;
-        group.answer_cycle = cycle;
-        page_answers++;
-        note($sformatf("page response group %0d index %h code %0d", group.ordinal, page_rsp_group, page_rsp_code));
-      end else begin
-        note($sformatf("page response index %h discarded", page_rsp_group));
-        dropped_answers++;
-        count_dropped();
       end
     end
 
@@ -775,10 +977,12 @@ module reference_model
     write.b_cycle = cycle;
     outstanding--;
     completed++;
-    if (!write.decided) begin
+    if (!write.taken) begin
       fail($sformatf("B response for %s before its TLB response was taken", write.describe()));
       return;
     end
+    settle_joined(write);
+    prove_upto(write.take_index);
     if (write.will_abort()) begin
       expected = RESP_SLVERR;
     end else if (write.will_forward()) begin
@@ -884,13 +1088,15 @@ module reference_model
            egress_data.size() == 0;
   endfunction
 
-  function automatic int groups_waiting();
+  function automatic int undecided();
+    return unproven.size();
+  endfunction
+
+  function automatic int requests_expected();
     int count;
-    count = awaiting_request.size();
-    for (int number = 0; number < 256; number++) begin
-      if (number_owner[number] != null && number_owner[number].holds_number()) begin
-        count++;
-      end
+    count = 0;
+    foreach (awaiting_request[index]) begin
+      count += !awaiting_request[index].placeholder || awaiting_request[index].certain;
     end
     return count;
   endfunction
@@ -900,15 +1106,17 @@ module reference_model
       for (int index = 0; index < response_order[id].size(); index++) begin
         write_item write;
         write = response_order[id][index];
-        fail($sformatf("%s has no B response: decided %0d outcome %s group %0d answered %0d egress %0d noc %0d",
-                       write.describe(), write.decided, write.outcome.name(),
+        fail($sformatf("%s has no B response: taken %0d outcome %s group %0d answered %0d egress %0d noc %0d",
+                       write.describe(), write.taken, write.outcome.name(),
                        write.group == null ? -1 : write.group.ordinal,
                        write.group == null ? 0 : write.group.answered, write.egressed, write.noc_done));
       end
     end
     foreach (awaiting_request[index]) begin
-      fail($sformatf("no page request for the group of page %h stream %0d", awaiting_request[index].page,
-                     awaiting_request[index].stream));
+      if (!awaiting_request[index].placeholder || awaiting_request[index].certain) begin
+        fail($sformatf("no page request for the group of page %h stream %0d", awaiting_request[index].page,
+                       awaiting_request[index].stream));
+      end
     end
     if (egress_data.size() > 0) begin
       fail($sformatf("%0d egress W beats with no egress write address", egress_data.size()));
