@@ -13,8 +13,8 @@ $(POPPY_DIR)/files.f: $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 # The random start runs the design in two states from random flop values,
 # because a four-state start from X is not a random start.
-.PHONY: sim-poppy
-sim-poppy: $(POPPY_DIR)/files.f
+.PHONY: sim-team
+sim-team: $(POPPY_DIR)/files.f
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  name=$$(echo $$run | tr ':' ','); \
