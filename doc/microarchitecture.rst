@@ -94,7 +94,8 @@ takes the context, PASID and bank pointer from that decision instead. In
 stage D only the context's live bit is read again, because the context may
 have freed while the write waited. The stall enable is sampled into the
 decision register in every cycle, so a held write decides on the current
-value.
+value. Its 256-way select is addressed from a copy of the stream register
+of its own, which keeps that load off the decision logic.
 
 A write is held in stage D while its stream is live with another PASID, or
 while a resource that its outcome needs is missing. The table gives the
@@ -202,6 +203,15 @@ write joins only an unanswered group, so it is answered only if the answer
 was applied in its own decision cycle, which the page-request unit reports
 with the decision event.
 
+The eligible bit is prepared for both outcomes of the pick, because the
+grant arrives late in the cycle. If the context is not picked, the bit is
+the ready bit of the head. If it is picked, the bit is the ready bit of the
+write behind the head, taken from the link word when that word arrives in
+the same cycle. The grant then only selects between the two. Count and
+in-flight count are prepared in the same way. The ready bit of a link word
+is formed once in the tracker, and the queued word and the macro word are
+looked up separately, so that the macro output meets only the final select.
+
 5.2 Chain update
 ----------------
 
@@ -268,6 +278,9 @@ Stage Work
 ===== ====================================================================
 
 The round robin keeps a mask of the contexts above the last pick in flops.
+The grant is formed one-hot from a prefix OR over the masked and the
+unmasked eligible bits, so no context index is encoded inside the loop. The
+same prefix gives the mask for the next pick.
 Picks stop while the issue FIFO or the read queue could overflow with the
 pick already in stage 1. Tag reads need no forwarding, because a slot is
 complete only after its tag has left the tag queue.
