@@ -1,0 +1,64 @@
+=========================================================
+Windward-FSQ fault-stall write queue: run records
+=========================================================
+
+1 Runs
+======
+
+Every run that decided a size, an RTL change or a setting has a record in this
+folder, failed runs included. The runs so far reach placement, so the clock
+tree, routing and sign-off columns say "not run". Each record gives the report
+lines behind its figures, the diagnosis, the change that followed and what was
+left unchecked.
+
+The table lists the runs in the order they were made.
+
+==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
+Run                  Commit    What was run    N     Cells synthesized Cell area  Util.   Setup WNS / TNS   Setup WNS / TNS      Reached   Hold    Overflow DRC
+                                                     / placed          (um2)      (%)     at 869.6 ps (ps)  at 833.3 ps (ps)
+==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
+``sizes-40``         2043664*  Synthesis trial 40    94,277 / none     15,245.9   none    -157 (estimate)   not run              Synthesis not run not run  not run
+``sizes-80``         2043664*  Synthesis trial 80    118,269 / none    18,553.2   none    -114 (estimate)   not run              Synthesis not run not run  not run
+``sizes-128``        2043664*  Synthesis trial 128   139,423 / none    21,907.5   none    -177 (estimate)   not run              Synthesis not run not run  not run
+``place-128``        2043664*  Placement       128   131,255 / 149,583 25,081.6   64.7    -112.0 / -63,692  -148.3 / -146,654    Placement not run not run  not run
+``place-40``         d03610d   Placement       40    88,218 / 98,944   17,256.2   64.2    +0.3 / 0          -36.0 / -865.5       Placement not run not run  not run
+``place-40-pick``    e8e1636   Placement       40    91,512 / 101,860  17,422.0   64.1    +13.5 / 0         -22.8 / -168.0       Placement not run not run  not run
+``place-40-copy``    e8e1636*  Placement trial 40    89,535 / 101,198  17,527.6   64.3    -3.0 / -7.7       -39.3 / -3,098       Placement not run not run  not run
+==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
+
+A star marks RTL that differed from the named commit when the run was made.
+The size trials and ``place-128`` used RTL in work on top of 2043664, before
+the restructuring of 85e119e, and ``place-40-copy`` added one change to the
+egress that was not taken. The RTL and flow settings of ``place-40-pick`` are
+those of commit 6e59ec3, from which a clean clone repeats every figure of its
+row.
+
+Cells synthesized are the standard cells of the netlist, and placed cells the
+standard cells after placement, both without the 19 macros and the tap cells.
+Cell area is the synthesized area for the trials and the placed area
+otherwise, without taps and macros. Utilization is the area of cells, taps and
+macros over the core area. Setup is taken at SS (0.63 V, 100 C) with ideal
+clocks, placement parasitics and the 26.1 ps setup uncertainty. The synthesis
+figures are the synthesis tool's own estimate of the layout at 870 ps. Hold is
+repaired and judged after the clock tree, which no run has reached.
+
+2 Records
+=========
+
+The table gives the record of each run.
+
+==================== ========================== ===============================================
+Run                  Record                     Decision
+==================== ========================== ===============================================
+``sizes-*``          Synthesis size trials      ``N_CONTEXTS`` is set to 40 (DR-11)
+``place-128``        Placement at 128 contexts  128 contexts is too large and too slow
+``place-40``         Placement at 40 contexts   The release loop and stall-enable lookup need
+                                                work to meet the acceptance gate
+``place-40-pick``    Placement after the        The acceptance gate of -33 ps is met (DR-06)
+                     one-hot pick
+``place-40-copy``    Placement after the        The egress change is not taken
+                     one-hot pick
+==================== ========================== ===============================================
+
+The record of ``place-40-pick`` also covers ``place-40-copy``, and it holds
+the placed layout and density map of the current design.
