@@ -20,8 +20,9 @@ forwards every write with the address it was received with and with its stream
 and PASID on ``m_axi_awuser``, and the translation stage downstream translates
 it. A released write is translated there after software has mapped its page.
 
-The block is flat, on ASAP7, with about 82,000 placed cells and 19 SRAM macros.
-The base stepping is signed off at 1.15 GHz. The second stepping runs at
+The block is flat, on ASAP7, with 19 SRAM macros and 40 stream contexts. It was
+planned at about 82,000 placed cells and places at 101,860 (section 2.2). The
+base stepping is signed off at 1.15 GHz. The second stepping runs at
 1.2 GHz and is reached by timing ECO rounds on the routed base database, as
 section 11 describes. Everything that is seen at the ports and registers is
 given in the interface specification, and this document does not repeat it.
@@ -33,8 +34,8 @@ given in the interface specification, and this document does not repeat it.
 -------------
 
 Every module is kept in its own file. The table lists the units with their
-planned cells at 128 contexts. The cell figures are planning estimates and are
-replaced by those of the first synthesis.
+planned cells at 128 contexts. The cell figures are the planning estimates,
+and section 2.2 gives what synthesis found.
 
 ================== ============================ ====== ===========================================
 Unit               Module                       Cells  Function
@@ -48,12 +49,12 @@ Stall buffer       ``stall_buffer``             5k     Four data banks with a wr
 Control unit       ``context_tracker``,         40k    ``N_CONTEXTS`` stream contexts in flops,
                    ``release_engine``                  stream lookup, per-stream chains, pick,
                                                        head advance, ready recompute
-Page-request unit  ``page_request_unit``        9k     Group allocation and coalescing, member
-                                                       counts, page-group table, PRI requests,
+Page-request unit  ``page_request_unit``        9k     Group allocation and coalescing, group
+                                                       state, page-group table, PRI requests,
                                                        group responses
 Egress             ``egress``                   7k     AW issue point for passes, releases and
                                                        aborts, W ordering FIFO, outstanding
-                                                       counts per AWID, abort queue, B FIFO
+                                                       counts per AWID, abort table, B return
 Register port      ``csr_port``,                12k    Crossing from ``reg_clk``, stall enables,
                    ``csr_registers``                   fault counters, status
 Wrappers           ``sram_*``, ``clock_gate``,  1k     SRAM, ICG and synchronizer wrappers
@@ -62,29 +63,54 @@ Total                                           80k
 ================== ============================ ====== ===========================================
 
 The page-request unit is planned above the first estimate of 6k because every
-group keeps a member count in flops (section 3.4).
+group keeps its state in flops (section 3.4).
 
 2.2 Sizing parameter
 --------------------
 
 The number of stream contexts is the only sizing parameter. The table gives its
-range and its current value.
+range and its value.
 
-================ ========== ==================== ===========================================
-Parameter        Range      Value                Set by
-================ ========== ==================== ===========================================
-``N_CONTEXTS``   40 to 144  **128 (planned)**    Placed cell count of the trial run, nearest
-                                                 82,000
-================ ========== ==================== ===========================================
+================ ========== ========== ================================================
+Parameter        Range      Value      Set by
+================ ========== ========== ================================================
+``N_CONTEXTS``   40 to 144  40         The accepted size nearest 82,000 placed cells
+================ ========== ========== ================================================
 
-The value cell is updated once the trial run has given the placed cell count.
-The value is chosen to bring the placed design nearest 82,000 cells, counting
+The value is meant to bring the placed design nearest 82,000 cells, counting
 what placement adds to the synthesized netlist: hold buffers on the 1,730 SRAM
-inputs and on scan paths, repair buffers and the clock tree (DR-11). A trial
-run through clock tree synthesis and hold repair gives the count before RTL
-freeze. On the planning figures a context costs about 310 cells (40k over 128),
-and placement adds about 18,000 cells. The block would then place at about
-98,000 cells at 128 contexts, which points to a value near 80.
+inputs and on scan paths, repair buffers and the clock tree (DR-11). The
+planning figures put a context at about 310 cells (40k over 128) and pointed
+to a value near 80.
+
+Synthesis found the units outside the tracker far larger than planned. One RTL
+synthesized to 94,277 cells at 40 contexts, 118,269 at 80 and 139,423 at 128,
+so a context costs about 510 cells and the part that does not scale is about
+74,000 cells. Placement added 11% at 40 contexts. The smallest accepted size
+therefore already places above 82,000 cells, and the value is 40. A value below
+the range would be allowed only if 40 synthesized above the 110,000 cells that
+sign-off fits in one level, which it does not. The run records give the trials
+and placements.
+
+The table derives the main sizes at 40 contexts from the current RTL.
+
+========================== ================ ==============================================
+Figure                     Value            Derivation
+========================== ================ ==============================================
+Context flops              4,280            40 contexts of 107 bits (section 4.5)
+Synthesized cells          91,512           Standard cells, 24,970 of them flops
+Cell area after scan       16,573 um2       14,753 um2 synthesized, plus 1,820 um2 for
+                                            the scan flops
+Core area                  53,994 um2       (16,573 + 16,902) / 0.62, in whole rows
+Core outline               293.7 x 183.9 um 1.6:1 at that area (section 7.1)
+Placed cells               101,860          11% above the netlist, with 9,290 taps and
+                                            the 19 macros left out
+Utilization at placement   64.1%            Cells, taps and macros over the core area
+========================== ================ ==============================================
+
+The clock tree and the hold buffers are not yet in the placed count. The trial
+run through clock tree synthesis and hold repair that DR-11 asks for is still
+to be made before RTL freeze, and it will raise the count further.
 
 3 Memories
 ==========
@@ -158,42 +184,47 @@ queue (DR-08). An in-order release of one stream then reads each bank for two
 cycles in turn. At full rate the data banks see one park write and one release
 read per cycle, half of their four accesses. The depth of the bank write queues
 is set by the release-pipeline model, so that the sustained workload parks one
-beat and releases one beat in every cycle.
+beat and releases one beat in every cycle. Two entries per bank are enough for
+that.
 
 3.4 Other storage
 -----------------
 
 The main structures in flops follow from the figures above. The table gives
-their sizes.
+their sizes at 40 contexts.
 
 ========================== ======= ==== ===== =====================================
 Structure                  Entries Bits Flops Contents
 ========================== ======= ==== ===== =====================================
-Contexts                   128     97   12.4k Section 4.5
-Group member counts        256     10   2,560 Members still parked, 0 to 512
-Recent groups              16      53   848   Context 8, page 36, group 8, valid
-Outstanding counts by AWID 256     8    2,048 Writes at the NoC, 0 to 255
-Abort queue                16      18   288   AWID, count copy, W done, valid
-B FIFO                     4       10   40    AWID, response
+Contexts                   40      107  4,280 Section 4.5
+Group state                256     13   3,328 In use, answered, success,
+                                              generation, slot of the last member
+Recent groups              16      53   848   Stream 8, page 36, group 8, open
+Outstanding counts by AWID 256     4    1,024 Writes at the NoC, 0 to 15
+Abort table                4       13   52    AWID, count copy, valid
 ========================== ======= ==== ===== =====================================
 
-A member count needs 10 bits because one group can hold all 512 slots. It is
-kept in flops beside the page-group table, since a join and a release can
-change it in the same cycle.
+A group needs no member count. Its members are writes of one stream, they are
+picked in stream order, and none is picked before the answer. The group is
+therefore done when the member that joined it last is picked, and only the
+slot of that member is kept (section 4.6).
 
 The outstanding count of an AWID holds the writes of that AWID issued to the
-NoC and not yet answered. An AW whose count is at 255 waits at the issue point.
-One stream at full rate issues a write every two cycles, and 255 outstanding
-writes cover a NoC round trip of 510 cycles (425 ns at 1.2 GHz) before the
-count limits throughput.
+NoC and not yet answered. An AW whose count is at 15 waits at the issue point.
+One stream at full rate issues a write every two cycles, so 15 outstanding
+writes of one AWID cover a NoC round trip of 30 cycles (25 ns at 1.2 GHz)
+before the count limits that AWID's throughput.
 
-An abort waits in the abort queue with its own copy of its AWID's count
+An abort waits in the abort table with its own copy of its AWID's count
 (section 4.3). Every NoC response of that AWID lowers the copies of that AWID.
-When the queue is full the issue point holds the next abort, which can happen
-only while aborts wait on a slow NoC. NoC responses and SLVERRs share the B
-FIFO. Two of its entries cover the registered ``m_axi_bready``, and the other
-two let an SLVERR that falls due enter behind the NoC response it waited for,
-in the same cycle.
+When the table is full the issue point holds the next abort, which can happen
+only while aborts wait on a slow NoC. NoC responses and SLVERRs share the
+two-entry output slice of the B channel. An abort whose count has reached zero
+enters it first, and the NoC response at the head of the input slice waits a
+cycle, so no response of the AWID passes the SLVERR.
+
+The queues between the units, with their depths and reasons, are listed in the
+microarchitecture document, section 9.
 
 4 Ordering model
 ================
@@ -233,11 +264,13 @@ stream that is not live the abort enters the pass queue in order, as an SLVERR
 entry.
 
 Passes, releases and aborts leave through one in-order AW issue point in the
-egress. At its turn an abort issues nothing to the NoC. It takes a copy of its
-AWID's outstanding count and waits in the abort queue until that many further
-NoC responses of its AWID have entered the B FIFO and the last W beat of its
-own write has been accepted (R2-2). Its SLVERR then enters the B FIFO. Entries
-of one AWID leave the abort queue in order.
+egress. An abort reaches the issue point only after the last W beat of its own
+write has been accepted (R2-2). A pass abort waits at the head of the pass
+queue until its beats are drained, and a parked abort is not complete before
+that. At its turn an abort issues nothing to the NoC. It takes a copy of its
+AWID's outstanding count and waits in the abort table until that many further
+NoC responses of its AWID have gone to the B channel. Its SLVERR then follows
+them. Entries of one AWID leave the abort table in order.
 
 4.4 Pass-queue mark
 -------------------
@@ -246,9 +279,12 @@ No write is issued on the egress before an older write of its stream (DR-05). A
 context records the pass-queue position at its allocation, and its first
 release waits until the issue point has passed that position. An older pass
 write of the stream that is held back by a low ``m_axi_awready`` therefore
-leaves first. The mark carries one wrap bit, and the context clears it once the
-issue point has passed. A long wait for a page response therefore cannot wrap
-the comparison.
+leaves first. The mark is the count of pass decisions modulo 16, taken at the
+allocation. The count of issued passes advances by at most one per cycle and
+trails the decisions by no more than the four entries of the pass queue and
+the decision register, so it reaches the mark before either count can wrap.
+The context sets a mark-passed bit in that cycle and keeps it, so a long wait
+for a page response cannot wrap the comparison.
 
 4.5 Context lifetime
 --------------------
@@ -266,33 +302,40 @@ memory sizes.
 ========================== ==== ================================================
 Field                      Bits Range or use
 ========================== ==== ================================================
+Valid, dying               2    Allocation, and the cycle before the context frees
 Stream                     8    Stream ID
 PASID                      20   PASID of every write of the context
-Head, next, tail           27   Three slot numbers
-Head group, next group     16   For the ready update on a group response
-Head flags, next flags     6    Follower, abort, two beats
-Head ready, next ready     2    Precomputed (section 5)
-Count                      10   Parked writes of the stream, 0 to 512
+Head, next                 46   Slot 9, group 8, follower, abort and two-beat
+                                flags, and complete, answered and success bits,
+                                for each of the two
+Tail                       9    Slot of the last parked write
+Link pending               1    The link word of the new head arrives
+Eligible                   1    Head ready and mark passed, precomputed (section 5)
+Count                      10   Parked writes not yet picked, 0 to 512
+In flight                  3    Picked writes not yet through the issue point
 Bank pointer               2    Data bank of the next parked write
-Pass-queue mark            4    Position with wrap bit, at an 8-entry pass queue
-Mark cleared, valid        2
+Pass-queue mark            4    Pass decisions before the allocation, modulo 16
+Mark passed                1    Set once the issued passes reach the mark
 ========================== ==== ================================================
 
-At 128 contexts the 97 bits come to about 12,400 flops, which with their
-compare and update logic make up most of the tracker.
+At 40 contexts the 107 bits come to 4,280 flops, which with their compare and
+update logic make up most of the tracker.
 
 4.6 Page groups
 ---------------
 
-A faulting write joins an open group of its context and page when that group is
+A faulting write joins an open group of its stream and page when that group is
 among the 16 most recently opened, which the page-request unit keeps with their
-pages in flops (DR-09). Otherwise it opens a new group and sends a new page
+pages in flops (DR-09). A live stream has one context, so this is the group of
+its context. Otherwise it opens a new group and sends a new page
 request. Groups are numbered 0 to 255, and the 9-bit group index of the
 page-request link adds a generation bit that toggles at each reuse of a number.
 
 A number is freed only when its group has been answered and its last member has
-been released or aborted (R2-1). The member count of the group is raised at
-each join and lowered when a member leaves. A group answered success makes its
+been released or aborted (R2-1). The group keeps the slot of the member that
+joined it last, and its number returns to the free pool when that member is
+picked. The members are picked in stream order and only after the answer, so
+every other member has left by then. A group answered success makes its
 members ready. A group answered invalid or failure turns its members into
 aborts, which keep their places in their streams.
 
@@ -307,7 +350,7 @@ one ready context, advances its head, and starts the ready recompute for its
 new next slot. Each context keeps its head slot and its next slot in flops,
 each with a precomputed ready bit, and the pick needs no SRAM data. A slot is
 ready when it is complete and is a follower, an abort, or a member of a group
-answered success. A context whose pass-queue mark has not cleared is not
+answered success. A context whose pass-queue mark has not been passed is not
 picked.
 
 The pick is round-robin over the contexts, and no ready context waits more than
@@ -353,7 +396,9 @@ Cycle Step
 The planned path takes 6 cycles and leaves 6 cycles of margin against the
 limit. A registered tag address would use one of them. The count assumes that
 no other context is ready, the pass queue has issued past the context's mark,
-the first member of the group is complete and ``m_axi_awready`` is high.
+the first member of the group is complete and ``m_axi_awready`` is high. As
+built the path takes 7 cycles, because the tag enters a release issue FIFO
+before the AW issue point, and the latency run of the testbench measures 7.
 
 6 Clocks, resets and modes
 ==========================
@@ -497,9 +542,10 @@ Macro                Size (um)      Area (um2)  Count Total (um2)
 Total                                           19    16,901.64
 ==================== ============== =========== ===== ============
 
-With the planning estimate of 13,000 um2 of cells the core area is (13,000 +
-16,902) / 0.62 = 48,230 um2. At 1.6:1 the core is then about 278 um wide and
-174 um tall.
+At 40 contexts synthesis gives 16,573 um2 of cells after scan replacement, so
+the core area is (16,573 + 16,902) / 0.62 = 53,991 um2. At 1.6:1 and in whole
+rows the core is 293.65 um wide and 183.87 um tall (681 rows), or 53,994 um2.
+The planning estimate of 13,000 um2 of cells had given 278 by 174 um.
 
 7.2 Pins
 --------
@@ -545,7 +591,7 @@ Facing data macros stand 12 um apart and facing strobe macros 8 um, and macro
 backs abut. The strobe pairs stand at the south edge, and the space above each
 of them holds the write queues of its two banks. The row holds 167.2 um of
 macros, four data channels, two strobe channels and the south pin channel,
-251.2 um in all. That leaves about 13 um at the west end for the ingress and at
+251.2 um in all. That leaves about 21 um at the west end for the ingress and at
 the east end for the egress, which extend as strips up the full height.
 
 The tag and link macros stand in facing pairs 8 um apart along the north edge,
@@ -555,10 +601,10 @@ in all. The page-group table stands against the west end of the row, in R0,
 with its pins facing the page-request unit in the north-west corner, below the
 TLB and page pins.
 
-The bank row and the tag row take 84 um and 42 um of the 174 um height. That
-leaves a middle band of 48 um, about 44 um inside the halos or 12,200 um2, for
-the tracker. The tracker also takes the north corners beside the tag row, about
-5,000 um2 more (DR-07).
+The bank row and the tag row take 84 um and 42 um of the 183.9 um height. That
+leaves a middle band of 57.9 um, about 53.9 um inside the 2 um halos or 15,800
+um2, for the tracker. The tracker also takes the north corners beside the tag
+row, about 7,000 um2 more (DR-07).
 
 7.4 Halos, channels and density
 -------------------------------
@@ -592,7 +638,7 @@ layers:
 
 Power enters at micro-bump sites. Each rail has a site every 40 um in both
 directions, and the two rails are offset by half a pitch. At one site per
-1,600 um2 the core has about 30 sites per rail. Each site is modeled as feed
+1,600 um2 the core has about 34 sites per rail. Each site is modeled as feed
 points on the M9 straps under its 16 um pad. The M9 straps are pitched so that every
 pad covers at least two straps of its own rail.
 
@@ -607,8 +653,8 @@ Other macros         11    2 mW   22 mW
 Total                19           54 mW
 ==================== ===== ====== =======
 
-The bank row draws 40 mW of macro power over 278 x 86 um (0.024 mm2), which is
-1.7 W/mm2, and about 2 W/mm2 with its queues and hold buffers. Its M8 and M9
+The bank row draws 40 mW of macro power over 293.7 x 86 um (0.025 mm2), which
+is 1.6 W/mm2, and about 2 W/mm2 with its queues and hold buffers. Its M8 and M9
 straps are widened first (DR-12). Static drop must stay within 2% per rail,
 which is 14 mV of the 0.7 V typical supply. Because the block is flat, the
 whole 2% is its own.
@@ -733,7 +779,9 @@ needs is kept as a patch that the build applies to a copy. The ECO has its own
 sign-off configuration, with the same limits, a table of frozen items and the
 1.2 GHz targets.
 
-The rounds together touch at most 5% of instances, about 4,100 of 82,000. Vt
+The rounds together touch at most 5% of instances, about 5,100 of the 101,860
+cells placed at 40 contexts, and more once the clock tree and hold buffers are
+in. Vt
 swaps raise leakage against the idle limit, which is why the base keeps the
 margins of section 9.2.
 
