@@ -10,10 +10,10 @@ placed through detailed placement from a clean clone of commit 6e59ec3, with
 the thread counts that the Makefile pins. After e8e1636 the commits up to
 6e59ec3 changed only documents, the testbench and the scan_en handling of
 setup repair, and the later ones touch no RTL or flow file, so this is the
-placement of the current design. An earlier run of the same RTL
-in a working tree gave the same figures. The netlist held 91,512 standard
-cells with 24,970 flops and 3,233 clock gates, and a cell area of 16,573.1
-um2 after scan replacement.
+placement of the current design. An earlier run of the same RTL in a working
+tree gave the same figures. The netlist held 91,512 standard cells with 24,970
+flops and 3,233 clock gates, and a cell area of 16,573.1 um2 after scan
+replacement.
 
 2 Results
 =========
@@ -178,12 +178,13 @@ run reported these lines.
    PASS  constrained  19 of 19 items passed, 481 s
    PASS  sdc          21 of 21 items passed, 483 s
 
-The testbench runs at this RTL gave the results below. The three failing runs are listed with their causes in the
-pending list of the sign-off configuration.
+The testbench runs at this RTL gave the results below. The three failing runs
+are listed with their causes in the pending list of the sign-off
+configuration.
 
-============================== ======== ===========================================
+============================== ======== ====================================================
 Run                            Result   Figures
-============================== ======== ===========================================
+============================== ======== ====================================================
 ``+test=workload``             pass     ``park_beats_pct`` 100, ``release_beats_pct`` 100
 ``+test=latency``              pass     ``resume_latency_cycles`` 7, ``repick_gap_cycles`` 1
 ``+test=abort_order``          pass
@@ -195,7 +196,7 @@ Run                            Result   Figures
 ``+test=reset_reg``            fail     No acknowledge after a ``reg_clk`` reset
 ``+test=reset_both``           fail     The same, from a random start
 ``+test=random`` (seeds 1, 2)  pass
-============================== ======== ===========================================
+============================== ======== ====================================================
 
 6 Not checked
 =============
