@@ -73,3 +73,24 @@ export DENSITY_BIN           = 10.0
 export SPREAD_DENSITY        = 64
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_spread.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_end.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree builder spends skew on timing unless it is bounded. Sign-off holds
+# the port registers to 30 ps of their mean arrival and clock pins to 60 ps of
+# slew at the typical corner. Repair waits for the constraints to be read
+# again on the built tree.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 60
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_start.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_end.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing and final
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_start.tcl

@@ -23,40 +23,104 @@ STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(abspath $(FLOW_BUILD)/objects) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	TIMING_SDC=$(abspath $(FLOW_SDC)) \
+	LAYOUT_SDC=$(abspath $(FLOW_SDC)) \
 	NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(PNR_EXE)
 
-FLOORPLAN_INPUTS = flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl \
-	flow/pdn.tcl flow/power_sources.tcl flow/floorplan_end.tcl
-PLACE_INPUTS     = flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_spread.tcl \
-	flow/place_end.tcl
+# Stage inputs: the stage's own scripts and its sections of config.mk
+FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/power_sources.tcl \
+	flow/floorplan_end.tcl
+PLACE_INPUTS     = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_spread.tcl flow/place_end.tcl
+CTS_INPUTS       = flow/cts_start.tcl flow/cts_end.tcl
+ROUTE_INPUTS     =
+FINAL_INPUTS     = flow/final_start.tcl
 
-.PHONY: floorplan place power-sources flow-pictures check-floorplan check-floorplan-cases
+FLOORPLAN_SECTIONS = Design_and_kit Floorplan
+PLACE_SECTIONS     = Placement
+CTS_SECTIONS       = Clock_tree
+ROUTE_SECTIONS     = Routing_and_final
+FINAL_SECTIONS     = Routing_and_final
+
+.PHONY: floorplan place cts grt route final gds power-sources flow-pictures check-floorplan check-floorplan-cases
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_REPORTS)/3_place.png
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stamp holds a checksum of the stage's inputs and is rewritten only when
+# that changes.
+STAMPS = $(FLOW_BUILD)/stamps
+
+config_sections = awk -v want='$(1)' \
+	'/^\# [A-Z]/ && previous ~ /^\# ---/ { section = substr($$0, 3); gsub(/ /, "_", section) } \
+	section == want { print } { previous = $$0 }' \
+	flow/config.mk
+
+define stage_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ $$(foreach section,$(2),$$(call config_sections,$$(section));) cat $(3) /dev/null; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_stamp,floorplan,$(FLOORPLAN_SECTIONS),$(FLOORPLAN_INPUTS)))
+$(eval $(call stage_stamp,place,$(PLACE_SECTIONS),$(PLACE_INPUTS)))
+$(eval $(call stage_stamp,cts,$(CTS_SECTIONS),$(CTS_INPUTS)))
+$(eval $(call stage_stamp,route,$(ROUTE_SECTIONS),$(ROUTE_INPUTS)))
+$(eval $(call stage_stamp,final,$(FINAL_SECTIONS),$(FINAL_INPUTS)))
+
+.PHONY: FORCE
+FORCE:
+
+# The netlist and constraints are copied only when they differ, so that a
+# repeated synthesis with the same result starts no layout.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 # The constraints source their neighbours by their own path, so the flow's
 # copy sources them where they stand.
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(STAMPS)/constraints.sha
 	mkdir -p $(@D)
 	echo "source $(abspath $(FLOW_SDC))" > $@
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOORPLAN_INPUTS)
+$(eval $(call stage_stamp,constraints,,$(FLOW_SDC) $(wildcard $(dir $(FLOW_SDC))*.tcl)))
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(STAMPS)/floorplan.sha
 	$(if $(PNR_EXE),,$(error PNR_EXE is not set: include tools/pnr.mk))
 	$(STOCK_FLOW) do-1_synth do-floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(if $(PNR_EXE),,$(error PNR_EXE is not set: include tools/pnr.mk))
 	$(STOCK_FLOW) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(if $(PNR_EXE),,$(error PNR_EXE is not set: include tools/pnr.mk))
+	$(STOCK_FLOW) do-cts
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(if $(PNR_EXE),,$(error PNR_EXE is not set: include tools/pnr.mk))
+	$(STOCK_FLOW) do-grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(if $(PNR_EXE),,$(error PNR_EXE is not set: include tools/pnr.mk))
+	$(STOCK_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(STAMPS)/final.sha
+	$(if $(PNR_EXE),,$(error PNR_EXE is not set: include tools/pnr.mk))
+	$(STOCK_FLOW) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(STOCK_FLOW) do-gds
 
 power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 	cp $(FLOW_RESULTS)/power_sources.toml flow/power_sources.toml

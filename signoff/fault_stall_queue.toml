@@ -39,3 +39,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Signal routing ends at M7, and M8 and M9 carry power
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"

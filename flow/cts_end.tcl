@@ -1,0 +1,40 @@
+# ============================================================================
+# cts_end.tcl : timing repair on the built tree
+# ============================================================================
+
+# Port budgets follow the tree's mean arrival, so the constraints are read
+# again once the tree stands.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+
+# The layout leaves scan_en free, so the scan inputs' short paths from the
+# chain neighbours get hold repair. Functional mode holds scan_en low and the
+# shift mode times the scan ports' setup at 100 MHz, so here only their hold
+# is timed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Clock tree summary
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $::env(REPORTS_DIR)/cts_skew.txt
+report_checks -path_delay max -fields {slew cap fanout} > $::env(REPORTS_DIR)/cts_setup_path.txt
+report_checks -path_delay min -fields {slew cap fanout} > $::env(REPORTS_DIR)/cts_hold_path.txt
+set summary [open $::env(REPORTS_DIR)/cts_summary.txt w]
+foreach line [list \
+  [format "setup_wns_ps        %10.1f" [sta::worst_slack -max]] \
+  [format "setup_tns_ps        %10.1f" [sta::total_negative_slack -max]] \
+  [format "hold_wns_ps         %10.1f" [sta::worst_slack -min]] \
+  [format "hold_tns_ps         %10.1f" [sta::total_negative_slack -min]] \
+  [format "instances           %8d" [llength [[ord::get_db_block] getInsts]]]] {
+  puts $summary $line
+  puts "cts: $line"
+}
+close $summary
+
+write_def $::env(RESULTS_DIR)/4_cts.def
