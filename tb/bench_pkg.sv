@@ -334,6 +334,9 @@ package bench_pkg;
   int noc_delay_max   = 2;
   int noc_error_pct   = 0;
 
+  // register requester
+  bit requester_holds_in_reset = 0;
+
   function automatic void default_settings();
     dma_aw_gap_pct = 0;
     dma_w_gap_pct = 0;
@@ -354,6 +357,7 @@ package bench_pkg;
     noc_delay_min = 2;
     noc_delay_max = 2;
     noc_error_pct = 0;
+    requester_holds_in_reset = 0;
   endfunction
 
   function automatic int random_range(int low, int high);

@@ -1696,29 +1696,35 @@ module fault_stall_queue_tb;
     end
     transfer_ns = $realtime - started_at;
     $display("register transfer takes %0.1f ns", transfer_ns);
-    for (int step = 0; step <= int'(transfer_ns) + 5; step++) begin
-      logic [31:0] pattern;
-      logic [31:0] value;
-      pattern = 32'hBEEF_0000 + 32'(step);
-      transfer = new();
-      transfer.write = 1;
-      transfer.addr = 10'd5;
-      transfer.wdata = pattern;
-      register_queue.push_back(transfer);
-      while (!csr_req) begin
-        #0.1;
-      end
-      #(1.0 * step);
-      reg_reset();
-      while (!transfer.done) begin
-        @(posedge reg_clk);
-      end
-      register_read(10'd5, value);
-      if (value != pattern) begin
-        fail($sformatf("register reset %0d ns into a transfer: STALL_EN5 reads %h, expected %h", step, value,
-                       pattern));
+
+    // with the request dropped in the reset, then held high through it
+    for (int holding = 0; holding < 2; holding++) begin
+      requester_holds_in_reset = holding;
+      for (int step = 0; step <= int'(transfer_ns) + 5; step++) begin
+        logic [31:0] pattern;
+        logic [31:0] value;
+        pattern = 32'hBEEF_0000 + 32'(holding * 256 + step);
+        transfer = new();
+        transfer.write = 1;
+        transfer.addr = 10'd5;
+        transfer.wdata = pattern;
+        register_queue.push_back(transfer);
+        while (!csr_req) begin
+          #0.1;
+        end
+        #(1.0 * step);
+        reg_reset();
+        while (!transfer.done) begin
+          @(posedge reg_clk);
+        end
+        register_read(10'd5, value);
+        if (value != pattern) begin
+          fail($sformatf("register reset %0d ns into a transfer (request %s): STALL_EN5 reads %h, expected %h",
+                         step, holding ? "held" : "dropped", value, pattern));
+        end
       end
     end
+    requester_holds_in_reset = 0;
     register_write(10'd5, 32'h0);
     wait_idle();
   endtask

@@ -56,8 +56,12 @@ module register_requester
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      // A transfer cut by the reset is started again once the reset ends.
-      req <= 0;
+      // A transfer cut by the reset is started again once the reset ends,
+      // from a low request. A requester outside the reset may hold its
+      // request high until then.
+      if (!requester_holds_in_reset) begin
+        req <= 0;
+      end
       if (phase == WAIT_ACK) begin
         current.cuts++;
         phase = RESTART;
@@ -76,8 +80,12 @@ module register_requester
           end
         end
         RESTART: begin
-          present(current);
-          phase = WAIT_ACK;
+          if (req) begin
+            req <= 0;
+          end else begin
+            present(current);
+            phase = WAIT_ACK;
+          end
         end
         WAIT_ACK: begin
           if (ack) begin
