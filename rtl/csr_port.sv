@@ -24,6 +24,7 @@ module csr_port (
 );
 
   logic        request_in;
+  logic        request_delayed;
   logic        armed;
   logic        launch;
   logic        request;
@@ -55,11 +56,19 @@ module csr_port (
   end
 
   // Arm once the request is seen low
+  // The request is delayed one more cycle to line up with the synchronized
+  // reset, which lags reg_rst_n by two edges. A request seen high while
+  // reg_rst_n was low disarms the port until it is seen low again, and a
+  // request raised after reg_rst_n rises is taken as soon as reg_rst ends.
   always_ff @(posedge reg_clk) begin
-    if (reg_rst)
-      armed <= 1'b0;
-    else if (!request_in)
+    request_delayed <= request_in;
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!request_in)
       armed <= 1'b1;
+    else if (reg_rst && request_delayed)
+      armed <= 1'b0;
   end
 
   // Launch and hold the request
