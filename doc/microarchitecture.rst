@@ -198,10 +198,10 @@ entry, or a member of an answered group. The complete, answered and success
 bits of head and next are updated by the completion event and by the answer
 broadcast of the page-request unit. A write that enters head or next from a
 link word takes these bits from the complete vector and the group state,
-which already hold every event that has not yet been broadcast. An appended
-write joins only an unanswered group, so it is answered only if the answer
-was applied in its own decision cycle, which the page-request unit reports
-with the decision event.
+which already hold every event that has not yet been broadcast. A write
+joins only a group that is still unanswered at the end of its decision
+cycle, so a write that enters head or next from the decision event starts
+unanswered and waits for the broadcast.
 
 The eligible bit is prepared for both outcomes of the pick, because the
 grant arrives late in the cycle. If the context is not picked, the bit is
@@ -305,7 +305,7 @@ member, behind a clock gate of its own. A group's members belong to one
 stream and are picked in stream order, and only after the answer, so the
 group is done when the member that joined last leaves. Its number then
 returns to the pool. The 16 most recently opened groups are kept with their
-stream and page, and an answer closes its entry.
+stream, page and generation, and an answer closes its entry.
 
 7.2 Table port
 --------------
@@ -325,6 +325,14 @@ use and unanswered, the generation matches and stream and PASID equal the
 table's. The group state is then updated, the entry among the recent groups
 is closed, and the answer is broadcast to the tracker in the cycle after.
 Any other response is counted as dropped.
+
+A response that is applied in a decision cycle also hides its entry from
+that decision, so a write whose TLB response was taken in the same cycle as
+the page response opens a new group. The response in its check stage is
+compared with the group number and generation of each recent entry, and with
+the stream and PASID of the deciding write, which equal the table's whenever
+the write can join. The test uses flops only and adds no depth to the join
+search.
 
 8 Egress
 ========

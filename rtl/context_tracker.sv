@@ -60,8 +60,6 @@ module context_tracker
   input  logic                     answer_valid,
   input  logic [7:0]               answer_group,
   input  logic                     answer_success,
-  input  logic                     join_answered,
-  input  logic                     join_success,
 
   // Egress
   input  logic                     issued,
@@ -118,8 +116,6 @@ module context_tracker
       .park_bank_pointer (park_bank_pointer),
       .attach              (joined && decision_context == index),
       .attach_entry        (decision.entry),
-      .attach_answered     (!decision.open && join_answered),
-      .attach_success      (join_success),
       .grant             (grant[index]),
       .link_entry        (link_entry),
       .link_complete     (link_complete),

@@ -290,6 +290,7 @@ module fault_stall_queue #(
   logic                         link_queue_room;
   logic                         pass_queue_room;
   logic [7:0]                   coalesce_stream;
+  logic [19:0]                  coalesce_pasid;
   logic [35:0]                  coalesce_page;
   logic                         join_hit;
   logic [7:0]                   join_group;
@@ -370,6 +371,7 @@ module fault_stall_queue #(
     .link_queue_room        (link_queue_room),
     .pass_queue_room        (pass_queue_room),
     .coalesce_stream        (coalesce_stream),
+    .coalesce_pasid         (coalesce_pasid),
     .coalesce_page          (coalesce_page),
     .join_hit               (join_hit),
     .join_group             (join_group),
@@ -465,8 +467,6 @@ module fault_stall_queue #(
   logic                     answer_valid;
   logic [7:0]               answer_group;
   logic                     answer_success;
-  logic                     join_answered;
-  logic                     join_success;
   logic                     issued;
   logic [CONTEXT_WIDTH-1:0] issued_context;
   logic [MARK_WIDTH-1:0]    pass_issued;
@@ -523,8 +523,6 @@ module fault_stall_queue #(
     .answer_valid           (answer_valid),
     .answer_group           (answer_group),
     .answer_success         (answer_success),
-    .join_answered          (join_answered),
-    .join_success           (join_success),
     .issued                 (issued),
     .issued_context         (issued_context),
     .pass_issued            (pass_issued)
@@ -590,6 +588,7 @@ module fault_stall_queue #(
     .page_rsp_stream (page_rsp_stream),
     .page_rsp_pasid  (page_rsp_pasid),
     .coalesce_stream (coalesce_stream),
+    .coalesce_pasid  (coalesce_pasid),
     .coalesce_page   (coalesce_page),
     .join_hit        (join_hit),
     .join_group      (join_group),
@@ -606,8 +605,6 @@ module fault_stall_queue #(
     .answer_valid    (answer_valid),
     .answer_group    (answer_group),
     .answer_success  (answer_success),
-    .join_answered   (join_answered),
-    .join_success    (join_success),
     .rsp_dropped     (rsp_dropped),
     .groups_in_use   (groups_in_use)
   );

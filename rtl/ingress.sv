@@ -53,6 +53,7 @@ module ingress
   input  logic                     link_queue_room,
   input  logic                     pass_queue_room,
   output logic [7:0]               coalesce_stream,
+  output logic [19:0]              coalesce_pasid,
   output logic [35:0]              coalesce_page,
   input  logic                     join_hit,
   input  logic [7:0]               join_group,
@@ -359,6 +360,7 @@ module ingress
   assign allocate_pasid    = decide_translation.pasid;
   assign allocate_mark     = pass_count;
   assign coalesce_stream   = decide_translation.stream;
+  assign coalesce_pasid    = decide_translation.pasid;
   assign coalesce_page     = decide_write.aw.addr[47:12];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_take

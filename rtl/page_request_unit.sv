@@ -27,6 +27,7 @@ module page_request_unit
 
   // Coalescing and allocation at the decision
   input  logic [7:0]             coalesce_stream,
+  input  logic [19:0]            coalesce_pasid,
   input  logic [35:0]            coalesce_page,
   output logic                   join_hit,
   output logic [7:0]             join_group,
@@ -50,8 +51,6 @@ module page_request_unit
   output logic                   answer_valid,
   output logic [7:0]             answer_group,
   output logic                   answer_success,
-  output logic                   join_answered,
-  output logic                   join_success,
   output logic                   rsp_dropped,
   output logic [8:0]             groups_in_use
 );
@@ -101,16 +100,20 @@ module page_request_unit
   logic [RECENT_COUNT-1:0][7:0]    recent_stream;
   logic [RECENT_COUNT-1:0][35:0]   recent_page;
   logic [RECENT_COUNT-1:0][7:0]    recent_group;
+  logic [RECENT_COUNT-1:0]         recent_generation;
   logic [RECENT_COUNT-1:0]         recent_hit;
+  logic [RECENT_COUNT-1:0]         recent_closing;
   logic [$clog2(RECENT_COUNT)-1:0] recent_pointer;
   logic                            response_apply;
   logic [7:0]                      response_group;
+  logic [GROUP_COUNT-1:0]          group_generation;
 
   for (genvar entry = 0; entry < RECENT_COUNT; entry++) begin : g_recent
     logic insert;
 
     assign insert            = open_group && recent_pointer == entry;
     assign recent_hit[entry] = recent_open[entry]
+                            && !recent_closing[entry]
                             && recent_stream[entry] == coalesce_stream
                             && recent_page[entry] == coalesce_page;
 
@@ -126,9 +129,10 @@ module page_request_unit
 
     always_ff @(posedge clk) begin
       if (insert) begin
-        recent_stream[entry] <= coalesce_stream;
-        recent_page[entry]   <= coalesce_page;
-        recent_group[entry]  <= free_group;
+        recent_stream[entry]     <= coalesce_stream;
+        recent_page[entry]       <= coalesce_page;
+        recent_group[entry]      <= free_group;
+        recent_generation[entry] <= !group_generation[free_group];
       end
     end
   end
@@ -156,7 +160,6 @@ module page_request_unit
   // --------------------------------------------------------------------------
 
   logic [GROUP_COUNT-1:0]       group_in_use;
-  logic [GROUP_COUNT-1:0]       group_generation;
   logic [GROUP_COUNT-1:0]       group_release;
   logic [GROUP_COUNT-1:0][8:0]  last_member;
   logic [GROUP_COUNT-1:0]       event_decoded;
@@ -410,18 +413,23 @@ module page_request_unit
     end
   end
 
-  // A write joins only an unanswered group, so the group state it must see
-  // one cycle later is just an answer applied in its decision cycle.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      join_answered <= 1'b0;
-    end else begin
-      join_answered <= response_apply && response_group == join_group;
-    end
-  end
+  // A response applied in the decision cycle closes its group for that
+  // decision too, so a write whose TLB response was taken together with the
+  // page response opens a new group. The test is built per entry from flops,
+  // so that it adds no depth to the join search. A write that can join holds
+  // the group's stream and PASID, which stand in for the table word, and an
+  // open entry is outstanding under its own generation from the cycle after
+  // its group open.
+  logic owner_deciding;
 
-  always_ff @(posedge clk) begin
-    join_success <= response_success;
+  assign owner_deciding = check_valid
+                       && check.stream == coalesce_stream
+                       && check.pasid == coalesce_pasid;
+
+  for (genvar entry = 0; entry < RECENT_COUNT; entry++) begin : g_closing
+    assign recent_closing[entry] = owner_deciding
+                                && check.group == {recent_generation[entry], recent_group[entry]}
+                                && !(opened && event_group == recent_group[entry]);
   end
 
   assign busy = page_rsp_valid

@@ -22,8 +22,6 @@ module stream_context
   // Decided write, one cycle later
   input  logic                   attach,
   input  entry_t                 attach_entry,
-  input  logic                   attach_answered,
-  input  logic                   attach_success,
 
   // Pick and the link word of the write after the new head
   input  logic                   grant,
@@ -143,7 +141,9 @@ module stream_context
   logic   next_success_new;
 
   // Head and next load in every clocked cycle; where the chain has no
-  // head or next, the value loaded is not used.
+  // head or next, the value loaded is not used. An attached write joins
+  // only a group that is still unanswered after its decision cycle, so it
+  // starts unanswered and waits for the broadcast.
   always_comb begin
     head_new          = head;
     head_complete_new = head_complete_now;
@@ -157,8 +157,8 @@ module stream_context
     end else if (attach && (count_zero || (grant && count_one))) begin
       head_new          = attach_entry;
       head_complete_new = 1'b0;
-      head_answered_new = attach_answered;
-      head_success_new  = attach_success;
+      head_answered_new = 1'b0;
+      head_success_new  = 1'b0;
     end
   end
 
@@ -170,8 +170,8 @@ module stream_context
     if (attach && ((grant && count_two) || (!grant && count_one))) begin
       next_new          = attach_entry;
       next_complete_new = 1'b0;
-      next_answered_new = attach_answered;
-      next_success_new  = attach_success;
+      next_answered_new = 1'b0;
+      next_success_new  = 1'b0;
     end
   end
 
