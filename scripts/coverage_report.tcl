@@ -47,7 +47,7 @@ if {![string is double -strict $options(-threshold)]} {
   give_up "threshold $options(-threshold) is not a number"
 }
 
-set line_kinds   {block if elsif else case}
+set point_kinds  {block if elsif else case cond_then cond_else}
 set branch_kinds {if elsif else case cond_then cond_else}
 
 # ----------------------------------------------------------------------------
@@ -123,7 +123,7 @@ foreach run $options(-runs) {
     if {![info exists source($point(f))]} {
       continue
     }
-    if {$point(o) ni $line_kinds && $point(o) ni $branch_kinds} {
+    if {$point(o) ni $point_kinds} {
       give_up "line $number of $path has a point of unknown kind $point(o)"
     }
     incr design_points
@@ -221,8 +221,8 @@ if {$options(-exclusions) ne ""} {
 
 # A point is one block or one branch arm, named by file, line, column and
 # kind, with its instances and parameter sets merged, so a module counts
-# once. A source line is covered when every block or arm that names it was
-# reached. Conditional operators count as branches only.
+# once. A source line counts when some point names it, and is covered when
+# one of those points was reached.
 
 foreach file $options(-files) {
   set lines_total($file) 0
@@ -239,15 +239,13 @@ foreach key [lsort -dictionary [array names count]] {
     incr excluded_points($file)
     continue
   }
-  if {$kind in $line_kinds} {
-    foreach covered_line $span($key) {
-      set line_key [list $file $covered_line]
-      if {![info exists line_reached($line_key)]} {
-        set line_reached($line_key) 1
-      }
-      if {$count($key) == 0} {
-        set line_reached($line_key) 0
-      }
+  foreach covered_line $span($key) {
+    set line_key [list $file $covered_line]
+    if {![info exists line_reached($line_key)]} {
+      set line_reached($line_key) 0
+    }
+    if {$count($key) > 0} {
+      set line_reached($line_key) 1
     }
   }
   if {$kind in $branch_kinds} {

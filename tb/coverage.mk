@@ -26,6 +26,7 @@ COVERAGE_REPORT     := tclsh scripts/coverage_report.tcl -runs "$(COVERAGE_NAMES
 # ----------------------------------------------------------------------------
 
 $(COVERAGE_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	mkdir -p $(COVERAGE_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --build-jobs $(BENCH_THREADS) --coverage-line \
 	  --top-module $(BENCH_TOP) -Mdir $(COVERAGE_DIR)/verilator -o bench \
@@ -46,7 +47,7 @@ coverage-data: $(COVERAGE_BIN)
 	  start=$$(date +%s.%N); \
 	  timeout 300 $(COVERAGE_BIN) +$$(echo $$run | sed 's/:/ +/g') +period_ns=$(CORE_PERIOD_NS) \
 	    +verilator+coverage+file+$(COVERAGE_DATA)/$$name.dat > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { print end - start }'); \
 	  last=$$(grep -v -e '^FIGURE ' -e '^SIGNOFF ' -e '^- ' -e '^ *$$' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
 	    printf 'pass  %-42s %6.2f s\n' $$name $$seconds; \
