@@ -239,8 +239,8 @@ foreach key [lsort -dictionary [array names count]] {
     incr excluded_points($file)
     continue
   }
-  foreach covered_line $span($key) {
-    set line_key [list $file $covered_line]
+  foreach named_line $span($key) {
+    set line_key [list $file $named_line]
     if {![info exists line_reached($line_key)]} {
       set line_reached($line_key) 0
     }
