@@ -56,6 +56,10 @@ every port ready flop is set without waiting for traffic. Every ``valid`` and
 ``ready`` of the AXI4, TLB and page-request ports is the output of a flop
 cleared by the unit reset, with no logic between the flop and the port.
 
+Flops that carry only data, such as FIFO entries and stored slot or group
+numbers, have no reset. Every decoder addressed by such a number is gated by
+its valid bit, so that no unknown value reaches control state after reset.
+
 3 Ingress
 =========
 

@@ -253,8 +253,9 @@ module egress
   logic [255:0] id_up;
   logic [255:0] id_down;
 
-  assign id_up   = {255'd0, aw_push} << chosen.aw.id;
-  assign id_down = {255'd0, noc_push} << noc_head.id;
+  // Gated by their valid bits, because the IDs come from entries without reset
+  assign id_up   = aw_push ? 256'd1 << chosen.aw.id : '0;
+  assign id_down = noc_push ? 256'd1 << noc_head.id : '0;
 
   for (genvar id = 0; id < 256; id++) begin : g_id
     logic count_up;
