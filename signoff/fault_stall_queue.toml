@@ -33,6 +33,43 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x34"
 
+# Fixed fields of the page request
+[[allow]]
+what   = "constant_output"
+names  = ["page_req_last", "page_req_read", "page_req_write"]
+reason = "every page request is the last of its group and asks for write access, as the page interface defines these fields"
+
+# Clock domain crossings of the register port and the resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_port.request", "u_csr_port.core_ack"]
+reason = "the four-phase request and acknowledge of the register port, each through two flops into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_port.hold_addr", "u_csr_port.hold_write", "u_csr_port.hold_wdata"]
+reason = "address, direction and write data are held in the register domain while the request is high, and the core domain reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_port.read_hold"]
+to     = ["u_csr_port.csr_rdata"]
+reason = "read data is held in the core domain while the acknowledge is high, and the register domain loads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous core reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset.u_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous register reset into its two-flop synchronizer"
+
 # Scan is stitched in the layout
 [[inserted]]
 hold   = { scan_en = 0 }
