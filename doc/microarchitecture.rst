@@ -332,11 +332,11 @@ Any other response is counted as dropped.
 
 A response that is applied in a decision cycle also hides its entry from
 that decision, so a write whose TLB response was taken in the same cycle as
-the page response opens a new group. The response in its check stage is
-compared with the group number and generation of each recent entry, and with
-the stream and PASID of the deciding write, which equal the table's whenever
-the write can join. The test uses flops only and adds no depth to the join
-search.
+the page response opens a new group. The test is prepared as the response
+enters the check stage, in one flop per recent entry for its group number
+and generation, and in one flop for the stream and PASID of the write that
+decides in the next cycle, which equal the table's whenever that write can
+join. The join search then sees only two flops per entry.
 
 8 Egress
 ========

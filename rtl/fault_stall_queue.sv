@@ -292,6 +292,9 @@ module fault_stall_queue #(
   logic [7:0]                   coalesce_stream;
   logic [19:0]                  coalesce_pasid;
   logic [35:0]                  coalesce_page;
+  logic                         incoming_taken;
+  logic [7:0]                   incoming_stream;
+  logic [19:0]                  incoming_pasid;
   logic                         join_hit;
   logic [7:0]                   join_group;
   logic                         group_available;
@@ -373,6 +376,9 @@ module fault_stall_queue #(
     .coalesce_stream        (coalesce_stream),
     .coalesce_pasid         (coalesce_pasid),
     .coalesce_page          (coalesce_page),
+    .incoming_taken         (incoming_taken),
+    .incoming_stream        (incoming_stream),
+    .incoming_pasid         (incoming_pasid),
     .join_hit               (join_hit),
     .join_group             (join_group),
     .group_available        (group_available),
@@ -590,6 +596,9 @@ module fault_stall_queue #(
     .coalesce_stream (coalesce_stream),
     .coalesce_pasid  (coalesce_pasid),
     .coalesce_page   (coalesce_page),
+    .incoming_taken  (incoming_taken),
+    .incoming_stream (incoming_stream),
+    .incoming_pasid  (incoming_pasid),
     .join_hit        (join_hit),
     .join_group      (join_group),
     .group_available (group_available),

@@ -55,6 +55,9 @@ module ingress
   output logic [7:0]               coalesce_stream,
   output logic [19:0]              coalesce_pasid,
   output logic [35:0]              coalesce_page,
+  output logic                     incoming_taken,
+  output logic [7:0]               incoming_stream,
+  output logic [19:0]              incoming_pasid,
   input  logic                     join_hit,
   input  logic [7:0]               join_group,
   input  logic                     group_available,
@@ -361,6 +364,9 @@ module ingress
   assign allocate_mark     = pass_count;
   assign coalesce_stream   = decide_translation.stream;
   assign coalesce_pasid    = decide_translation.pasid;
+  assign incoming_taken    = pending_pop;
+  assign incoming_stream   = translation.stream;
+  assign incoming_pasid    = translation.pasid;
   assign coalesce_page     = decide_write.aw.addr[47:12];
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_take

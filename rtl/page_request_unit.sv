@@ -29,6 +29,9 @@ module page_request_unit
   input  logic [7:0]             coalesce_stream,
   input  logic [19:0]            coalesce_pasid,
   input  logic [35:0]            coalesce_page,
+  input  logic                   incoming_taken,
+  input  logic [7:0]             incoming_stream,
+  input  logic [19:0]            incoming_pasid,
   output logic                   join_hit,
   output logic [7:0]             join_group,
   output logic                   group_available,
@@ -417,21 +420,45 @@ module page_request_unit
 
   // A response applied in the decision cycle closes its group for that
   // decision too, so a write whose TLB response was taken together with the
-  // page response opens a new group. The test is built per entry from flops,
-  // so that it adds no depth to the join search. A write that can join holds
-  // the group's stream and PASID, which stand in for the table word, and an
-  // open entry is outstanding under its own generation from the cycle after
-  // its group open.
-  logic owner_deciding;
+  // page response opens a new group. The test is prepared as the response
+  // enters the check stage, so that the join search sees only two flops. A
+  // write that can join holds the group's stream and PASID, which stand in
+  // for the table word, and an open entry is outstanding under its own
+  // generation unless it was inserted in that same cycle.
+  logic                    check_owner_deciding;
+  logic [RECENT_COUNT-1:0] check_entry;
+  logic                    owner_incoming;
+  logic                    owner_held;
 
-  assign owner_deciding = check_valid
-                       && check.stream == coalesce_stream
-                       && check.pasid == coalesce_pasid;
+  assign owner_incoming = response_head.stream == incoming_stream
+                       && response_head.pasid == incoming_pasid;
+  assign owner_held     = response_head.stream == coalesce_stream
+                       && response_head.pasid == coalesce_pasid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_owner_deciding <= 1'b0;
+    end else begin
+      check_owner_deciding <= table_read_response && (incoming_taken ? owner_incoming : owner_held);
+    end
+  end
 
   for (genvar entry = 0; entry < RECENT_COUNT; entry++) begin : g_closing
-    assign recent_closing[entry] = owner_deciding
-                                && check.group == {recent_generation[entry], recent_group[entry]}
-                                && !(opened && event_group == recent_group[entry]);
+    logic inserted;
+
+    assign inserted = open_group && recent_pointer == entry;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        check_entry[entry] <= 1'b0;
+      end else begin
+        check_entry[entry] <= table_read_response
+                           && !inserted
+                           && response_head.group == {recent_generation[entry], recent_group[entry]};
+      end
+    end
+
+    assign recent_closing[entry] = check_owner_deciding && check_entry[entry];
   end
 
   assign busy = page_rsp_valid
