@@ -57,8 +57,9 @@ every port ready flop is set without waiting for traffic. Every ``valid`` and
 cleared by the unit reset, with no logic between the flop and the port.
 
 Flops that carry only data, such as FIFO entries and stored slot or group
-numbers, have no reset. Every decoder addressed by such a number is gated by
-its valid bit, so that no unknown value reaches control state after reset.
+numbers, have no reset. Every decoder addressed by such a number has the
+number masked by the decoder's valid bit, so that no unknown value reaches
+control state after reset.
 
 3 Ingress
 =========

@@ -253,9 +253,10 @@ module egress
   logic [255:0] id_up;
   logic [255:0] id_down;
 
-  // Gated by their valid bits, because the IDs come from entries without reset
-  assign id_up   = aw_push ? 256'd1 << chosen.aw.id : '0;
-  assign id_down = noc_push ? 256'd1 << noc_head.id : '0;
+  // The shift amounts are masked by their valid bits, because the IDs come
+  // from entries without reset
+  assign id_up   = {255'd0, aw_push} << ({8{aw_push}} & chosen.aw.id);
+  assign id_down = {255'd0, noc_push} << ({8{noc_push}} & noc_head.id);
 
   for (genvar id = 0; id < 256; id++) begin : g_id
     logic count_up;

@@ -201,11 +201,15 @@ module page_request_unit
     end
   end
 
-  // Decoded under their valid bits, because the group numbers come from
-  // flops without reset and are unknown until their first event
-  assign event_decoded  = (opened || joined) ? GROUP_COUNT'(1) << event_group : '0;
-  assign answer_decoded = response_apply ? GROUP_COUNT'(1) << response_group : '0;
-  assign group_release  = last_left ? GROUP_COUNT'(1) << last_left_group : '0;
+  // The shift amounts are masked by their valid bits, because the group
+  // numbers come from flops without reset and are unknown until their first
+  // event
+  logic event_valid;
+
+  assign event_valid    = opened || joined;
+  assign event_decoded  = {{(GROUP_COUNT-1){1'b0}}, event_valid} << ({8{event_valid}} & event_group);
+  assign answer_decoded = {{(GROUP_COUNT-1){1'b0}}, response_apply} << ({8{response_apply}} & response_group);
+  assign group_release  = {{(GROUP_COUNT-1){1'b0}}, last_left} << ({8{last_left}} & last_left_group);
 
   // Each group has its own clock gate, so its 13 flops need no hold muxes
   for (genvar group = 0; group < GROUP_COUNT; group++) begin : g_group

@@ -196,24 +196,25 @@ module stall_buffer
   logic                  state_clk;
 
   // Event decoders
-  // Each decoder is gated by its valid bit, because its address comes from
-  // queue entries without reset and is unknown until the first event.
+  // The shift amount of each decoder is masked by its valid bit, because the
+  // address comes from entries without reset and is unknown until the first
+  // event.
   logic [1:0][255:0]     tag_decoded;
   logic [3:0][127:0]     data_decoded;
   logic [SLOT_COUNT-1:0] drain_decoded;
   logic [1:0][SLOT_COUNT-1:0] free_decoded;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_tag_decode
-    assign tag_decoded[bank] = tag_written[bank] ? 256'd1 << tag_written_address[bank] : '0;
+    assign tag_decoded[bank] = {255'd0, tag_written[bank]} << ({8{tag_written[bank]}} & tag_written_address[bank]);
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_data_decode
-    assign data_decoded[bank] = data_written[bank] ? 128'd1 << data_written_address[bank][7:1] : '0;
+    assign data_decoded[bank] = {127'd0, data_written[bank]} << ({7{data_written[bank]}} & data_written_address[bank][7:1]);
   end
 
-  assign drain_decoded   = park_abort_drained ? 512'd1 << park_abort_slot : '0;
-  assign free_decoded[0] = slot_free[0] ? 512'd1 << slot_free_index[0] : '0;
-  assign free_decoded[1] = slot_free[1] ? 512'd1 << slot_free_index[1] : '0;
+  assign drain_decoded   = {511'd0, park_abort_drained} << ({9{park_abort_drained}} & park_abort_slot);
+  assign free_decoded[0] = {511'd0, slot_free[0]} << ({9{slot_free[0]}} & slot_free_index[0]);
+  assign free_decoded[1] = {511'd0, slot_free[1]} << ({9{slot_free[1]}} & slot_free_index[1]);
   assign free_event      = free_decoded[0] | free_decoded[1];
 
   // Slot s keeps its tag in tag bank s[0] and its data in bank s[1:0]
