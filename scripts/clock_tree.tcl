@@ -123,9 +123,10 @@ proc clock_pin {instance} {
 # ----------------------------------------------------------------------------
 
 # Latest arrival of the active clock edge at the pin from its source edge, in
-# ps, with the derates of the constraints. Falling-edge flops take the fall.
+# ps, with the derates of the constraints. Falling-edge flops and low latches
+# take the fall.
 proc insertion {pin} {
-  set transition [expr {[regexp {^(SDFL|DFFL)} [get_name [[$pin instance] cell]]] ? "fall" : "rise"}]
+  set transition [expr {[regexp {^(SDFL|DFFL|DLL)} [get_name [[$pin instance] cell]]] ? "fall" : "rise"}]
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition max]
   if {$path eq "NULL" || ![regexp {(\S+) ([v^]) \(clock prop\)} [$path tag] -> clock edge]} {
     return ""

@@ -2,6 +2,9 @@
 # floorplan_util.tcl : starting and final utilization of the layout
 # ============================================================================
 
+# Rounding the outline up to whole rows and sites takes less than 0.1 points
+# off the target. The rest of the tolerance covers small netlist changes under
+# a frozen outline.
 set target_utilization 62.0
 set tolerance           0.5
 
@@ -36,8 +39,12 @@ proc area_um2 {master} {
   return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-proc is_physical {master} {
-  return [expr {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL ENDCAP}}]
+proc is_tap {master} {
+  return [expr {[$master getType] in {CORE_WELLTAP ENDCAP}}]
+}
+
+proc is_fill {master} {
+  return [expr {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}}]
 }
 
 # Scan twin of a plain flop, same drive and Vt
@@ -94,7 +101,7 @@ proc layout_areas {} {
   set dbu   [$block getDbUnitsPerMicron]
   set core  [$block getCoreArea]
   set result [dict create core [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}] \
-    cells 0.0 cell_count 0 physical 0.0 macros 0.0 macro_count 0]
+    cells 0.0 cell_count 0 taps 0.0 fill 0.0 macros 0.0 macro_count 0]
   set keep_outs {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -109,8 +116,10 @@ proc layout_areas {} {
         lappend keep_outs [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
           [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
       }
-    } elseif {[is_physical $master]} {
-      dict set result physical [expr {[dict get $result physical] + [area_um2 $master]}]
+    } elseif {[is_tap $master]} {
+      dict set result taps [expr {[dict get $result taps] + [area_um2 $master]}]
+    } elseif {[is_fill $master]} {
+      dict set result fill [expr {[dict get $result fill] + [area_um2 $master]}]
     } else {
       dict set result cells [expr {[dict get $result cells] + [area_um2 $master]}]
       dict incr result cell_count
@@ -141,7 +150,7 @@ set netlist_cells 0
 set swapped       0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [is_physical $master]} {
+  if {[$master isBlock] || [is_tap $master] || [is_fill $master]} {
     continue
   }
   set twin [scan_twin [$master getName]]
@@ -178,8 +187,10 @@ puts [format "  %-34s %10.1f um2  (%d macros)" "Macro area" $macro_area [dict ge
 puts [format "  %-34s %10.1f um2" "Macros with halos, within the core" [dict get $floorplan keep_out]]
 puts [format "  %-34s %10.1f um2  (%d cells, %d flops at scan area)" "Netlist cell area" $netlist_area $netlist_cells $swapped]
 puts [format "  %-34s %10.1f um2  (%d cells)" "Floorplan cell area" [dict get $floorplan cells] [dict get $floorplan cell_count]]
-puts [format "  %-34s %10.1f um2" "Tap cell area" [dict get $floorplan physical]]
+puts [format "  %-34s %10.1f um2" "Tap cell area" [dict get $floorplan taps]]
 puts [format "  %-34s %9.2f%%  (cells and macros over the core)" "Starting utilization" $starting]
+puts [format "  %-34s %9.2f%%  (with the floorplan's own cells)" "" \
+  [expr {100.0 * ([dict get $floorplan cells] + $macro_area) / $core_area}]]
 puts [format "  %-34s %9.2f%%  (cells over the core outside macros and halos)" "Placeable utilization" $placeable]
 puts [format "FIGURE starting_utilization_pct %.2f" $starting]
 
@@ -200,12 +211,13 @@ set final [layout_areas]
 
 set final_core [dict get $final core]
 set final_cells [expr {100.0 * ([dict get $final cells] + [dict get $final macros]) / $final_core}]
-set final_taps  [expr {100.0 * ([dict get $final cells] + [dict get $final physical] + [dict get $final macros]) / $final_core}]
+set final_taps  [expr {100.0 * ([dict get $final cells] + [dict get $final taps] + [dict get $final macros]) / $final_core}]
 puts "floorplan_util: [file tail $final_file]"
 puts [format "  %-34s %10.1f um2  (%d cells)" "Cell area" [dict get $final cells] [dict get $final cell_count]]
-puts [format "  %-34s %10.1f um2" "Tap, fill and decap area" [dict get $final physical]]
+puts [format "  %-34s %10.1f um2" "Tap cell area" [dict get $final taps]]
+puts [format "  %-34s %10.1f um2" "Fill and decap area" [dict get $final fill]]
 puts [format "  %-34s %9.2f%%  (cells and macros over the core)" "Final utilization" $final_cells]
-puts [format "  %-34s %9.2f%%  (with tap, fill and decap cells)" "" $final_taps]
+puts [format "  %-34s %9.2f%%  (with tap cells)" "" $final_taps]
 puts [format "FIGURE final_utilization_pct %.2f" $final_cells]
 
 if {[dict get $final cell_count] == 0} {
