@@ -33,8 +33,8 @@ condition that opens the coarse gate.
 =================== ======================= ============================ ===========================================
 Unit                Module                  Finer gates                  Coarse gate open while
 =================== ======================= ============================ ===========================================
-Ingress             ``ingress``             none                         A port offers a transfer or any slice,
-                                                                         FIFO or decision register holds a write
+Ingress             ``ingress``             none                         Any slice, FIFO or decision register
+                                                                         holds a write
 Stall buffer        ``stall_buffer``        Per write-queue entry,       A write is being decided, a beat is routed,
                                             slot state                   a tag is queued, a slot frees or a
                                                                          completion is pending
@@ -46,13 +46,26 @@ Release engine      ``release_engine``      Per data-FIFO entry          A conte
 Page-request unit   ``page_request_unit``   One per page group           A write is being decided, a request or
                                                                          response is in flight, or a member leaves
 Egress              ``egress``              Per pass-data entry          Any queue, slice or abort entry is
-                                                                         occupied, or the NoC offers a response
+                                                                         occupied
 =================== ======================= ============================ ===========================================
+
+The slices that take a transfer from a port are clocked by ``core_clk``
+ahead of the unit gates. These are the AW, W and TLB response slices of the
+ingress, the page response slice of the page-request unit and the NoC
+response slice of the egress. The gate of a unit sits at the top of its
+clock subtree and sees the clock several hundred picoseconds before the
+flops below it, so a port input, which is timed against the flops, cannot
+reach a gate enable in time. The unit's gate opens instead on the slice's
+registered valid, in the cycle after the handshake, which is the first
+cycle in which the unit reads the transfer. Only the valid, spare and ready
+flops of these slices are clocked in every cycle. Their data flops are
+gated by the fine gates that synthesis infers from the load enables.
 
 The core reset from the synchronizer passes one register stage per unit
 before it reaches the unit's flops. Each gate enable includes that unit reset
-and one further cycle after it, so every flop behind a gate is reset and
-every port ready flop is set without waiting for traffic. Every ``valid`` and
+and one further cycle after it, so every flop behind a gate is reset and the
+ready flop of every inner slice is set without waiting for traffic. The port
+slices take the same unit reset on their ungated clock. Every ``valid`` and
 ``ready`` of the AXI4, TLB and page-request ports is the output of a flop
 cleared by the unit reset, with no logic between the flop and the port.
 
@@ -436,4 +449,6 @@ No.  Choice                                                Reason
      cycle it is clocked
 10   Coarse gate enables use flops only                    The gates sit high in the clock tree, where a late
                                                            enable would not meet its setup
+11   Port slices run on ``core_clk`` ahead of the coarse   Their registered valids open the gates in time, and
+     gates                                                 only their control flops run in every cycle
 ==== ===================================================== ===================================================

@@ -9,6 +9,7 @@ module egress
   localparam int CONTEXT_WIDTH = $clog2(N_CONTEXTS)
 ) (
   input  logic                     clk,
+  input  logic                     port_clk,
   input  logic                     rst,
   input  logic                     scan_en,
   output logic                     busy,
@@ -386,7 +387,7 @@ module egress
   register_slice #(
     .WIDTH ($bits(response_t))
   ) u_b_in (
-    .clk       (clk),
+    .clk       (port_clk),
     .rst       (rst),
     .in_valid  (m_axi_bvalid),
     .in_ready  (m_axi_bready),
@@ -410,6 +411,8 @@ module egress
     .out_data  (s_axi_b)
   );
 
+  // The NoC response slice runs ahead of the gate, so its valid opens the
+  // gate in the cycle after the handshake.
   assign busy = pass_push
              || pass_valid
              || pass_abort_drained
@@ -421,7 +424,6 @@ module egress
              || m_axi_awvalid
              || m_axi_wvalid
              || order_valid
-             || m_axi_bvalid
              || noc_valid
              || abort_valid != '0
              || s_axi_bvalid;

@@ -130,7 +130,7 @@ module fault_stall_queue #(
   logic settle;
 
   // The gates stay open one cycle past the unit resets, so that the ready
-  // flops of the port slices are set without waiting for traffic.
+  // flops of the inner slices are set without waiting for traffic.
   always_ff @(posedge core_clk) begin
     settle      <= ingress_rst;
     ingress_rst <= core_rst;
@@ -144,6 +144,11 @@ module fault_stall_queue #(
   // --------------------------------------------------------------------------
   // Unit clock gates, forced open through reset
   // --------------------------------------------------------------------------
+
+  // Each gate sits at the top of its unit's clock tree and sees the clock
+  // well before the flops do, so its enable is built from flops alone. The
+  // slices that take a transfer from a port run on core_clk itself, ahead of
+  // the gates, and their registered valids open the gates.
 
   logic ingress_busy;
   logic buffer_busy;
@@ -338,6 +343,7 @@ module fault_stall_queue #(
     .N_CONTEXTS (N_CONTEXTS)
   ) u_ingress (
     .clk                    (ingress_clk),
+    .port_clk               (core_clk),
     .rst                    (ingress_rst),
     .scan_en                (scan_en),
     .busy                   (ingress_busy),
@@ -577,6 +583,7 @@ module fault_stall_queue #(
 
   page_request_unit u_page_request_unit (
     .clk             (page_clk),
+    .port_clk        (core_clk),
     .rst             (page_rst),
     .scan_en         (scan_en),
     .busy            (page_busy),
@@ -646,6 +653,7 @@ module fault_stall_queue #(
     .N_CONTEXTS (N_CONTEXTS)
   ) u_egress (
     .clk                (egress_clk),
+    .port_clk           (core_clk),
     .rst                (egress_rst),
     .scan_en            (scan_en),
     .busy               (egress_busy),

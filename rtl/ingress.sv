@@ -9,6 +9,7 @@ module ingress
   localparam int CONTEXT_WIDTH = $clog2(N_CONTEXTS)
 ) (
   input  logic                     clk,
+  input  logic                     port_clk,
   input  logic                     rst,
   input  logic                     scan_en,
   output logic                     busy,
@@ -140,7 +141,7 @@ module ingress
   register_slice #(
     .WIDTH ($bits(aw_t) + 16)
   ) u_aw_slice (
-    .clk       (clk),
+    .clk       (port_clk),
     .rst       (rst),
     .in_valid  (s_axi_awvalid),
     .in_ready  (s_axi_awready),
@@ -203,7 +204,7 @@ module ingress
   register_slice #(
     .WIDTH ($bits(translation_t))
   ) u_tlb_response (
-    .clk       (clk),
+    .clk       (port_clk),
     .rst       (rst),
     .in_valid  (tlb_rsp_valid),
     .in_ready  (tlb_rsp_ready),
@@ -462,7 +463,7 @@ module ingress
   register_slice #(
     .WIDTH ($bits(beat_t))
   ) u_w_slice (
-    .clk       (clk),
+    .clk       (port_clk),
     .rst       (rst),
     .in_valid  (s_axi_wvalid),
     .in_ready  (s_axi_wready),
@@ -504,10 +505,9 @@ module ingress
   // Activity for the unit clock gate
   // --------------------------------------------------------------------------
 
-  assign busy = s_axi_awvalid
-             || s_axi_wvalid
-             || tlb_rsp_valid
-             || aw_valid
+  // The port slices are clocked ahead of the gate, so a transfer is seen
+  // here one cycle after its handshake, as the slice's valid.
+  assign busy = aw_valid
              || w_valid
              || tlb_req_valid
              || pending_valid

@@ -6,6 +6,7 @@ module page_request_unit
   import fsq_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   port_clk,
   input  logic                   rst,
   input  logic                   scan_en,
   output logic                   busy,
@@ -370,7 +371,7 @@ module page_request_unit
   register_slice #(
     .WIDTH ($bits(response_word_t))
   ) u_response (
-    .clk       (clk),
+    .clk       (port_clk),
     .rst       (rst),
     .in_valid  (page_rsp_valid),
     .in_ready  (page_rsp_ready),
@@ -465,8 +466,9 @@ module page_request_unit
     assign recent_closing[entry] = check_owner_deciding && check_entry[entry];
   end
 
-  assign busy = page_rsp_valid
-             || response_valid
+  // The response slice runs ahead of the gate, so its valid opens the gate
+  // in the cycle after the handshake.
+  assign busy = response_valid
              || check_valid
              || request_valid
              || request_read_valid
