@@ -184,6 +184,11 @@ completion event that every context compares with its head and next slots.
 The complete vector itself is read when a link word brings a new next slot.
 All three bits clear when the slot frees.
 
+Each group of 32 slots also has a flop that is set while any of its slots is
+pending, written in the same cycle as the pending bits. The round robin and
+the unit's coarse gate read these 16 flops, because a reduction over all 512
+pending bits is too slow for the gate enable.
+
 5 Context tracker
 =================
 

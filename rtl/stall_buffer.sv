@@ -177,12 +177,14 @@ module stall_buffer
   logic [SLOT_COUNT-1:0] tag_done;
   logic [SLOT_COUNT-1:0] data_done;
   logic [SLOT_COUNT-1:0] pending;
+  logic [SLOT_COUNT-1:0] pending_next;
   logic [SLOT_COUNT-1:0] tag_event;
   logic [SLOT_COUNT-1:0] data_event;
   logic [SLOT_COUNT-1:0] pending_set;
   logic [SLOT_COUNT-1:0] served;
   logic                  state_enable;
-  logic [15:0]           group_any;
+  logic [15:0]           group_pending;
+  logic [15:0]           group_pending_next;
   logic [15:0]           group_above;
   logic [3:0]            group_pointer;
   logic                  above_found;
@@ -224,7 +226,12 @@ module stall_buffer
   end
 
   assign pending_set   = (tag_event & (data_done | data_event)) | (data_event & tag_done);
+  assign pending_next  = (pending | pending_set) & ~served & ~free_event;
   assign slot_complete = tag_done & data_done;
+
+  for (genvar group = 0; group < 16; group++) begin : g_group
+    assign group_pending_next[group] = pending_next[32*group +: 32] != 32'd0;
+  end
 
   assign state_enable = rst
                      || tag_written != 2'b00
@@ -242,13 +249,15 @@ module stall_buffer
 
   always_ff @(posedge state_clk) begin
     if (rst) begin
-      tag_done  <= '0;
-      data_done <= '0;
-      pending   <= '0;
+      tag_done      <= '0;
+      data_done     <= '0;
+      pending       <= '0;
+      group_pending <= '0;
     end else begin
-      tag_done  <= (tag_done | tag_event) & ~free_event;
-      data_done <= (data_done | data_event) & ~free_event;
-      pending   <= (pending | pending_set) & ~served & ~free_event;
+      tag_done      <= (tag_done | tag_event) & ~free_event;
+      data_done     <= (data_done | data_event) & ~free_event;
+      pending       <= pending_next;
+      group_pending <= group_pending_next;
     end
   end
 
@@ -256,11 +265,10 @@ module stall_buffer
   // Completion events, one a cycle, round robin over 16 groups of 32 slots
   // --------------------------------------------------------------------------
 
-  for (genvar group = 0; group < 16; group++) begin : g_group
-    assign group_any[group] = pending[32*group +: 32] != 32'd0;
-  end
-
-  assign group_above = group_any & ~((16'd1 << group_pointer) - 16'd1);
+  // Each group keeps a flop that is set while one of its slots is pending,
+  // so the round robin and the unit's clock gate start from 16 flops
+  // instead of a reduction over all 512 slots.
+  assign group_above = group_pending & ~((16'd1 << group_pointer) - 16'd1);
 
   lowest_one #(
     .WIDTH (16)
@@ -273,7 +281,7 @@ module stall_buffer
   lowest_one #(
     .WIDTH (16)
   ) u_any (
-    .bits  (group_any),
+    .bits  (group_pending),
     .found (any_found),
     .index (any_group)
   );
