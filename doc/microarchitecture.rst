@@ -369,8 +369,11 @@ ready only once its last W beat has been drained, which a counter of drained
 pass aborts tracks. A release or pass enters the AW port slice, adds one to
 the count of its AWID at the NoC and records its W source in the W order
 FIFO. An abort enters the abort table with a copy of its AWID's count, less
-one if a NoC response of that AWID is taken in the same cycle. A release
-entry, issued or aborted, lowers its context's in-flight count.
+one if a NoC response of that AWID is taken in the same cycle. The count is
+looked up for both queue heads in every cycle, and the issue choice selects
+one of the two results, so that the choice and the 256-way count select
+run side by side. A release entry, issued or aborted, lowers its context's
+in-flight count.
 
 8.2 B return
 ------------

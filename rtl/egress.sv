@@ -249,6 +249,8 @@ module egress
   response_t                     noc_head;
   logic                          noc_push;
   logic [255:0][ID_WIDTH-1:0]    outstanding;
+  logic [ID_WIDTH-1:0]           pass_copy;
+  logic [ID_WIDTH-1:0]           release_copy;
   logic [ID_WIDTH-1:0]           abort_copy;
 
   logic [255:0] id_up;
@@ -276,9 +278,15 @@ module egress
     end
   end
 
-  // A NoC response of the same AWID in this cycle is already behind the abort
-  assign abort_copy = outstanding[chosen.aw.id]
-                    - {{(ID_WIDTH-1){1'b0}}, noc_push && noc_head.id == chosen.aw.id};
+  // The count is looked up for both queue heads, and the issue choice
+  // selects only the result, to keep the 256-way select behind the
+  // arbitration off the abort table's path. A NoC response of the same AWID
+  // in this cycle is already behind the abort.
+  assign pass_copy    = outstanding[pass_head.aw.id]
+                      - {{(ID_WIDTH-1){1'b0}}, noc_push && noc_head.id == pass_head.aw.id};
+  assign release_copy = outstanding[release_head.aw.id]
+                      - {{(ID_WIDTH-1){1'b0}}, noc_push && noc_head.id == release_head.aw.id};
+  assign abort_copy   = issue_pass ? pass_copy : release_copy;
 
   // --------------------------------------------------------------------------
   // Aborts waiting for their turn on B, oldest first
