@@ -11,6 +11,10 @@ FINAL_DEF         ?= $(LAYOUT_RESULTS)/6_final.def
 FINAL_SPEF        ?= $(LAYOUT_RESULTS)/6_final.spef
 LAYOUT_TOOL       ?= openroad -no_splash -threads 2 -exit
 
+# DEF, NETLIST and SPEF count only when they are given on the command line,
+# because the synthesis makefile gives NETLIST a default of its own.
+given = $(if $(filter command line,$(origin $(1))),$($(1)),$(2))
+
 # Runs one check script with the inputs given, keeps its log, and prints the
 # report without the tool's progress lines.
 run_layout_check = mkdir -p $(LAYOUT_CHECKS); \
@@ -26,23 +30,20 @@ run_layout_check = mkdir -p $(LAYOUT_CHECKS); \
 # ----------------------------------------------------------------------------
 
 # DEF or NETLIST names the design to count, the final layout by default.
-slvt-share: DEF ?= $(if $(NETLIST),,$(FINAL_DEF))
 slvt-share:
-	@$(call run_layout_check,slvt_share,DEF=$(DEF) NETLIST=$(NETLIST))
+	@$(call run_layout_check,slvt_share,DEF=$(if $(call given,NETLIST),,$(call given,DEF,$(FINAL_DEF))) NETLIST=$(call given,NETLIST))
 
 # The starting utilization is taken from the netlist that the floorplan was
 # made from, which the flow keeps beside its results.
-floorplan-util: DEF ?= $(FLOORPLAN_DEF)
-floorplan-util: NETLIST ?= $(FLOORPLAN_NETLIST)
 floorplan-util:
-	@$(call run_layout_check,floorplan_util,DEF=$(DEF) NETLIST=$(NETLIST) FINAL_DEF=$(FINAL_DEF))
+	@$(call run_layout_check,floorplan_util,DEF=$(call given,DEF,$(FLOORPLAN_DEF)) \
+	  NETLIST=$(call given,NETLIST,$(FLOORPLAN_NETLIST)) FINAL_DEF=$(FINAL_DEF))
 
 # SPEF= (empty) estimates the wires from placement, as for a DEF of the clock
 # tree stage.
-clock-tree: DEF ?= $(FINAL_DEF)
-clock-tree: SPEF ?= $(FINAL_SPEF)
 clock-tree:
-	@$(call run_layout_check,clock_tree,DEF=$(DEF) SPEF=$(SPEF) SDC=constraints/func.sdc)
+	@$(call run_layout_check,clock_tree,DEF=$(call given,DEF,$(FINAL_DEF)) \
+	  SPEF=$(call given,SPEF,$(FINAL_SPEF)) SDC=constraints/func.sdc)
 
 # ----------------------------------------------------------------------------
 # Failing cases
