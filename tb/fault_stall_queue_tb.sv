@@ -654,6 +654,36 @@ module fault_stall_queue_tb;
     end
   endtask
 
+  task automatic read_counters(int group);
+    logic [31:0] value;
+    for (int member = 0; member < 16; member++) begin
+      register_read(ADDR_FAULT_COUNT + 10'(16 * group + member), value);
+    end
+  endtask
+
+  // Every register read back once the queue is idle, which the reference
+  // model judges. Fault counters are read in whole groups of 16 streams
+  // wherever a stream of the group faulted or its counter was written, so
+  // that a count landing on a neighbour is seen too.
+  task automatic check_registers(bit every_counter = 0);
+    logic [31:0] value;
+    expect_status(0, 0, 0);
+    for (int index = 0; index < 8; index++) begin
+      register_read(10'(index), value);
+    end
+    register_read(ADDR_DROPPED, value);
+    for (int group = 0; group < 16; group++) begin
+      bit active;
+      active = every_counter;
+      for (int member = 0; member < 16; member++) begin
+        active |= model.fault_events[16 * group + member] > 0 || model.fault_high[16 * group + member] > 0;
+      end
+      if (active) begin
+        read_counters(group);
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -1724,6 +1754,26 @@ module fault_stall_queue_tb;
         end
       end
     end
+
+    // A read of a nonzero register with the request held through the reset,
+    // so that the reset meets its acknowledge and read data in some step
+    requester_holds_in_reset = 1;
+    for (int step = 0; step <= int'(transfer_ns) + 5; step += 2) begin
+      transfer = new();
+      transfer.addr = 10'd2;
+      register_queue.push_back(transfer);
+      while (!csr_req) begin
+        #0.1;
+      end
+      #(1.0 * step);
+      reg_reset();
+      while (!transfer.done) begin
+        @(posedge reg_clk);
+      end
+      if (transfer.rdata != 32'h0007_0000) begin
+        fail($sformatf("register reset %0d ns into a read: STALL_EN2 read %h", step, transfer.rdata));
+      end
+    end
     requester_holds_in_reset = 0;
     register_write(10'd5, 32'h0);
     wait_idle();
@@ -1775,6 +1825,9 @@ module fault_stall_queue_tb;
       fail($sformatf("STATUS read %h after the random start", first_status.rdata));
     end
     expect_registers_reset(1);
+    for (int group = 0; group < 16; group++) begin
+      read_counters(group);
+    end
     set_stall_streams(90, 92, 1);
     start_traffic(90, 80);
     wait_idle();
@@ -1970,6 +2023,7 @@ module fault_stall_queue_tb;
     endcase
 
     wait_idle();
+    check_registers();
     model.report_left();
     failures = model.errors + slave_checker.failures + master_checker.failures + tlb.unknown_requests +
                requester.timeouts;
