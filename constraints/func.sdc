@@ -42,7 +42,14 @@ port_budget $core_outside m_axi_*   [expr {0.50 * $core_period}]
 port_budget $core_outside tlb_*     [expr {0.45 * $core_period}]
 port_budget $core_outside page_*    [expr {0.45 * $core_period}]
 port_budget $reg_outside  csr_*     2500.0
-port_budget $core_outside scan_*    [expr {0.40 * $core_period}]
+
+# Chains 0 to 14 hold the core_clk flops and chain 15 the reg_clk flops
+set scan_budget [expr {0.40 * $core_period}]
+port_budget $core_outside scan_en $scan_budget
+for {set chain 0} {$chain < 15} {incr chain} {
+    port_budget $core_outside [list scan_in\[$chain\] scan_out\[$chain\]] $scan_budget
+}
+port_budget $reg_outside {scan_in[15] scan_out[15]} $scan_budget
 
 # ----------------------------------------------------------------------------
 # Clock crossings

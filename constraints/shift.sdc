@@ -5,8 +5,7 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-# The tester pulses both clocks together at 100 MHz, so they are timed as one
-# domain and a chain that passes a lockup latch between them keeps its checks.
+# The tester pulses both clocks together at 100 MHz.
 set shift_period 10000.0
 create_clock -name core_clk -period $shift_period [get_ports core_clk]
 create_clock -name reg_clk  -period $shift_period [get_ports reg_clk]
@@ -38,4 +37,21 @@ port_budget $core_outside m_axi_*   $shift_budget
 port_budget $core_outside tlb_*     $shift_budget
 port_budget $core_outside page_*    $shift_budget
 port_budget $reg_outside  csr_*     $shift_budget
-port_budget $core_outside scan_*    $shift_budget
+
+# Chains 0 to 14 hold the core_clk flops and chain 15 the reg_clk flops
+port_budget $core_outside scan_en $shift_budget
+for {set chain 0} {$chain < 15} {incr chain} {
+    port_budget $core_outside [list scan_in\[$chain\] scan_out\[$chain\]] $shift_budget
+}
+port_budget $reg_outside {scan_in[15] scan_out[15]} $shift_budget
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+# No chain mixes the two clocks, so every path between them is a functional
+# crossing of the register port, which shift does not use. Each is bounded to
+# one shift period and its hold check is dropped, as in functional mode.
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk]  -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

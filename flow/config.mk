@@ -87,7 +87,7 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_start.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_end.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 10
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 20
 
 # ----------------------------------------------------------------------------
 # Routing and final
