@@ -15,11 +15,16 @@ include model/model.mk
 include tools/synth.mk
 include tools/pnr.mk
 include flow/flow.mk
+include scripts/layout_checks.mk
+include tools/xcheck.mk
 
-.PHONY: help ci function early lock signoff
+.PHONY: help ci function early routed lock signoff own-checks
+
+SIGNOFF_THREADS ?= 4
+FINAL_ODB       := build/flow/results/6_final.odb
 
 help:
-	@echo "make sim | sim-team | model | synth | floorplan | place | equiv | check-floorplan | ci | signoff"
+	@echo "make sim | sim-team | model | synth | place | route | gds | equiv | check-floorplan | ci | signoff"
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -28,10 +33,10 @@ help:
 lock:
 	signoff lock
 
-# The function checks need only the sources. Mutants join once every
-# testbench run passes, since they need a passing bench to judge against.
+# The function checks need only the sources.
 function:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design, before routing
 early: $(PLACED_DEF)
@@ -41,15 +46,43 @@ early: $(PLACED_DEF)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The flow runs at full size as far as it goes, then the placed design is
+# Constraints, macros, supplies, routing and slack of the routed design. A
+# miss passes only where signoff/pending lists it.
+routed: $(FINAL_ODB)
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) \
+	  --only sdc,constrained,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/routed
+
+# The flow runs at full size through detailed routing, then the layout is
 # held to its constraints, its floorplan and its RTL.
-ci: function place early check-floorplan check-floorplan-cases
-	$(MAKE) equiv NETLIST=build/flow/results/3_place.v
+ci: function place early check-floorplan check-floorplan-cases routed
+	$(MAKE) equiv NETLIST=build/flow/results/6_final.v
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# The layout does not reach GDS yet, so the whole run fails on what is missing.
-signoff: place
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT)/fault_stall_queue
+# The whole run, then the project's own checks of what the command does not
+# measure. Each goes on when another fails, and the target fails at the end if
+# the command failed or an own check failed that signoff/pending does not list.
+signoff: gds
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/fault_stall_queue || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Each own check with the key under which signoff/pending lists it while missed
+OWN_CHECKS = xcheck:four_state slvt-share:slvt_share floorplan-util:floorplan_util clock-tree:clock_tree
+
+own-checks:
+	@failed=0; \
+	for entry in $(OWN_CHECKS); do \
+	  target=$${entry%%:*}; key=$${entry##*:}; \
+	  if $(MAKE) --no-print-directory $$target; then \
+	    echo "own check $$target: PASS"; \
+	  elif grep -q "^$$key " signoff/pending; then \
+	    echo "own check $$target: OPEN, listed in signoff/pending as $$key"; \
+	  else \
+	    echo "own check $$target: FAIL"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
