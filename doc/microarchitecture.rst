@@ -372,8 +372,10 @@ FIFO. An abort enters the abort table with a copy of its AWID's count, less
 one if a NoC response of that AWID is taken in the same cycle. The count is
 looked up for both queue heads in every cycle, and the issue choice selects
 one of the two results, so that the choice and the 256-way count select
-run side by side. A release entry, issued or aborted, lowers its context's
-in-flight count.
+run side by side. The AWIDs of both heads are decoded in the same way, and
+the choice only selects the counter to raise, which keeps the counters'
+enables early enough for their clock gates. A release entry, issued or
+aborted, lowers its context's in-flight count.
 
 8.2 B return
 ------------

@@ -253,13 +253,23 @@ module egress
   logic [ID_WIDTH-1:0]           release_copy;
   logic [ID_WIDTH-1:0]           abort_copy;
 
+  logic [255:0] pass_id;
+  logic [255:0] release_id;
+  logic         pass_push_aw;
+  logic         release_push_aw;
   logic [255:0] id_up;
   logic [255:0] id_down;
 
   // The shift amounts are masked by their valid bits, because the IDs come
-  // from entries without reset
-  assign id_up   = {255'd0, aw_push} << ({8{aw_push}} & chosen.aw.id);
-  assign id_down = {255'd0, noc_push} << ({8{noc_push}} & noc_head.id);
+  // from entries without reset. Both queue heads are decoded before the
+  // issue choice, which then only selects, so the counters' enables stay
+  // early enough for their clock gates.
+  assign pass_id         = {255'd0, pass_valid} << ({8{pass_valid}} & pass_head.aw.id);
+  assign release_id      = {255'd0, release_valid} << ({8{release_valid}} & release_head.aw.id);
+  assign pass_push_aw    = issue_pass && !pass_head.aborted;
+  assign release_push_aw = issue_release && !release_head.aborted;
+  assign id_up           = ({256{pass_push_aw}} & pass_id) | ({256{release_push_aw}} & release_id);
+  assign id_down         = {255'd0, noc_push} << ({8{noc_push}} & noc_head.id);
 
   for (genvar id = 0; id < 256; id++) begin : g_id
     logic count_up;
