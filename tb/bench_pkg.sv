@@ -162,6 +162,7 @@ package bench_pkg;
     int           take_index;
     int           last_w_cycle;
     int           egress_cycle;
+    int           noc_cycle;
     int           b_cycle;
 
     function new();
@@ -198,6 +199,7 @@ package bench_pkg;
       take_index = -1;
       last_w_cycle = -1;
       egress_cycle = -1;
+      noc_cycle = -1;
       b_cycle = -1;
     endfunction
 
@@ -330,6 +332,7 @@ package bench_pkg;
   int noc_awready_pct = 100;
   int noc_wready_pct  = 100;
   bit noc_aw_hold     = 0;
+  bit noc_b_hold      = 0;
   int noc_delay_min   = 2;
   int noc_delay_max   = 2;
   int noc_error_pct   = 0;
@@ -354,6 +357,7 @@ package bench_pkg;
     noc_awready_pct = 100;
     noc_wready_pct = 100;
     noc_aw_hold = 0;
+    noc_b_hold = 0;
     noc_delay_min = 2;
     noc_delay_max = 2;
     noc_error_pct = 0;

@@ -499,6 +499,32 @@ module fault_stall_queue_tb;
     end
   endtask
 
+  // every write of the list issued on the egress, in a time that no stall
+  // of the issue point allows
+  task automatic wait_egressed(write_item writes [$], string what, int limit = 20000);
+    int waited;
+    int first;
+    int left;
+    waited = 0;
+    first = 0;
+    while (first < writes.size() && waited < limit) begin
+      if (writes[first].egressed) begin
+        first++;
+      end else begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end
+    left = 0;
+    foreach (writes[index]) begin
+      left += !writes[index].egressed;
+    end
+    if (left > 0) begin
+      fail($sformatf("%s: %0d of %0d writes not issued on the egress within %0d cycles", what, left, writes.size(),
+                     limit));
+    end
+  endtask
+
   task automatic wait_idle(int limit = 20000);
     int waited;
     waited = 0;
@@ -902,8 +928,11 @@ module fault_stall_queue_tb;
   // ==========================================================================
 
   task automatic test_abort_order();
+    localparam int ID_LIMIT = 15;
+    localparam int OVER_ID = 8'hA7;
     write_item writes [$];
     write_item late;
+    write_item over;
     set_stall_streams(9, 10, 1);
 
     // DR-01 case 1: a stall-disabled fault between two passed writes of its AWID
@@ -987,6 +1016,44 @@ module fault_stall_queue_tb;
     expect_order(writes, "late W, parked abort");
     if (writes[1].b_cycle <= writes[1].last_w_cycle) begin
       fail("late W, parked abort: B before the last W beat");
+    end
+    wait_idle();
+
+    // Every AWID is filled to its outstanding limit with the NoC holding its
+    // responses, one AWID is pushed past it, and every AWID then gets one
+    // abort, whose SLVERR must not wait for responses that already returned.
+    set_stall_streams(0, 255, 0);
+    noc_b_hold = 1;
+    writes.delete();
+    for (int id = 0; id < 256; id++) begin
+      for (int index = 0; index < ID_LIMIT; index++) begin
+        writes.push_back(make_write(id, 0, page_address(id, 600, index), 0));
+      end
+    end
+    send_all(writes);
+    wait_egressed(writes, "AWID outstanding limit");
+
+    over = make_write(OVER_ID, 0, page_address(OVER_ID, 601, 0), 0);
+    send(over);
+    cycles(60);
+    if (over.egressed) begin
+      fail($sformatf("AWID %h issued a write beyond %0d outstanding", OVER_ID, ID_LIMIT));
+    end
+    noc_b_hold = 0;
+    wait_all_done(writes, 20000);
+    wait_done(over);
+    if (over.egress_cycle <= writes[OVER_ID * ID_LIMIT].noc_cycle) begin
+      fail($sformatf("AWID %h issued its write before a NoC response of the AWID returned", OVER_ID));
+    end
+
+    writes.delete();
+    for (int id = 0; id < 256; id++) begin
+      writes.push_back(make_write(id, 1, page_address(id, 602, 0), 0));
+    end
+    send_all(writes);
+    wait_all_done(writes);
+    foreach (writes[index]) begin
+      expect_response(writes[index], RESP_SLVERR, "abort after the AWID limit");
     end
     wait_idle();
   endtask

@@ -114,7 +114,7 @@ module noc_slave
         int earliest;
         chosen = -1;
         earliest = 0;
-        for (int id = 0; id < 256; id++) begin
+        for (int id = 0; id < 256 && !noc_b_hold; id++) begin
           if (response_due[id].size() > 0 && response_due[id][0] <= cycle) begin
             if (chosen < 0 || response_due[id][0] < earliest) begin
               chosen = id;

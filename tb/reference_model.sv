@@ -941,6 +941,7 @@ module reference_model
         write = noc_order[m_axi_bid].pop_front();
         write.noc_resp = m_axi_bresp;
         write.noc_done = 1;
+        write.noc_cycle = cycle;
       end
     end
 
