@@ -1318,6 +1318,14 @@ module fault_stall_queue_tb;
     end
   endfunction
 
+  // success for even group numbers in round 0 and odd ones in round 1
+  function automatic logic [3:0] group_code(page_group group, int round);
+    if (group.index[0] == round[0]) begin
+      return CODE_SUCCESS;
+    end
+    return group.index[1] ? CODE_FAILURE : CODE_INVALID;
+  endfunction
+
   function automatic write_item_queue_t pass_writes(int stream, int count, int page);
     write_item_queue_t writes;
     for (int index = 0; index < count; index++) begin
@@ -1325,6 +1333,178 @@ module fault_stall_queue_tb;
     end
     return writes;
   endfunction
+
+  // ==========================================================================
+  // Context sweep
+  // ==========================================================================
+
+  // Each step of the sweep keeps as many streams live as there are contexts,
+  // so that every context takes part whatever order they are given out in.
+
+  localparam int SWEEP_FILLER = 250;
+  localparam int RESUME_LIMIT = 12;
+
+  // DR-05 in every context: groups of four streams pass a write and then
+  // park one while AWREADY is low, and the released write must not overtake
+  // the pass write. Two fillers take the AW register first, so that the pass
+  // writes wait in the pass queue. A third write of each stream stays parked
+  // until the end, so that the next group of streams takes other contexts.
+  task automatic sweep_pass_mark(int contexts);
+    write_item keepers [$];
+    for (int first = 0; first < contexts; first += 4) begin
+      write_item writes [$];
+      write_item passes [$];
+      write_item faults [$];
+      bit answered [4];
+      noc_aw_hold = 1;
+      writes.push_back(make_write(SWEEP_FILLER, 0, page_address(SWEEP_FILLER, first, 0), 0));
+      writes.push_back(make_write(SWEEP_FILLER + 1, 0, page_address(SWEEP_FILLER + 1, first, 0), 0));
+      send_all(writes);
+      for (int stream = first; stream < first + 4 && stream < contexts; stream++) begin
+        passes.push_back(make_write(stream, 0, page_address(stream, 1, 0), 0));
+        faults.push_back(make_write(stream, 1, page_address(stream, 2, 0), 0));
+        keepers.push_back(make_write(stream, 1, page_address(stream, 3, 0), 0));
+        send(passes[passes.size() - 1]);
+        send(faults[faults.size() - 1]);
+        send(keepers[keepers.size() - 1]);
+      end
+
+      // answered at once where the request is out, the rest after AWREADY rises
+      cycles(100);
+      foreach (faults[index]) begin
+        answered[index] = faults[index].group != null && faults[index].group.requested;
+        if (answered[index]) begin
+          void'(software.answer(faults[index].group.index, CODE_SUCCESS, faults[index].group.stream,
+                                faults[index].group.pasid));
+        end
+      end
+      cycles(40);
+      noc_aw_hold = 0;
+      foreach (faults[index]) begin
+        if (!answered[index]) begin
+          answer(faults[index], CODE_SUCCESS);
+        end
+      end
+      wait_all_done(writes);
+      wait_all_done(passes);
+      wait_all_done(faults);
+      foreach (faults[index]) begin
+        if (faults[index].egress_cycle <= passes[index].egress_cycle) begin
+          fail($sformatf("DR-05: %s overtook the pass write of its stream", faults[index].describe()));
+        end
+      end
+    end
+    answer_groups(keepers, CODE_SUCCESS);
+    wait_all_done(keepers);
+    wait_idle();
+    expect_status(0, 0, 0);
+  endtask
+
+  // Chains of six in every context: the group of the write behind the head
+  // is answered first, the head's next, and the group of the fourth write
+  // only later, so that the release reaches a write that still waits. Two
+  // pass writes decided after the chains move the pass count beyond every
+  // mark.
+  task automatic sweep_chains(int contexts, int round);
+    write_item writes [$];
+    write_item chain [][6];
+    chain = new[contexts];
+    for (int stream = 0; stream < contexts; stream++) begin
+      chain[stream][0] = make_write(stream, 1, page_address(stream, 4, 0), 0);
+      chain[stream][1] = make_write(stream, 1, page_address(stream, 5, 0), 0);
+      chain[stream][2] = make_write(stream, 0, page_address(stream, 6, 0), 0);
+      chain[stream][3] = make_write(stream, 1, page_address(stream, 7, 0), 0);
+      chain[stream][4] = make_write(stream, 0, page_address(stream, 6, 1), 0);
+      chain[stream][5] = make_write(stream, 1, page_address(stream, 4, 1), 0);
+      foreach (chain[stream][index]) begin
+        writes.push_back(chain[stream][index]);
+      end
+    end
+    writes.push_back(make_write(SWEEP_FILLER + 2, 0, page_address(SWEEP_FILLER + 2, round, 0), 0));
+    writes.push_back(make_write(SWEEP_FILLER + 3, 0, page_address(SWEEP_FILLER + 3, round, 0), 0));
+    send_all(writes);
+    foreach (writes[index]) begin
+      wait_taken(writes[index], 8000);
+    end
+
+    foreach (chain[stream]) begin
+      answer(chain[stream][1], CODE_SUCCESS);
+      answer(chain[stream][0], CODE_SUCCESS);
+    end
+    cycles(40);
+    foreach (chain[stream]) begin
+      answer(chain[stream][3], (stream + round) % 2 == 0 ? CODE_SUCCESS : CODE_INVALID);
+    end
+    cycles(30);
+    answer_groups(writes, CODE_SUCCESS);
+    wait_all_done(writes);
+    wait_idle();
+    expect_status(0, 0, 0);
+  endtask
+
+  // Round-robin pick: with a chain ready in every context, a context is
+  // picked twice in a row only when no other is ready, and none waits more
+  // than N_CONTEXTS - 1 picks. A head counts as ready from the resume limit
+  // after its answer on.
+  task automatic sweep_fairness(int contexts);
+    write_item writes [$];
+    write_item chain [][$];
+    write_item order [$];
+    int length;
+    length = (SLOTS - 32) / contexts;
+    if (length > 12) begin
+      length = 12;
+    end
+    chain = new[contexts];
+    for (int stream = 0; stream < contexts; stream++) begin
+      chain[stream].push_back(make_write(stream, 1, page_address(stream, 8, 0), 0));
+      for (int index = 1; index < length; index++) begin
+        chain[stream].push_back(make_write(stream, 0, page_address(stream, 9, index), 0));
+      end
+      foreach (chain[stream][index]) begin
+        writes.push_back(chain[stream][index]);
+      end
+    end
+    send_all(writes);
+    foreach (writes[index]) begin
+      wait_taken(writes[index], 8000);
+    end
+    cycles(20);
+    foreach (chain[stream]) begin
+      answer(chain[stream][0], CODE_SUCCESS);
+    end
+    wait_all_done(writes);
+
+    order = writes;
+    order.sort(write) with (write.egress_cycle);
+    for (int index = 1; index < order.size(); index++) begin
+      if (order[index].stream == order[index - 1].stream) begin
+        foreach (chain[stream]) begin
+          if (stream != int'(order[index].stream) &&
+              chain[stream][0].group.answer_cycle + RESUME_LIMIT < order[index - 1].egress_cycle &&
+              chain[stream][length - 1].egress_cycle > order[index].egress_cycle) begin
+            fail($sformatf("round robin: stream %0d released twice in a row while stream %0d was ready",
+                           order[index].stream, stream));
+            break;
+          end
+        end
+      end
+    end
+    foreach (chain[stream]) begin
+      int start;
+      int others;
+      start = chain[stream][0].group.answer_cycle + RESUME_LIMIT;
+      others = 0;
+      foreach (order[index]) begin
+        others += order[index].stream != stream && order[index].egress_cycle > start &&
+                  order[index].egress_cycle < chain[stream][0].egress_cycle;
+      end
+      if (others > contexts - 1) begin
+        fail($sformatf("round robin: stream %0d waited for %0d picks of other contexts", stream, others));
+      end
+    end
+    wait_idle();
+  endtask
 
   task automatic test_limits();
     write_item writes [$];
@@ -1391,62 +1571,83 @@ module fault_stall_queue_tb;
       fail("PASID change: the write with another PASID left before its stream's parked write was answered");
     end
 
-    // all 512 slots in use
+    // All 512 slots in use, twice. From the second write of each stream on,
+    // every other write is an unsupported burst parked as an abort, and the
+    // second round swaps them, so that abort drains reach nearly every slot.
     set_stall_streams(44, 47, 1);
-    writes.delete();
-    for (int index = 0; index < SLOTS; index++) begin
-      writes.push_back(make_write(44 + index % 4, 1, page_address(44 + index % 4, 1, index / 4 % 64), 0));
+    for (int round = 0; round < 2; round++) begin
+      writes.delete();
+      for (int index = 0; index < SLOTS; index++) begin
+        int serial;
+        serial = index / 4;
+        writes.push_back(make_write(44 + index % 4, 1, page_address(44 + index % 4, 1 + 2 * round, serial % 64), 0));
+        if (serial > 0 && serial % 2 == round) begin
+          writes[index].burst = BURST_FIXED;
+        end
+      end
+      held = make_write(44, 1, page_address(44, 2 + 2 * round, 0), 0);
+      behind = pass_writes(49, 3, 1 + round);
+      send_all(writes);
+      send(held);
+      send_all(behind);
+      foreach (writes[index]) begin
+        wait_taken(writes[index], 8000);
+      end
+      cycles(100);
+      expect_held(held, behind, "512 slots in use");
+      expect_status(4, SLOTS, 4);
+      answer(writes[0], CODE_SUCCESS);
+      wait_requested(held);
+      if (held.group.request_cycle <= writes[0].group.answer_cycle) begin
+        fail("512 slots in use: the held write opened its group before a slot was freed");
+      end
+      answer(held, CODE_SUCCESS);
+      answer_groups(writes, CODE_SUCCESS);
+      wait_all_done(writes);
+      wait_done(held);
+      wait_all_done(behind);
+      foreach (writes[index]) begin
+        expect_response(writes[index], writes[index].supported() ? RESP_OKAY : RESP_SLVERR, "512 slots in use");
+      end
     end
-    held = make_write(44, 1, page_address(44, 2, 0), 0);
-    behind = pass_writes(49, 3, 1);
-    send_all(writes);
-    send(held);
-    send_all(behind);
-    foreach (writes[index]) begin
-      wait_taken(writes[index], 8000);
-    end
-    cycles(100);
-    expect_held(held, behind, "512 slots in use");
-    expect_status(4, SLOTS, 4);
-    answer(writes[0], CODE_SUCCESS);
-    wait_requested(held);
-    if (held.group.request_cycle <= writes[0].group.answer_cycle) begin
-      fail("512 slots in use: the held write opened its group before a slot was freed");
-    end
-    answer(held, CODE_SUCCESS);
-    answer_groups(writes, CODE_SUCCESS);
-    wait_all_done(writes);
-    wait_done(held);
-    wait_all_done(behind);
 
-    // all 256 groups in use
+    // All 256 groups in use, twice. Each number is answered success in one
+    // round and invalid or failure in the other.
     set_stall(48, 1);
-    writes.delete();
-    for (int index = 0; index < GROUP_NUMBERS; index++) begin
-      writes.push_back(make_write(48, 1, page_address(48, 100 + index, 0), 0));
+    for (int round = 0; round < 2; round++) begin
+      writes.delete();
+      for (int index = 0; index < GROUP_NUMBERS; index++) begin
+        writes.push_back(make_write(48, 1, page_address(48, 100 + index + 300 * round, 0), 0));
+      end
+      held = make_write(48, 1, page_address(48, 99 + 300 * round, 0), 0);
+      behind = pass_writes(49, 3, 3 + round);
+      send_all(writes);
+      send(held);
+      send_all(behind);
+      foreach (writes[index]) begin
+        wait_requested(writes[index], 8000);
+      end
+      cycles(100);
+      expect_held(held, behind, "256 groups in use");
+      expect_status(1, GROUP_NUMBERS, GROUP_NUMBERS);
+      answer(writes[0], group_code(writes[0].group, round));
+      wait_requested(held);
+      if (held.group.index[7:0] != writes[0].group.index[7:0]) begin
+        fail($sformatf("group number %0d given out while only %0d was free", held.group.index[7:0],
+                       writes[0].group.index[7:0]));
+      end
+      for (int index = 1; index < GROUP_NUMBERS; index++) begin
+        answer(writes[index], group_code(writes[index].group, round));
+      end
+      answer(held, group_code(held.group, round));
+      wait_all_done(writes);
+      wait_done(held);
+      wait_all_done(behind);
+      foreach (writes[index]) begin
+        expect_response(writes[index], group_code(writes[index].group, round) == CODE_SUCCESS ? RESP_OKAY : RESP_SLVERR,
+                        "256 groups in use");
+      end
     end
-    held = make_write(48, 1, page_address(48, 99, 0), 0);
-    behind = pass_writes(49, 3, 2);
-    send_all(writes);
-    send(held);
-    send_all(behind);
-    foreach (writes[index]) begin
-      wait_requested(writes[index], 8000);
-    end
-    cycles(100);
-    expect_held(held, behind, "256 groups in use");
-    expect_status(1, GROUP_NUMBERS, GROUP_NUMBERS);
-    answer(writes[0], CODE_SUCCESS);
-    wait_requested(held);
-    if (held.group.index[7:0] != writes[0].group.index[7:0]) begin
-      fail($sformatf("group number %0d given out while only %0d was free", held.group.index[7:0],
-                     writes[0].group.index[7:0]));
-    end
-    answer_groups(writes, CODE_SUCCESS);
-    answer(held, CODE_SUCCESS);
-    wait_all_done(writes);
-    wait_done(held);
-    wait_all_done(behind);
     wait_idle();
 
     // every context in use, then a stream beyond them
@@ -1501,6 +1702,12 @@ module fault_stall_queue_tb;
     wait_all_done(writes, 20000);
     software_auto = 0;
     wait_idle();
+
+    // context sweep
+    sweep_pass_mark(contexts);
+    sweep_chains(contexts, 0);
+    sweep_chains(contexts, 1);
+    sweep_fairness(contexts);
     set_stall_streams(0, 255, 0);
   endtask
 
