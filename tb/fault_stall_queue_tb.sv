@@ -769,13 +769,14 @@ module fault_stall_queue_tb;
   endtask
 
   // random writes of a set of streams, mostly supported
-  function automatic write_item random_write(int first_stream, int streams, int fault_pct, int pages = 4);
+  function automatic write_item random_write(int first_stream, int streams, int fault_pct, int pages = 4,
+                                             int stride = 1);
     write_item write;
     int stream;
     int size;
     int len;
     int offset;
-    stream = first_stream + int'($urandom_range(streams - 1));
+    stream = first_stream + stride * int'($urandom_range(streams - 1));
     size = random_range(0, 5);
     len = size == 5 ? random_range(0, 1) : 0;
     offset = int'($urandom_range(63)) & ~((1 << size) - 1);
@@ -2162,19 +2163,17 @@ module fault_stall_queue_tb;
   // the forked register traffic shares these with the test
   bit background_stop = 0;
   bit background_stopped = 0;
+  int random_first = 0;
 
   task automatic test_random(int seed);
-    localparam int FIRST = 60;
-    localparam int STREAMS = 12;
+    localparam int PHASES = 4;
+    localparam int PHASE_WRITES = 500;
+    localparam int STREAMS = 16;
+    localparam int STRIDE = 4;
     write_item writes [$];
     background_stop = 0;
     background_stopped = 0;
 
-    for (int stream = FIRST; stream < FIRST + STREAMS; stream++) begin
-      if (chance(66)) begin
-        set_stall(stream, 1);
-      end
-    end
     dma_aw_gap_pct = 20;
     dma_w_gap_pct = 20;
     dma_bready_pct = 70;
@@ -2192,18 +2191,7 @@ module fault_stall_queue_tb;
     noc_delay_min = 1;
     noc_delay_max = 40;
     noc_error_pct = 10;
-
-    for (int index = 0; index < 2000; index++) begin
-      write_item write;
-      write = random_write(FIRST, STREAMS, 40, 6);
-      write.aw_delay = random_range(0, 2);
-      write.w_delay = chance(5) ? random_range(20, 60) : random_range(0, 3);
-      if (chance(1)) begin
-        write.pasid = write.pasid ^ 20'h00100;
-      end
-      writes.push_back(write);
-    end
-    send_all(writes);
+    random_first = seed % STRIDE;
 
     // register traffic, stall enable changes and stray responses alongside
     fork
@@ -2213,9 +2201,9 @@ module fault_stall_queue_tb;
           int pick;
           pick = random_range(0, 3);
           case (pick)
-            0: register_read(ADDR_FAULT_COUNT + 10'(random_range(FIRST, FIRST + STREAMS - 1)), value);
+            0: register_read(ADDR_FAULT_COUNT + 10'(random_first + STRIDE * random_range(0, STREAMS - 1)), value);
             1: register_read(ADDR_DROPPED, value);
-            2: set_stall(random_range(FIRST, FIRST + STREAMS - 1), chance(70));
+            2: set_stall(random_first + STRIDE * random_range(0, STREAMS - 1), chance(70));
             default: void'(software.answer(9'(random_range(0, 511)), CODE_SUCCESS, 8'd250, 20'd250));
           endcase
           cycles(random_range(50, 300));
@@ -2224,7 +2212,31 @@ module fault_stall_queue_tb;
       end
     join_none
 
-    wait_all_done(writes, 60000);
+    // Each phase takes 16 streams, every fourth of a block of 64, so that the
+    // phases reach every group of 16 fault counters and every AWID. A phase
+    // ends with its last B response, because the next one reuses the AWIDs.
+    for (int phase = 0; phase < PHASES; phase++) begin
+      random_first = 64 * phase + seed % STRIDE;
+      for (int index = 0; index < STREAMS; index++) begin
+        if (chance(66)) begin
+          set_stall(random_first + STRIDE * index, 1);
+        end
+      end
+      writes.delete();
+      for (int index = 0; index < PHASE_WRITES; index++) begin
+        write_item write;
+        write = random_write(random_first, chance(50) ? 4 : STREAMS, 40, 6, STRIDE);
+        write.aw_delay = random_range(0, 2);
+        write.w_delay = chance(5) ? random_range(20, 60) : random_range(0, 3);
+        if (chance(1)) begin
+          write.pasid = write.pasid ^ 20'h00100;
+        end
+        writes.push_back(write);
+      end
+      send_all(writes);
+      wait_all_done(writes, 60000);
+    end
+
     background_stop = 1;
     while (!background_stopped) begin
       @(posedge core_clk);
