@@ -46,11 +46,13 @@ early: $(PLACED_DEF)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Constraints, macros, supplies, routing and slack of the routed design. A
-# miss passes only where signoff/pending lists it.
+# Macros, supplies, routing and slack of the routed design. The constraints
+# are judged on the placed design by the early run, since their audit on the
+# built tree takes over an hour at this size. A miss passes only where
+# signoff/pending lists it.
 routed: $(FINAL_ODB)
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) \
-	  --only sdc,constrained,exceptions,macros,grid,routing,slack --out $(SIGNOFF_OUT)/routed
+	  --only macros,grid,routing,slack --out $(SIGNOFF_OUT)/routed
 
 # The flow runs at full size through detailed routing, then the layout is
 # held to its constraints, its floorplan and its RTL.

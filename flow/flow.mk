@@ -13,8 +13,9 @@ FLOW_LOGS     = $(FLOW_BUILD)/logs
 
 # The stock flow's own dependencies would send every call back through its
 # synthesis, so each stage is started with its do- target and this file keeps
-# the order between stages.
-STOCK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# the order between stages. Its goals must run one at a time, also when this
+# make runs jobs side by side.
+STOCK_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_BUILD)) \
 	RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \

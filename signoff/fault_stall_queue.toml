@@ -6,6 +6,9 @@
 include = ["signoff/fault_stall_queue.limits.toml", "flow/power_sources.toml"]
 design  = "design.json"
 
+# The constraint audit on the built tree runs past an hour at this size
+patience = 3
+
 [files]
 synth = "build/synth/fault_stall_queue.v"
 def   = "build/flow/results/6_final.def"
