@@ -8,6 +8,7 @@ SHELL := /bin/bash
 CONFIG       := signoff/fault_stall_queue.toml
 SIGNOFF_OUT  := build/signoff
 PLACED_DEF   := build/flow/results/3_place.def
+PLACED_ODB   := build/flow/results/3_place.odb
 
 include tb/bench.mk
 include tools/sim.mk
@@ -39,7 +40,7 @@ function:
 	  --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design, before routing
-early: $(PLACED_DEF)
+early: $(PLACED_ODB)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # ----------------------------------------------------------------------------
