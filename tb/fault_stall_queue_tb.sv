@@ -805,7 +805,10 @@ module fault_stall_queue_tb;
     localparam int STREAMS = 4;
     localparam int WRITES = 720;
     localparam int WINDOW = 1024;
+    localparam int HOLDER = 100;
+    localparam int HOLDERS = 10;
     write_item writes [$];
+    write_item holders [$];
     int start_ingress;
     int start_egress;
     int start_activity;
@@ -815,7 +818,17 @@ module fault_stall_queue_tb;
     real window_start;
     real idle_start;
 
+    // Ten parked writes hold the lowest contexts through the window, so the
+    // workload runs in contexts of its own beside them.
     set_stall_streams(FIRST, FIRST + STREAMS - 1, 1);
+    set_stall_streams(HOLDER, HOLDER + HOLDERS - 1, 1);
+    for (int index = 0; index < HOLDERS; index++) begin
+      holders.push_back(make_write(HOLDER + index, 1, page_address(HOLDER + index, 1, 0), 0));
+    end
+    send_all(holders);
+    foreach (holders[index]) begin
+      wait_requested(holders[index]);
+    end
     software_auto = 1;
     software_delay_min = 12;
     software_delay_max = 12;
@@ -851,9 +864,14 @@ module fault_stall_queue_tb;
     $display("FIGURE workload_start_ns %0.1f", window_start);
     $display("FIGURE workload_end_ns %0.1f", $realtime);
 
+    if (ingress_beats - start_ingress < WINDOW || egress_beats - start_egress < WINDOW) begin
+      fail("sustained workload below one beat parked and one released per cycle");
+    end
     wait_all_done(writes);
-    wait_idle();
     software_auto = 0;
+    answer_groups(holders, CODE_SUCCESS);
+    wait_all_done(holders);
+    wait_idle();
 
     // idle phase
     cycles(50);
