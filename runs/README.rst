@@ -6,8 +6,8 @@ Windward-FSQ fault-stall write queue: run records
 ======
 
 Every run that decided a size, an RTL change or a setting has a record in this
-folder, failed runs included. The runs so far reach placement, so the clock
-tree, routing and sign-off columns say "not run". Each record gives the report
+folder, failed runs included. Runs that stopped at placement say "not run" in
+the columns of later stages. Each record gives the report
 lines behind its figures, the diagnosis, the change that followed and what was
 left unchecked.
 
@@ -24,6 +24,8 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``place-40``         d03610d   Placement       40    88,218 / 98,944   17,256.2   64.2    +0.3 / 0          -36.0 / -865.5       Placement not run not run  not run
 ``place-40-pick``    e8e1636   Placement       40    91,512 / 101,860  17,422.0   64.1    +13.5 / 0         -22.8 / -168.0       Placement not run not run  not run
 ``place-40-copy``    e8e1636*  Placement trial 40    89,535 / 101,198  17,527.6   64.3    -3.0 / -7.7       -39.3 / -3,098       Placement not run not run  not run
+``route-1``          73797e0*  Routing         40    87,171 / 126,190  19,534.2   68.0    -342.6 / -620     not run              GDS       -165.7  2,852    0
+``route-2``          d9f152a*  Routing         40    92,315 / 103,319  17,661.4   64.2    +6.0 / 0          +0.6 / 0 (placed)    GDS       +10.9   2,499    0
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.
@@ -31,7 +33,13 @@ The size trials and ``place-128`` used RTL in work on top of 2043664, before
 the restructuring of 85e119e, and ``place-40-copy`` added one change to the
 egress that was not taken. The RTL and flow settings of ``place-40-pick`` are
 those of commit 6e59ec3, from which a clean clone repeats every figure of its
-row.
+row. ``route-1`` ran the flow of ebffec4 from a working tree, and ``route-2``
+the constraints and hold margin that dd5437e then committed.
+
+For the routed runs, setup, hold and the final cell count are sign-off's, on
+extracted parasitics, with hold the worst over both modes and all corners,
+and the placed setup at 833.3 ps is the flow's. Overflow is counted against
+the global router's adjusted capacity, and DRC is the router's own count.
 
 Cells synthesized are the standard cells of the netlist, and placed cells the
 standard cells after placement, both without the 19 macros and the tap cells.
@@ -58,6 +66,9 @@ Run                  Record                     Decision
                      one-hot pick
 ``place-40-copy``    Placement after the        The egress change is not taken
                      one-hot pick
+``route-1``,         First routed layouts and   Scan ports by clock, crossings bounded in
+``route-2``          sign-off runs              shift, hold margin 20 ps, SRAM clocks on the
+                                                register trees
 ==================== ========================== ===============================================
 
 The record of ``place-40-pick`` also covers ``place-40-copy``, and it holds
