@@ -43,13 +43,14 @@ port_budget $core_outside tlb_*     [expr {0.45 * $core_period}]
 port_budget $core_outside page_*    [expr {0.45 * $core_period}]
 port_budget $reg_outside  csr_*     2500.0
 
-# Chains 0 to 14 hold the core_clk flops and chain 15 the reg_clk flops
+# Chains 0 to 14 hold the core_clk flops and chain 15 the reg_clk flops, each
+# with 40% of its own clock
 set scan_budget [expr {0.40 * $core_period}]
 port_budget $core_outside scan_en $scan_budget
 for {set chain 0} {$chain < 15} {incr chain} {
     port_budget $core_outside [list scan_in\[$chain\] scan_out\[$chain\]] $scan_budget
 }
-port_budget $reg_outside {scan_in[15] scan_out[15]} $scan_budget
+port_budget $reg_outside {scan_in[15] scan_out[15]} [expr {0.40 * [get_property [get_clocks reg_clk] period]}]
 
 # ----------------------------------------------------------------------------
 # Clock crossings
