@@ -3,11 +3,11 @@
 // ============================================================================
 
 // The kit's sequential models are built on table primitives with a timing
-// notifier, which Verilator turns into one trigger per flop; on this netlist
-// that gave 486 MB of C++ that would not compile in reasonable time. These
-// models keep the kit's functions and pins without the notifier. Netlist
-// copies name every cell with the RVT suffix, since function does not depend
-// on the threshold voltage.
+// notifier, and the simulator gives every notifier a trigger of its own. On
+// this netlist that gave about 500 MB of generated code, and the build was
+// stopped unfinished. These models keep the kit's functions and pin names
+// without the notifier. Netlist copies name every cell with its RVT twin,
+// since the function does not depend on the threshold voltage.
 
 // ----------------------------------------------------------------------------
 // Scan flops
