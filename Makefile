@@ -17,6 +17,9 @@ include tools/synth.mk
 include tools/pnr.mk
 include flow/flow.mk
 include scripts/layout_checks.mk
+# The power check of the final netlist reads its extracted parasitics
+LAYOUT_SPEF ?= build/flow/results/6_final.spef
+include scripts/netlist.mk
 include tools/xcheck.mk
 
 .PHONY: help ci function early routed lock signoff own-checks
@@ -74,7 +77,8 @@ signoff: gds
 	exit $$status
 
 # Each own check with the key under which signoff/pending lists it while missed
-OWN_CHECKS = xcheck:four_state slvt-share:slvt_share floorplan-util:floorplan_util clock-tree:clock_tree
+OWN_CHECKS = scan-shift:scan_shift xcheck:four_state idle-power:idle_power slvt-share:slvt_share \
+	floorplan-util:floorplan_util clock-tree:clock_tree
 
 own-checks:
 	@failed=0; \
