@@ -26,6 +26,7 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``place-40-copy``    e8e1636*  Placement trial 40    89,535 / 101,198  17,527.6   64.3    -3.0 / -7.7       -39.3 / -3,098       Placement not run not run  not run
 ``route-1``          73797e0*  Routing         40    87,171 / 126,190  19,534.2   68.0    -342.6 / -620     not run              GDS       -165.7  2,852    0
 ``route-2``          d9f152a*  Routing         40    92,315 / 103,319  17,661.4   64.2    +6.0 / 0          +0.6 / 0 (placed)    GDS       +10.9   2,499    0
+``route-3``          df18768   Routing, CI     40    89,168 / 132,932  17,480.3   64.1    +19.9 / 0         -10.1 / -77.0        GDS       +4.5    2,187    0
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.
@@ -34,7 +35,9 @@ the restructuring of 85e119e, and ``place-40-copy`` added one change to the
 egress that was not taken. The RTL and flow settings of ``place-40-pick`` are
 those of commit 6e59ec3, from which a clean clone repeats every figure of its
 row. ``route-1`` ran the flow of ebffec4 from a working tree, and ``route-2``
-the constraints and hold margin that dd5437e then committed.
+the constraints and hold margin that dd5437e then committed. ``route-3`` is
+a clean clone run through CI, its cell area the placed one and its final
+count taken after routing.
 
 For the routed runs, setup, hold and the final cell count are sign-off's, on
 extracted parasitics, with hold the worst over both modes and all corners,
@@ -69,6 +72,8 @@ Run                  Record                     Decision
 ``route-1``,         First routed layouts and   Scan ports by clock, crossings bounded in
 ``route-2``          sign-off runs              shift, hold margin 20 ps, SRAM clocks on the
                                                 register trees
+``route-3``          Routed layout of the       RTL freeze at 657d00b
+                     frozen RTL
 ==================== ========================== ===============================================
 
 The record of ``place-40-pick`` also covers ``place-40-copy``, and it holds
