@@ -108,9 +108,10 @@ Placed cells               101,860          11% above the netlist, with 9,290 ta
 Utilization at placement   64.1%            Cells, taps and macros over the core area
 ========================== ================ ==============================================
 
-The clock tree and the hold buffers are not yet in the placed count. The trial
-run through clock tree synthesis and hold repair that DR-11 asks for is still
-to be made before RTL freeze, and it will raise the count further.
+The clock tree and the hold buffers are not in the placed count. The trial
+through clock tree synthesis, hold repair and routing that DR-11 asks for was
+made on the frozen RTL (route-3 in the run records): 89,168 synthesized cells
+placed at 99,589 and ended at 132,932, so 40 stays the value.
 
 3 Memories
 ==========
