@@ -50,7 +50,7 @@ passing, and equivalence checking proved the routed netlist equal to the RTL.
 ====================
 
 The whole run (``make signoff``, 3 cores) was stopped by the end of the
-session after 20 checks had reported. These are its results.
+session after 21 checks had reported. These are its results.
 
 .. code-block:: text
 
@@ -65,8 +65,9 @@ session after 20 checks had reported. These are its results.
    PASS  parasitics, slack (36 of 36), corners, macros, power, bench
    PASS  ir           2 of 2 items passed, 5589 s  (0.79% on VDD, 0.80% on VSS)
    PASS  coverage, routing
+   PASS  gatesim      24 of 24 items passed, 8034 s
 
-DRC, gate-level runs, mutants, the clock and constraint audit on the built
+DRC, mutants, the clock and constraint audit on the built
 tree and the goals had not reported, so the run has no verdict. The
 electrical miss is listed in the pending list: setup repair took out the
 buffers that the flow had put on the two ready inputs.
