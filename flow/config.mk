@@ -66,6 +66,10 @@ export FINAL_CORE_PERIOD     = 833.3
 export SCAN_CHAINS           = 16
 export SCAN_BUFFER           = BUFx4f_ASAP7_75t_R
 
+# Each switching port keeps a buffer (flow/place_start.tcl)
+export DONT_BUFFER_PORTS     = 1
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_start.tcl
+
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_SCRIPTS)/place_repair.tcl

@@ -31,7 +31,7 @@ STOCK_FLOW = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stage inputs: the stage's own scripts and its sections of config.mk
 FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/power_sources.tcl \
 	flow/floorplan_end.tcl
-PLACE_INPUTS     = flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_spread.tcl flow/place_end.tcl
+PLACE_INPUTS     = flow/port_buffers.tcl flow/place_start.tcl flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_spread.tcl flow/place_end.tcl
 CTS_INPUTS       = flow/cts_start.tcl flow/cts_end.tcl
 ROUTE_INPUTS     =
 FINAL_INPUTS     = flow/final_start.tcl

@@ -25,6 +25,11 @@ while {[llength $pending] > 0} {
 set_dont_touch [get_nets $scan_nets]
 puts "place_repair: [llength $scan_nets] scan_en nets kept out of setup repair"
 
+# The port buffers were marked before global placement; a port that has
+# lost its buffer since is named here.
+source $::env(FLOW_SCRIPTS)/port_buffers.tcl
+keep_port_buffers
+
 # Hold waits for the clock tree, since ideal clocks would only pad the paths
 # that the tree's skew later decides.
 estimate_parasitics -placement
