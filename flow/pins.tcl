@@ -48,9 +48,13 @@ for {set i 1} {$i < [llength $bank_row]} {incr i} {
     set south_x1  [expr {double($east_edge) / $dbu}]
   }
 }
+# The pins keep 2 um from each macro: at the macros' corners the global
+# router found too few horizontal tracks for the wires that leave the
+# outermost pins.
+set south_inset 2.0
 set_io_pin_constraint \
   -pin_names [ports_like csr_* core_clk core_rst_n reg_clk reg_rst_n scan_*] \
-  -region [format "bottom:%.3f-%.3f" $south_x0 $south_x1]
+  -region [format "bottom:%.3f-%.3f" [expr {$south_x0 + $south_inset}] [expr {$south_x1 - $south_inset}]]
 
 # ----------------------------------------------------------------------------
 # North: TLB and page-request links, west of the tag row
