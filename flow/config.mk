@@ -97,4 +97,5 @@ export HOLD_SLACK_MARGIN      = 20
 # Routing and final
 # ----------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_start.tcl
 export PRE_FINAL_REPORT_TCL   = $(FLOW_SCRIPTS)/final_start.tcl

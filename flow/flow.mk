@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.
 	flow/floorplan_end.tcl
 PLACE_INPUTS     = flow/port_buffers.tcl flow/place_start.tcl flow/pins.tcl flow/scan_stitch.tcl flow/place_repair.tcl flow/place_spread.tcl flow/place_end.tcl
 CTS_INPUTS       = flow/cts_start.tcl flow/cts_end.tcl
-ROUTE_INPUTS     =
+ROUTE_INPUTS     = flow/grt_start.tcl
 FINAL_INPUTS     = flow/final_start.tcl
 
 FLOORPLAN_SECTIONS = Design_and_kit Floorplan

@@ -13,10 +13,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap widths and pitches (um). M8 and M9 carry only power and are as wide as
 # the rules allow. M9 repeats every 8 um, so that every 16 um bump pad covers
-# two straps of its own rail.
+# two straps of its own rail. M6 repeats every 10.8 um only: it is the one
+# horizontal signal layer over the SRAM row, which blocks M1 to M4, and its
+# signal tracks bound global routing there.
 #   layer  width  spacing  pitch  offset
 #   M5     0.120  0.072     5.4   0.300
-#   M6     0.288  0.096     5.4   0.513
+#   M6     0.288  0.096    10.8   0.513
 #   M7     0.544  0.160    10.8   1.000
 #   M8     2.000  3.000    10.0   2.000
 #   M9     2.000  2.000     8.0   2.000
@@ -24,7 +26,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 3.000 -pitch 10.0 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 2.000 -pitch 8.0  -offset 2.000

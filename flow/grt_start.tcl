@@ -1,0 +1,22 @@
+# ============================================================================
+# grt_start.tcl : capacity that global routing keeps back, by layer
+# ============================================================================
+
+# The platform keeps back a quarter of every layer's tracks. With that, the
+# global router ended over the kept capacity on about 1,100 gcell edges,
+# nine in ten of them on M6, and the rest on M2 and M4 at the south pin gap,
+# where the SRAM read data of the west banks runs east under the macros.
+# Every such edge still had free tracks. M2 and M4 keep nothing back. M6 is
+# the only horizontal signal layer over the SRAM row, which blocks M1 to M4:
+# with nothing kept back there, the detailed router was left with shorts on
+# M6 at the pin gap, so it keeps a tenth. The vertical layers keep a little.
+#   layer  kept back
+#   M2     0.00
+#   M3     0.15
+#   M4     0.00
+#   M5     0.15
+#   M6     0.10
+#   M7     0.10
+foreach {layer share} {M2 0.00 M3 0.15 M4 0.00 M5 0.15 M6 0.10 M7 0.10} {
+  set_global_routing_layer_adjustment $layer $share
+}
