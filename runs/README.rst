@@ -27,6 +27,7 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``route-1``          73797e0*  Routing         40    87,171 / 126,190  19,534.2   68.0    -342.6 / -620     not run              GDS       -165.7  2,852    0
 ``route-2``          d9f152a*  Routing         40    92,315 / 103,319  17,661.4   64.2    +6.0 / 0          +0.6 / 0 (placed)    GDS       +10.9   2,499    0
 ``route-3``          df18768   Routing, CI     40    89,168 / 132,932  17,480.3   64.1    +19.9 / 0         -10.1 / -77.0        GDS       +4.5    2,187    0
+``route-4``          5659598   Routing, whole  40    89,168 / 136,842  17,501.5   64.1    +23.3 / 0         -12.4 / -55.9        GDS       +13.3   6        0
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.
@@ -37,7 +38,9 @@ those of commit 6e59ec3, from which a clean clone repeats every figure of its
 row. ``route-1`` ran the flow of ebffec4 from a working tree, and ``route-2``
 the constraints and hold margin that dd5437e then committed. ``route-3`` is
 a clean clone run through CI, its cell area the placed one and its final
-count taken after routing.
+count taken after routing. ``route-4`` was built in a working tree and judged
+by a whole sign-off run; a clean clone of ec782bd, which changes only the
+pending list, repeated its placed and routed figures through CI.
 
 For the routed runs, setup, hold and the final cell count are sign-off's, on
 extracted parasitics, with hold the worst over both modes and all corners,
@@ -74,7 +77,10 @@ Run                  Record                     Decision
                                                 register trees
 ``route-3``          Routed layout of the       RTL freeze at 657d00b
                      frozen RTL
+``route-4``          Port buffers, global-route Port buffers kept through repair, M6 straps
+                     overflow and a whole       halved, less routing capacity kept back
+                     sign-off run
 ==================== ========================== ===============================================
 
-The record of ``place-40-pick`` also covers ``place-40-copy``, and it holds
-the placed layout and density map of the current design.
+The record of ``place-40-pick`` also covers ``place-40-copy``. The record of
+``route-4`` holds the picture of the current routed layout.

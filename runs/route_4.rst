@@ -1,0 +1,154 @@
+=========================================================
+Port buffers, global-route overflow and a whole sign-off run
+=========================================================
+
+1 Runs
+======
+
+``route-4`` is the layout of commit 5659598, built in a working tree from the
+floorplan to the GDS on 8 threads, and judged by the whole sign-off run
+(``signoff run signoff/fault_stall_queue.toml -j 6``) and the project's own
+checks (``make own-checks``). Its RTL is the frozen 657d00b. Commit ec782bd
+changes only the pending list; a clean clone of it run through ``.ci/run``
+with an empty home folder passed in about 52 minutes and gave the same routed
+slack (+23.3 ps setup, +13.3 ps hold) and the same placed figures.
+
+The layout stages took 18 s for the floorplan, 94 s for placement, 102 s for
+the clock tree, 50 s for global routing, 33 s for detailed routing, 18 s for
+the final report and 26 s for the GDS.
+
+2 Changes and their causes
+==========================
+
+Three changes to the layout scripts came from the first whole run and the
+global router's reports of ``route-3``.
+
+* Port buffers (efd1689). Sign-off's electrical check had failed
+  ``route-3`` on ``m_axi_wready`` and ``s_axi_bready``, which met logic gates
+  with no buffer between. The nets were already bare after global placement:
+  timing-driven placement rebuffers nets and had dropped the two port
+  buffers. The ports are now buffered in the hook ahead of global placement,
+  and each port buffer is marked dont_touch in the database, so that no later
+  repair removes it. The placed design keeps 1,131 port buffers and reports no
+  port without one.
+* South pins (6593435). The global router's remaining overflow lay along the
+  die's south edge at the two corners of the pin gap between the bank-1 and
+  bank-2 SRAMs. The pins now keep 2 um from each macro.
+* Supply straps and kept-back capacity (5659598). About nine tenths of the
+  overflow of ``route-3`` was on M6, the only horizontal signal layer over the
+  SRAM row (the SRAMs block M1 to M4), which also carried a strap pair every
+  5.4 um. The M6 straps now repeat every 10.8 um. Global routing keeps back
+  nothing on M2 and M4, a tenth on M6 and M7 and 15% on M3 and M5, in place of
+  a quarter on every layer. With nothing kept back on M6 as well, detailed
+  routing was left with 47 violations (39 shorts on M6) at the pin gap, so M6
+  keeps a tenth. With a twentieth, the global router ended 17 tracks over.
+
+The experiments ran the global router alone on the clock-tree database, each
+in about 15 s; only the settings above went into a full run.
+
+3 Results
+=========
+
+Slack is sign-off's, on extracted parasitics, at 869.6 ps; the other rows are
+the flow's reports and the project's own checks.
+
+==================================== ====================================
+Figure                               ``route-4``
+==================================== ====================================
+Synthesized cells                    89,168, of them 25,018 flops
+Placed cells before the tree         99,515 and 9,299 taps
+Placed cell area                     17,501.5 um2, utilization 64.1%
+Peak local density after placement   66.2% in a 10 um bin
+Placed setup at SS, 869.6 / 833.3 ps +23.9 ps / -12.4 ps (TNS -55.9 ps)
+Final cells (no taps, fill, macros)  136,842, 20,667.5 um2
+Global route overflow                6 tracks on 6 M6 gcell edges, each
+                                     with free tracks (1,139 with the
+                                     platform's quarter kept back)
+Router violations                    0
+Setup, func SS / TT / FF             +23.3 / +136.8 / +190.0 ps
+Hold, func and shift, SS / TT / FF   +17.8 / +13.3 / +13.3 ps
+Setup, shift SS                      +5,182 ps
+Static drop, VDD / VSS               1.40% / 1.31% (the drop tool's log)
+==================================== ====================================
+
+.. image:: route_4.png
+   :width: 720
+   :alt: Routed layout of route-4, supplies hidden
+
+Halving the M6 straps raised the static drop from 0.80% in ``route-3`` to
+1.40%, against the specification's 2%.
+
+4 Whole sign-off run
+====================
+
+The run began at 22:26 and its checks reported as follows (seconds from the
+start).
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, grid, design
+   PASS  crossings    7 of 7 items passed, 404 s
+   PASS  lvs          7 of 7 items passed, 810 s
+   PASS  coverage     3 of 3 items passed, 1375 s
+   PASS  bench        16 of 16 items passed, 1675 s
+   PASS  rtl          6 of 6 items passed, 1825 s
+   PASS  equiv        6 of 6 items passed, 1846 s
+   FAIL  electrical   13 of 14 items passed, 2084 s
+           fail pending/port_buffers: nothing fails under the pending row
+                fault_stall_queue:electrical:port_buffers: remove the row
+   PASS  parasitics, slack (36 of 36), corners
+   PASS  power        4 of 4 items passed, 2628 s
+   PASS  ir           2 of 2 items passed, 2924 s
+   PASS  routing      6 of 6 items passed, 3570 s
+   PASS  macros       19 of 19 items passed, 4156 s
+   PASS  gatesim      24 of 24 items passed, 4306 s
+   PASS  drc          3 of 3 items passed, 4873 s
+           note: the deck ran on 114 of the die's 570 windows
+           note: 98685 markers lie in 14 rules that stock blocks break too
+   PASS  mutants      2 of 2 items passed, 5196 s
+
+The electrical check passed every item of the layout; it failed only on the
+pending row of the port-buffer miss, which the run read at its start and
+which ec782bd then removed.
+
+The clocks, sdc, constrained and exceptions checks wait on the constraint
+audit, which traces the paths of each port in one timing session a mode,
+first without and then with the exceptions. On this layout it read the
+constraints in 15 minutes and finished its first census of the 1,128 ports
+about three hours after it started; at 02:11, 3 h 10 min in, it was in its
+second census. The goals check had not reported either. The session ended
+the run there, so it has no verdict; the audit is listed in the pending list.
+The same constraints pass sign-off's sdc, constrained and exceptions checks on
+the placed design in CI (the early run, 407 s), which groups the bits of each
+port bus.
+
+5 Own checks
+============
+
+``make own-checks`` ran beside the sign-off run on the same layout, and every
+check passed.
+
+================================== ============================================
+Check                              Result
+================================== ============================================
+Scan shift                         16 of 16 chains, 25,018 scan flops
+Four-state run after reset         pass (1,871 core cycles, 9 B responses)
+Idle over full-load power          1.53 mW against 41.31 mW of cell power at
+                                   TT with extracted wires, 3.70%
+SLVT share                         13,717 of 136,842 cells, 10.02%
+Starting and final utilization     61.99% and 69.44%
+Clock tree, core_clk               port registers 569.9 ps mean, 50.2 ps
+                                   spread; macros 572.2 ps, 25.3 ps
+Clock tree, reg_clk                port registers 291.6 ps mean, 3.5 ps spread
+================================== ============================================
+
+6 Not checked and open
+======================
+
+* Global routing ends 6 tracks over its adjusted capacity on 6 M6 gcell
+  edges beside the bank-1 and bank-2 SRAMs, each edge with free tracks; it is
+  listed in the pending list. Detailed routing ends with no violation.
+* The final count of 136,842 cells, against about 82,000 planned, is listed
+  as before.
+* The drc check ran its deck on 114 of the die's 570 windows of 10 um, as it
+  draws them; the other windows were not checked.
