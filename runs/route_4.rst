@@ -68,7 +68,8 @@ Router violations                    0
 Setup, func SS / TT / FF             +23.3 / +136.8 / +190.0 ps
 Hold, func and shift, SS / TT / FF   +17.8 / +13.3 / +13.3 ps
 Setup, shift SS                      +5,182 ps
-Static drop, VDD / VSS               1.40% / 1.31% (the drop tool's log)
+Static drop, VDD / VSS               1.40% / 1.31% (sign-off's ir check)
+Power, workload at TT                88.1 mW, 74.9 mW of it in the SRAMs
 ==================================== ====================================
 
 .. image:: route_4.png
@@ -111,16 +112,29 @@ The electrical check passed every item of the layout; it failed only on the
 pending row of the port-buffer miss, which the run read at its start and
 which ec782bd then removed.
 
+The last checks reported after 13,128 s:
+
+.. code-block:: text
+
+   ERROR sdc, exceptions, clocks, constrained   0 of 1 items passed, 13128 s
+           error run: openroad had not finished after 180 minutes
+                (patience = 3 triples every time-out); see timing/func/SS/audit.log
+   PASS  goals        4 of 4 items passed
+   ERROR record       runs/signoff.csv has no row for fault_stall_queue:
+                run once with --record, and commit it
+   SIGNOFF FAIL fault_stall_queue (not signed off): 23 passed; failed: clocks,
+                electrical, sdc, constrained, exceptions, record
+
 The clocks, sdc, constrained and exceptions checks wait on the constraint
 audit, which traces the paths of each port in one timing session a mode,
-first without and then with the exceptions. On this layout it read the
-constraints in 15 minutes and finished its first census of the 1,128 ports
-about three hours after it started; at 02:11, 3 h 10 min in, it was in its
-second census. The goals check had not reported either. The session ended
-the run there, so it has no verdict; the audit is listed in the pending list.
-The same constraints pass sign-off's sdc, constrained and exceptions checks on
-the placed design in CI (the early run, 407 s), which groups the bits of each
-port bus.
+first without and then with the exceptions. On this layout it had finished
+its first census of the 1,128 ports and 63 ports of the second when it hit
+its time-out of 180 minutes. Those four checks therefore have no result on
+the routed layout; they are listed in the pending list, and the patience of
+the configuration is now 8. The sdc, constrained and exceptions checks pass
+on the placed design, where the run groups the bits of each port bus (the
+early run of CI, 403 s). The record check asks for a whole run with
+``--record``, which has not been made; it is listed too.
 
 5 Own checks
 ============

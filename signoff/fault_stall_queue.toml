@@ -6,8 +6,9 @@
 include = ["signoff/fault_stall_queue.limits.toml", "flow/power_sources.toml"]
 design  = "design.json"
 
-# The constraint audit on the built tree runs past an hour at this size
-patience = 3
+# The constraint audit on the built tree traces each port twice and ran past
+# 180 minutes at this size (route-4), which patience 3 allowed
+patience = 8
 
 [files]
 synth = "build/synth/fault_stall_queue.v"
