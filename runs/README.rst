@@ -28,6 +28,8 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``route-2``          d9f152a*  Routing         40    92,315 / 103,319  17,661.4   64.2    +6.0 / 0          +0.6 / 0 (placed)    GDS       +10.9   2,499    0
 ``route-3``          df18768   Routing, CI     40    89,168 / 132,932  17,480.3   64.1    +19.9 / 0         -10.1 / -77.0        GDS       +4.5    2,187    0
 ``route-4``          5659598   Routing, whole  40    89,168 / 136,842  17,501.5   64.1    +23.3 / 0         -12.4 / -55.9        GDS       +13.3   6        0
+``grt-5a``           02adf70*  Global route    40    89,168 / 99,936   17,475.7   64.0    +19.8 / 0         -16.5 / -202.4       Global    not run 7        not run
+``grt-5b``           02adf70*  Global route    40    89,168 / 99,445   17,476.3   64.0    +27.5 / 0         -8.8 / -158.3        Global    not run 21       not run
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.
@@ -40,7 +42,9 @@ the constraints and hold margin that dd5437e then committed. ``route-3`` is
 a clean clone run through CI, its cell area the placed one and its final
 count taken after routing. ``route-4`` was built in a working tree and judged
 by a whole sign-off run; a clean clone of ec782bd, which changes only the
-pending list, repeated its placed and routed figures through CI.
+pending list, repeated its placed and routed figures through CI. ``grt-5a``
+and ``grt-5b`` each add one change that was not taken, and stop after global
+routing with their placed setup.
 
 For the routed runs, setup, hold and the final cell count are sign-off's, on
 extracted parasitics, with hold the worst over both modes and all corners,
@@ -54,7 +58,7 @@ otherwise, without taps and macros. Utilization is the area of cells, taps and
 macros over the core area. Setup is taken at SS (0.63 V, 100 C) with ideal
 clocks, placement parasitics and the 26.1 ps setup uncertainty. The synthesis
 figures are the synthesis tool's own estimate of the layout at 870 ps. Hold is
-repaired and judged after the clock tree, which no run has reached.
+repaired and judged after the clock tree, so only routed runs give it.
 
 2 Records
 =========
@@ -80,6 +84,8 @@ Run                  Record                     Decision
 ``route-4``          Port buffers, global-route Port buffers kept through repair, M6 straps
                      overflow and a whole       halved, less routing capacity kept back
                      sign-off run
+``grt-5a``,          Global-route overflow over Neither change is taken, and the overflow of
+``grt-5b``           the bank row               ``route-4`` stays listed
 ==================== ========================== ===============================================
 
 The record of ``place-40-pick`` also covers ``place-40-copy``. The record of

@@ -23,7 +23,7 @@ run_layout_check = mkdir -p $(LAYOUT_CHECKS); \
 	grep -v -e '^\[INFO' -e '^\[WARNING' -e '^ *$$' $(LAYOUT_CHECKS)/$(1).log; \
 	exit $$status
 
-.PHONY: slvt-share floorplan-util clock-tree layout-check-cases
+.PHONY: slvt-share floorplan-util clock-tree bank-crossings layout-check-cases
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -44,6 +44,11 @@ floorplan-util:
 clock-tree:
 	@$(call run_layout_check,clock_tree,DEF=$(call given,DEF,$(FINAL_DEF)) \
 	  SPEF=$(call given,SPEF,$(FINAL_SPEF)) SDC=constraints/func.sdc)
+
+# Nets that pass over each SRAM of the bank row on M6, a report for the
+# global-route overflow there
+bank-crossings:
+	@$(call run_layout_check,bank_crossings,DEF=$(call given,DEF,$(FINAL_DEF)))
 
 # ----------------------------------------------------------------------------
 # Failing cases
