@@ -16,6 +16,8 @@ include model/model.mk
 include tools/synth.mk
 include tools/pnr.mk
 include flow/flow.mk
+include eco/eco.mk
+include flow/handoff.mk
 include scripts/layout_checks.mk
 # The power check of the final netlist reads its extracted parasitics
 LAYOUT_SPEF ?= build/flow/results/6_final.spef
@@ -28,7 +30,7 @@ SIGNOFF_THREADS ?= 4
 FINAL_ODB       := build/flow/results/6_final.odb
 
 help:
-	@echo "make sim | sim-team | model | synth | place | route | gds | equiv | check-floorplan | ci | signoff"
+	@echo "make sim | sim-team | model | synth | place | route | gds | eco | handoff | equiv | check-floorplan | ci | signoff"
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -59,21 +61,29 @@ routed: $(FINAL_ODB)
 	  --only macros,grid,routing,slack --out $(SIGNOFF_OUT)/routed
 
 # The flow runs at full size through detailed routing, then the layout is
-# held to its constraints, its floorplan and its RTL.
+# held to its constraints, its floorplan and its RTL. The ECO round of the
+# second stepping follows, which stops if setup at 1.2 GHz stays negative,
+# and its netlist is held to the RTL as well.
 ci: function place early check-floorplan check-floorplan-cases routed
 	$(MAKE) equiv NETLIST=build/flow/results/6_final.v
+	$(MAKE) eco-equiv
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# The whole run, then the project's own checks of what the command does not
-# measure. Each goes on when another fails, and the target fails at the end if
-# the command failed or an own check failed that signoff/pending does not list.
-signoff: gds
+# The whole run of each stepping, then the project's own checks of what the
+# command does not measure. Each goes on when another fails, and the target
+# fails at the end if the command failed or an own check failed that
+# signoff/pending does not list.
+ECO_CONFIG := signoff/fault_stall_queue_eco.toml
+
+signoff: gds eco-gds handoff
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/fault_stall_queue || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/fault_stall_queue_eco || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # Each own check with the key under which signoff/pending lists it while missed

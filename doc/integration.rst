@@ -15,7 +15,7 @@ batches, so each one stops its own clocks when idle.
 Two layouts are delivered. The base layout closes at 1.15 GHz for the first
 stepping, and the second stepping closes at 1.2 GHz after timing ECO rounds on
 the routed base. Both have the same outline, pins, macros, power grid and clock
-tree. None of the views below is built yet, and each is marked as planned.
+tree. ``make handoff`` builds the views of both.
 
 2 Clocks and resets
 ===================
@@ -130,29 +130,37 @@ has a 16 um pad over the M9 straps of its rail. The static drop limit of 2% per
 rail belongs to the block alone and is measured from these pads, so the drop
 in the bumps and the package is outside it.
 
-The SRAM macros draw 54 mW at full load. The standard-cell power at full load
-and at idle will come from the sustained-workload and idle activity of the
-testbench, and is planned. Idle power is held to at most 14% of full load.
+In the testbench's workload at TT the base layout draws 88.1 mW, of which the
+SRAM macros take 74.9 mW. At idle the standard cells draw 3.7% of their power
+at full load (1.53 against 41.31 mW), against a limit of 14%. Both figures
+are estimates from the typical-only SRAM views (run ``route-4``).
 
 7 Hand-off views
 ================
 
 Each stepping is handed off as one routed database with its views, its ECO
-scripts and its run records. The table lists the views.
+scripts and its run records. ``make handoff`` writes the views into
+``build/handoff``, with each stepping's own in ``base`` and ``eco``. The
+table lists them.
 
-======== ============================================ ============================================== ========
-View     Content                                      Variants                                       Status
-======== ============================================ ============================================== ========
-GDS      Layout merged with the SRAM macros           One per stepping                               Planned
-LEF      Abstract with pins, blockages and power pins One, the same for both steppings               Planned
-Liberty  Timing model of the block                    SS, TT and FF for each stepping                Planned
-Netlist  Verilog netlist with the scan chains         One per stepping                               Planned
-SPEF     Parasitics of the routed block               One per stepping, since the kit has one RC set Planned
-SDC      Constraints of the block                     ``func`` and ``shift``                         Planned
-======== ============================================ ============================================== ========
+======== ============================================ ============================================== ===========================================
+View     Content                                      Variants                                       File
+======== ============================================ ============================================== ===========================================
+GDS      Layout merged with the SRAM macros           One per stepping                               ``fault_stall_queue.gds``
+LEF      Abstract with pins, blockages and power pins One, the same for both steppings               ``fault_stall_queue.lef``
+Liberty  Timing model of the block                    SS, TT and FF for each stepping                ``fault_stall_queue_SS.lib`` and the others
+Netlist  Verilog netlist with the scan chains         One per stepping                               ``fault_stall_queue.v``
+SPEF     Parasitics of the routed block               One per stepping, since the kit has one RC set ``fault_stall_queue.spef``
+SDC      Constraints of the block                     ``func`` and ``shift`` for each stepping       ``fault_stall_queue_func.sdc`` and shift
+Scan     Order of the flops in each chain             One, the same for both steppings               ``fault_stall_queue_scan_chains.txt``
+======== ============================================ ============================================== ===========================================
 
 The Liberty corners are SS (0.63 V, 100 C), TT (0.7 V) and FF (0.77 V), in
-``func`` mode. The base database is signed off at 1.15 GHz before the ECO
+``func`` mode, each written in a session of its own and without the SDC's
+driving cell, which would otherwise add its delay to every arc. The SDC files
+carry the port budgets as delays against the clock pins of the port
+registers, so they serve with the netlist and SPEF; with the Liberty model the
+arcs already hold the block's side of each budget. The base database is signed off at 1.15 GHz before the ECO
 starts. The second stepping changes only cell sizes, threshold voltages,
 buffers and the places of standard cells, so it drops into the same place in
 the chip with the same LEF. Its Liberty, netlist and SPEF replace those of the
@@ -164,8 +172,8 @@ base.
 The block has full scan in 16 chains, with inputs ``scan_in[15:0]`` and outputs
 ``scan_out[15:0]`` on the south edge and one ``scan_en``. In shift both clocks
 run at 100 MHz with ``scan_en`` high, which also opens every clock gate. The
-chains are stitched by location, with a lockup latch wherever a chain passes
-from one clock to the other. ``scan_en`` must be held low in functional
-operation. Until the chains are stitched in the layout, which is planned,
-``scan_out`` is driven low. Every scan port has 40% of the 10 ns shift period
-outside the block. The length of each chain will be given with the netlist.
+chains are stitched by location in the layout, with a lockup latch wherever a
+chain passes from one clock to the other. ``scan_en`` must be held low in
+functional operation. Every scan port has 40% of the 10 ns shift period
+outside the block. Chains 0 to 14 hold 1,662 or 1,663 ``core_clk`` flops each
+and chain 15 the 84 ``reg_clk`` flops, and the hand-off lists their order.

@@ -1,0 +1,107 @@
+# ============================================================================
+# fault_stall_queue_eco.toml : sign-off configuration, second stepping
+# ============================================================================
+
+# The second stepping is the base layout after its timing ECO, judged with the
+# same limits at 1.2 GHz
+include = ["signoff/fault_stall_queue.limits.toml", "flow/power_sources.toml"]
+design  = "design.json"
+
+# The constraint audit on the built tree traces each port twice and ran past
+# 180 minutes at this size (route-4), which patience 3 allowed
+patience = 8
+
+[files]
+synth = "build/synth/fault_stall_queue.v"
+def   = "build/eco/results/6_final.def"
+gds   = "build/eco/results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { core_period = "833.3" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+# Fixed fields of the page request
+[[allow]]
+what   = "constant_output"
+names  = ["page_req_last", "page_req_read", "page_req_write"]
+reason = "every page request is the last of its group and asks for write access, as the page interface defines these fields"
+
+# Clock domain crossings of the register port and the resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr_port.request", "u_csr_port.core_ack"]
+reason = "the four-phase request and acknowledge of the register port, each through two flops into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_port.hold_addr", "u_csr_port.hold_write", "u_csr_port.hold_wdata"]
+reason = "address, direction and write data are held in the register domain while the request is high, and the core domain reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr_port.read_hold"]
+to     = ["u_csr_port.csr_rdata"]
+reason = "read data is held in the core domain while the acknowledge is high, and the register domain loads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.u_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous core reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_reset.u_sync.first_stage"]
+modes  = ["func"]
+reason = "asynchronous register reset into its two-flop synchronizer"
+
+# Scan is stitched in the layout
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Signal routing ends at M7, and M8 and M9 carry power
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# The ECO swaps threshold flavors only, so every cell keeps its place, every
+# wire and via stays, and the clock tree is untouched
+[frozen]
+start  = "build/flow/results/6_final.def"
+keep   = ["ports", "logic", "placement", "clock_tree", "pins", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "the second stepping is a timing ECO on the routed base of the first"
+
+# Targets of the second stepping
+[[goal]]
+figure = "period_ns"
+max    = 0.8333
+
+[[goal]]
+figure = "eco_touched_pct"
+value  = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / placed_cells"
+max    = 5.0
