@@ -63,10 +63,12 @@ routed: $(FINAL_ODB)
 # The flow runs at full size through detailed routing, then the layout is
 # held to its constraints, its floorplan and its RTL. The ECO round of the
 # second stepping follows, which stops if setup at 1.2 GHz stays negative,
-# and its netlist is held to the RTL as well.
+# and its netlist is held to the RTL as well. The round's own stops are seen
+# to fail on bad settings.
 ci: function place early check-floorplan check-floorplan-cases routed
 	$(MAKE) equiv NETLIST=build/flow/results/6_final.v
 	$(MAKE) eco-equiv
+	$(MAKE) eco-cases
 
 # ----------------------------------------------------------------------------
 # Whole sign-off

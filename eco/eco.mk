@@ -66,3 +66,25 @@ eco-own-checks: $(ECO_RESULTS)/6_final.odb
 
 eco-equiv: $(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory equiv NETLIST=$(ECO_RESULTS)/6_final.v EQUIV_DIR=$(ECO_BUILD)/equiv
+
+# ----------------------------------------------------------------------------
+# Failing cases
+# ----------------------------------------------------------------------------
+
+# Each case runs the round with one setting that must stop it, in a folder of
+# its own, and the round must fail with the message that the case names.
+ECO_CASES = no_rounds:ECO_ROUNDS=0:setup_still_misses high_floor:ECO_HOLD_FLOOR=50.0:below_the
+
+.PHONY: eco-cases
+
+eco-cases: $(FLOW_RESULTS)/6_final.odb
+	@for entry in $(ECO_CASES); do \
+	  name=$${entry%%:*}; rest=$${entry#*:}; setting=$${rest%%:*}; expect=$$(echo $${rest#*:} | tr _ ' '); \
+	  folder=$(ECO_BUILD)-cases/$$name; rm -rf $$folder; \
+	  if $(MAKE) --no-print-directory $$folder/results/6_final.odb ECO_BUILD=$$folder $$setting > /dev/null 2>&1; then \
+	    echo "$$name: the round passed with $$setting"; exit 1; \
+	  fi; \
+	  grep -F -q "$$expect" $$folder/logs/eco.out \
+	    || { echo "$$name: the round failed without '$$expect'"; tail -n 3 $$folder/logs/eco.out; exit 1; }; \
+	  echo "$$name: failed as expected"; grep -F "$$expect" $$folder/logs/eco.out | head -n 1; \
+	done
