@@ -30,6 +30,7 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``route-4``          5659598   Routing, whole  40    89,168 / 136,842  17,501.5   64.1    +23.3 / 0         -12.4 / -55.9        GDS       +13.3   6        0
 ``grt-5a``           02adf70*  Global route    40    89,168 / 99,936   17,475.7   64.0    +19.8 / 0         -16.5 / -202.4       Global    not run 7        not run
 ``grt-5b``           02adf70*  Global route    40    89,168 / 99,445   17,476.3   64.0    +27.5 / 0         -8.8 / -158.3        Global    not run 21       not run
+``eco-1``            d287d31   Timing ECO      40    89,168 / 136,842  20,667.5   64.1    not run           +10.6 / 0            GDS       +13.3   none     not run
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.
@@ -44,7 +45,10 @@ count taken after routing. ``route-4`` was built in a working tree and judged
 by a whole sign-off run; a clean clone of ec782bd, which changes only the
 pending list, repeated its placed and routed figures through CI. ``grt-5a``
 and ``grt-5b`` each add one change that was not taken, and stop after global
-routing with their placed setup.
+routing with their placed setup. ``eco-1`` is the timing ECO of the second
+stepping on the database of ``route-4``, with sign-off's slack at 833.3 ps; it
+changes no wire, so it has no overflow of its own, and its cell area is the
+final one.
 
 For the routed runs, setup, hold and the final cell count are sign-off's, on
 extracted parasitics, with hold the worst over both modes and all corners,
@@ -86,6 +90,8 @@ Run                  Record                     Decision
                      sign-off run
 ``grt-5a``,          Global-route overflow over Neither change is taken, and the overflow of
 ``grt-5b``           the bank row               ``route-4`` stays listed
+``eco-1``            Timing ECO for 1.2 GHz,    Threshold swaps only, 156 cells, setup met
+                     round 1                    at 833.3 ps
 ==================== ========================== ===============================================
 
 The record of ``place-40-pick`` also covers ``place-40-copy``. The record of

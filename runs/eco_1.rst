@@ -1,0 +1,86 @@
+=========================================================
+Timing ECO for 1.2 GHz, round 1
+=========================================================
+
+1 Run
+=====
+
+``eco-1`` is the first timing ECO round of the second stepping, made by
+``make eco`` on the routed base of ``route-4`` (commit 5659598). Its
+database, DEF, netlist and GDS are in ``build/eco/results``. It was judged by
+``signoff run signoff/fault_stall_queue_eco.toml --only slack,frozen,placement,goals``
+and by equivalence of its netlist with the RTL (``make eco-equiv``). No whole
+sign-off run of the ECO layout has been made, so the other checks of that
+configuration, the constraint audit among them, and the project's own checks
+of the ECO layout have not run on it.
+
+2 Starting point
+================
+
+At 833.3 ps the base misses setup on few paths. On sign-off's parasitics,
+timing in the router's own session gave -1.7 ps at SS on three endpoints,
+two of them the address pins of a bank-1 tag SRAM fed from the release
+loop's pick, and one a tracker flop behind a link SRAM read. On the flow's own
+extraction the ECO script reads -7.05 ps on five endpoints.
+
+.. code-block:: text
+
+   eco: before  setup   -7.05 ps  tns    -21.41 ps  hold    9.90 ps  setup endpoints below 0: 5
+
+3 Change
+========
+
+The round moves each logic cell on the worst path into every endpoint below
+a 5 ps target one threshold faster, RVT to LVT and LVT to SLVT, and repeats
+until the target is met. The flavors share footprint and pins, so no wire or
+cell position changes. Clock tree cells, clock gates and latches keep their
+masters, since a faster clock buffer also moves the capturing edge. A trial
+that swapped clock buffers on the failing paths made setup worse (-90 ps
+after 86 swaps). One round was enough:
+
+.. code-block:: text
+
+   eco: round 1 setup    5.08 ps  tns      0.00 ps  hold    9.90 ps  setup endpoints below 0: 0
+   eco: swaps                        156
+   eco: touched_pct                0.114
+
+95 cells went from RVT to LVT and 61 from LVT to SLVT, 24 of them scan
+flops. The flow's extraction ranks the paths differently from sign-off's: a
+target of 0 ps on it met that view with 41 swaps, but left sign-off's at
+-1.5 ps on the tracker path, which the 5 ps target covers.
+
+4 Results
+=========
+
+The table compares the base with the ECO at 833.3 ps. The ECO column is
+sign-off's, on its own extraction of the ECO layout. The base's setup comes
+from the router's timing session on sign-off's extraction of the base, and
+its hold from the base's whole sign-off run at 869.6 ps.
+
+==================================== ===================== =====================
+Figure                               ``route-4``           ``eco-1``
+==================================== ===================== =====================
+Setup, func SS / TT / FF             -1.7 ps at SS         +10.6 / +118.8 /
+                                                           +172.5 ps
+Hold, worst of both modes            +13.3 ps              +13.3 ps
+Cells resized / added / removed      none                  156 / 0 / 0
+Cells moved, nets rerouted           none                  0, 0
+Share of instances touched           none                  0.114%, against 5%
+==================================== ===================== =====================
+
+The worst setup path at SS after the ECO starts at the input ``m_axi_wready``
+and ends at the egress W register, with +10.6 ps. Sign-off's frozen check
+confirms that placement, wires, vias, clock tree, ports and outline are those
+of the base. The ECO netlist is equivalent to the RTL.
+
+5 Open
+======
+
+* The whole sign-off run of the ECO layout, with its constraint audit, has
+  not been made.
+* The project's own checks (scan shift, four-state run, idle power, SLVT
+  share, clock tree) have not run on the ECO layout; its 61 new SLVT cells
+  take the share from 10.02% to about 10.07%.
+* The ECO configuration judges the 1.2 GHz period through the SDC's
+  ``core_period`` and a goal on ``period_ns``, with the base limits, since no
+  locked limits of the second stepping exist.
