@@ -9,10 +9,13 @@ Timing ECO for 1.2 GHz, round 1
 ``make eco`` on the routed base of ``route-4`` (commit 5659598). Its
 database, DEF, netlist and GDS are in ``build/eco/results``. It was judged by
 ``signoff run signoff/fault_stall_queue_eco.toml --only slack,frozen,placement,goals``
-and by equivalence of its netlist with the RTL (``make eco-equiv``). No whole
-sign-off run of the ECO layout has been made, so the other checks of that
-configuration, the constraint audit among them, and the project's own checks
-of the ECO layout have not run on it.
+(the frozen check again after a fix to its layer list), by equivalence of its
+netlist with the RTL (``make eco-equiv``) and by the project's own checks
+(``make eco-own-checks``). No whole sign-off run of the ECO layout has been
+made, so the other checks of that configuration, the constraint audit among
+them, have not run on it. The goals check failed in the partial run only
+because the testbench's figures come from checks that it left out; its
+period and ECO-share goals were met.
 
 2 Starting point
 ================
@@ -70,17 +73,28 @@ Share of instances touched           none                  0.114%, against 5%
 
 The worst setup path at SS after the ECO starts at the input ``m_axi_wready``
 and ends at the egress W register, with +10.6 ps. Sign-off's frozen check
-confirms that placement, wires, vias, clock tree, ports and outline are those
-of the base. The ECO netlist is equivalent to the RTL.
+passed all 24 items: placement, wires and vias on V0 to M9, clock tree, ports
+and outline are those of the base. The ECO netlist is equivalent to the RTL.
+
+The project's own checks all pass on the ECO layout. The table gives their
+figures, with the idle power taken at the 833.3 ps period.
+
+==================================== =====================================
+Own check                            ``eco-1``
+==================================== =====================================
+Scan shift                           16 of 16 chains
+Four-state run after reset           pass
+Idle over full-load power            3.68% (1.585 against 43.055 mW)
+SLVT share of cells                  10.07% (13,778 of 136,842)
+Starting utilization                 62.0%, the base's floorplan
+Clock tree, ``core_clk`` port regs   mean 569.9 ps, 545.9 to 596.2 ps
+==================================== =====================================
 
 5 Open
 ======
 
 * The whole sign-off run of the ECO layout, with its constraint audit, has
   not been made.
-* The project's own checks (scan shift, four-state run, idle power, SLVT
-  share, clock tree) have not run on the ECO layout; its 61 new SLVT cells
-  take the share from 10.02% to about 10.07%.
 * The ECO configuration judges the 1.2 GHz period through the SDC's
   ``core_period`` and a goal on ``period_ns``, with the base limits, since no
   locked limits of the second stepping exist.
