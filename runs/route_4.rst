@@ -156,12 +156,51 @@ Clock tree, core_clk               port registers 569.9 ps mean, 50.2 ps
 Clock tree, reg_clk                port registers 291.6 ps mean, 3.5 ps spread
 ================================== ============================================
 
-6 Not checked and open
+6 Second whole sign-off run
+===========================
+
+A second whole run of the same layout
+(``signoff run signoff/fault_stall_queue.toml -j 6 --record``, patience 8)
+began at 03:47 the next day, with the pending rows of the first run's
+constraint audit taken out. Every check outside that audit passed, the
+electrical check now with all 13 items:
+
+.. code-block:: text
+
+   PASS  lock, size, design, placement, structure, grid
+   PASS  crossings    7 of 7 items passed, 461 s
+   PASS  lvs          7 of 7 items passed, 1034 s
+   PASS  coverage, bench, equiv, rtl, power, ir
+   PASS  parasitics   3 of 3 items passed, 2990 s
+   PASS  electrical   13 of 13 items passed, 2990 s
+   PASS  slack        36 of 36 items passed, 2998 s
+   PASS  corners, routing, macros
+   PASS  gatesim      24 of 24 items passed, 3716 s
+   PASS  drc          3 of 3 items passed, 4758 s
+   PASS  mutants      2 of 2 items passed, 5100 s
+
+The constraint audit began 50 minutes into the run, in one timing session a
+mode. Its first census of the 1,128 ports took about 165 minutes in each
+mode. Ports of the 256-bit write data bus took up to about 20 s each, others
+about 2 s. After about 300 minutes of audit the second census had reached 745
+ports in ``func`` and 806 in ``shift``, at about 5 ports a minute on the
+write data bus, so the run needed about another hour. It was stopped there,
+and it gave no verdict and no row for ``runs/signoff.csv``.
+
+The clocks, sdc, constrained and exceptions checks therefore still have no
+result on the routed layout. They stand in the pending list as a limit of the
+command at this size, with sign-off's early run on the placed design (sdc,
+constrained, exceptions) and the own clock tree check (clocks) in their
+place. A whole run takes about six hours at this size and must run alone.
+
+7 Not checked and open
 ======================
 
 * Global routing ends 6 tracks over its adjusted capacity on 6 M6 gcell
-  edges beside the bank-1 and bank-2 SRAMs, each edge with free tracks; it is
-  listed in the pending list. Detailed routing ends with no violation.
+  edges at the west edge of the bank-2 high data SRAM, each edge with free
+  tracks; it is listed in the pending list, and the record ``grt-5`` gives
+  the cause and two further attempts. Detailed routing ends with no
+  violation.
 * The final count of 136,842 cells, against about 82,000 planned, is listed
   as before.
 * The drc check ran its deck on 114 of the die's 570 windows of 10 um, as it
