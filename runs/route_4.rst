@@ -182,8 +182,8 @@ electrical check now with all 13 items:
 The constraint audit began 50 minutes into the run, in one timing session a
 mode. Its first census of the 1,128 ports took about 165 minutes in each
 mode. Ports of the 256-bit write data bus took up to about 20 s each, others
-about 2 s. After about 300 minutes of audit the second census had reached 745
-ports in ``func`` and 806 in ``shift``, at about 5 ports a minute on the
+about 2 s. After about 280 minutes of audit the second census had reached 881
+ports in ``func`` and 944 in ``shift``, at about 5 ports a minute on the
 write data bus, so the run needed about another hour. It was stopped there,
 and it gave no verdict and no row for ``runs/signoff.csv``.
 
