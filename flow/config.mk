@@ -31,6 +31,14 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline was fixed at RTL freeze: 62% starting utilization at 1.6:1
+# gave a core of 293.814 x 184.140 um (682 rows) and a die of
+# 298.134 x 188.460 um, the die area that the locked limits bound. It stays
+# fixed whatever the netlist; flow/outline.tcl reports the utilization it
+# gives and derives an outline from the other three settings only where
+# DIE_AREA is empty.
+export DIE_AREA              = 0 0 298.134 188.460
+export CORE_AREA             = 2.160 2.160 295.974 186.300
 export FLOORPLAN_UTILIZATION = 62
 export FLOORPLAN_ASPECT      = 1.6
 export FLOORPLAN_MARGIN      = 2.16

@@ -1,11 +1,6 @@
 # ============================================================================
-# outline.tcl : core and die outline from the synthesized area
+# outline.tcl : core and die outline, frozen or from the synthesized area
 # ============================================================================
-
-if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
-  puts "outline: frozen at die $::env(DIE_AREA), core $::env(CORE_AREA)"
-  return
-}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -39,6 +34,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
+puts [format "outline: cells %.1f um2 (%d flops at scan area), macros %.1f um2" \
+  $cell_area $flop_count $macro_area]
+
+# A frozen outline is kept as it is; the utilization it gives is reported
+if {[info exists ::env(DIE_AREA)] && $::env(DIE_AREA) ne ""} {
+  lassign $::env(CORE_AREA) cx0 cy0 cx1 cy1
+  puts [format "outline: frozen at die %s, core %s, utilization %.2f%%" \
+    $::env(DIE_AREA) $::env(CORE_AREA) \
+    [expr {100.0 * ($cell_area + $macro_area) / (($cx1 - $cx0) * ($cy1 - $cy0))}]]
+  return
+}
+
 # Outline
 set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
 set aspect      $::env(FLOORPLAN_ASPECT)
@@ -62,8 +69,6 @@ set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 
-puts [format "outline: cells %.1f um2 (%d flops at scan area), macros %.1f um2" \
-  $cell_area $flop_count $macro_area]
 puts [format "outline: core %.3f x %.3f um (%d rows), utilization %.2f%%" \
   $core_width $core_height $rows [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts "outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"
