@@ -49,6 +49,19 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc constraints/common.tcl 
 	grep -h "\[FLOW-040\]\|\[SEQ-011\]" $(SYNTH_DIR)/synth.log || true
 	cat $(SYNTH_DIR)/summary.txt
 
+# The units kept apart, for the count of cells by unit (units.txt). The run
+# has its own folder and leaves the layout's netlist as it is.
+UNITS_DIR := build/synth-units
+UNITS     := ingress stall_buffer context_tracker release_engine page_request_unit egress csr_port csr_registers
+
+.PHONY: synth-units
+synth-units:
+	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
+	SYNTH_UNITS="$(UNITS)" gatesyn --run-record $(UNITS_DIR)/run.json \
+	    tools/synth.tcl $(UNITS_DIR) $(THREADS) constraints/func.sdc $(RTL_FILES) \
+	    > $(UNITS_DIR)/synth.log 2>&1 || { tail -n 30 $(UNITS_DIR)/synth.log; exit 1; }
+	cat $(UNITS_DIR)/summary.txt $(UNITS_DIR)/units.txt
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------

@@ -35,6 +35,13 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
     foreach parameter $::env(SYNTH_PARAMETERS) { lappend parameters -parameter $parameter }
 }
 read_rtl -top $top {*}$parameters {*}$sources
+
+# SYNTH_UNITS keeps the units named in it apart, so that report_cell_usage
+# counts each; such a netlist is for the count only and the layout never
+# reads it.
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
+    set_keep_hierarchy $::env(SYNTH_UNITS)
+}
 set_reset_inputs {core_rst_n reg_rst_n}
 
 # Registers keep their names, values and polarity, so that the RTL check of
@@ -71,6 +78,9 @@ report_estimate          > $out_dir/estimate.txt
 report_checks            > $out_dir/worst_path.txt
 report_memories          > $out_dir/memories.txt
 report_check_types -violators > $out_dir/electrical.txt
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
+    report_cell_usage > $out_dir/units.txt
+}
 
 # ----------------------------------------------------------------------------
 # Cell figures
