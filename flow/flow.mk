@@ -168,3 +168,24 @@ check-floorplan-cases: $(FLOW_RESULTS)/3_place.odb
 	    || { echo "$$name: the check failed without '$$expect'"; exit 1; }; \
 	  echo "$$name: failed as expected"; grep -F -- "$$expect" $(FLOW_BUILD)/cases/$$name.log; \
 	done
+
+# ----------------------------------------------------------------------------
+# Hold slack of the flow, for the correlation with sign-off's
+# ----------------------------------------------------------------------------
+
+# The flow's hold slack at each endpoint at the fast corner below HOLD_LIMIT
+# ps: after the clock tree stage's repair with wires estimated from placement,
+# as that repair sees them, and on the final layout with its extracted wires.
+HOLD_LIMIT ?= 60
+HOLD_DIR    = $(FLOW_BUILD)/hold
+HOLD_RUN    = HOLD_LIMIT=$(HOLD_LIMIT) $(STOCK_FLOW) run RUN_SCRIPT=$(abspath flow/hold_slacks.tcl)
+
+.PHONY: hold-slacks
+hold-slacks: $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(HOLD_DIR)
+	HOLD_DB=$(abspath $(FLOW_RESULTS)/4_cts.odb) HOLD_SDC=$(abspath $(FLOW_RESULTS)/4_cts.sdc) HOLD_SPEF= \
+	  HOLD_OUT=$(abspath $(HOLD_DIR)/cts.tsv) $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_cts > $(HOLD_DIR)/cts.log 2>&1
+	HOLD_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) HOLD_SDC=$(abspath $(FLOW_RESULTS)/6_final.sdc) \
+	  HOLD_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	  HOLD_OUT=$(abspath $(HOLD_DIR)/final.tsv) $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_final > $(HOLD_DIR)/final.log 2>&1
+	grep -h '^hold slacks:' $(HOLD_DIR)/cts.log $(HOLD_DIR)/final.log

@@ -23,7 +23,7 @@ run_layout_check = mkdir -p $(LAYOUT_CHECKS); \
 	grep -v -e '^\[INFO' -e '^\[WARNING' -e '^ *$$' $(LAYOUT_CHECKS)/$(1).log; \
 	exit $$status
 
-.PHONY: slvt-share floorplan-util clock-tree bank-crossings layout-check-cases
+.PHONY: slvt-share floorplan-util clock-tree bank-crossings added-cells layout-check-cases
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -50,6 +50,11 @@ clock-tree:
 bank-crossings:
 	@$(call run_layout_check,bank_crossings,DEF=$(call given,DEF,$(FINAL_DEF)))
 
+# Cells of the layout by the stage and purpose that added them, and the pins
+# that the hold buffers delay
+added-cells:
+	@$(call run_layout_check,added_cells,DEF=$(call given,DEF,$(FINAL_DEF)))
+
 # ----------------------------------------------------------------------------
 # Failing cases
 # ----------------------------------------------------------------------------
@@ -57,7 +62,7 @@ bank-crossings:
 # Each case edits a good DEF into a bad one, and the check of its prefix must
 # fail on it with the message of its expect line. Utilization cases edit the
 # floorplan, the others the final layout.
-LAYOUT_CASES = $(wildcard tests/cases/slvt_*.tcl tests/cases/util_*.tcl tests/cases/clock_*.tcl)
+LAYOUT_CASES = $(wildcard tests/cases/slvt_*.tcl tests/cases/util_*.tcl tests/cases/clock_*.tcl tests/cases/cells_*.tcl)
 
 layout-check-cases:
 	@mkdir -p $(LAYOUT_CHECKS)/cases; \
@@ -69,6 +74,7 @@ layout-check-cases:
 	    slvt_*)  input=$(FINAL_DEF);     check=slvt_share;     inputs="DEF=$$bad" ;; \
 	    util_*)  input=$(FLOORPLAN_DEF); check=floorplan_util; inputs="DEF=$$bad NETLIST=$(FLOORPLAN_NETLIST) FINAL_DEF=$$bad" ;; \
 	    clock_*) input=$(FINAL_DEF);     check=clock_tree;     inputs="DEF=$$bad SPEF= SDC=constraints/func.sdc" ;; \
+	    cells_*) input=$(FINAL_DEF);     check=added_cells;    inputs="DEF=$$bad" ;; \
 	  esac; \
 	  LEF_LIST=$(LAYOUT_LEFS) CASE_INPUT=$$input CASE_OUTPUT=$$bad \
 	    $(LAYOUT_TOOL) $$case > $(LAYOUT_CHECKS)/cases/$$name.edit.log 2>&1 \
