@@ -134,7 +134,13 @@ power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 # own database.
 LAYOUT_VIEWER ?= openroad
 
-flow-pictures: $(FLOW_REPORTS)/3_place.png
+flow-pictures: $(FLOW_REPORTS)/3_place.png $(FLOW_REPORTS)/6_final_overview.png
+
+# The final layout without wires: SRAMs with their names, placement density
+# and the ports by interface, drawn with the KLayout module of PYTHON_EXE
+$(FLOW_REPORTS)/6_final_overview.png: $(FLOW_RESULTS)/6_final.odb scripts/layout_overview.py
+	$(if $(PYTHON_EXE),,$(error PYTHON_EXE is not set: the picture needs Python with the KLayout module))
+	$(PYTHON_EXE) scripts/layout_overview.py $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/lefs.txt $@ 1100
 
 $(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.odb scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen LEF_LIST=$(FLOW_RESULTS)/lefs.txt \
@@ -180,8 +186,12 @@ HOLD_LIMIT ?= 60
 HOLD_DIR    = $(FLOW_BUILD)/hold
 HOLD_RUN    = HOLD_LIMIT=$(HOLD_LIMIT) $(STOCK_FLOW) run RUN_SCRIPT=$(abspath flow/hold_slacks.tcl)
 
+# It reads the layout as it stands and builds nothing.
 .PHONY: hold-slacks
-hold-slacks: $(FLOW_RESULTS)/6_final.odb
+hold-slacks:
+	@for file in 4_cts.odb 4_cts.sdc 6_final.odb 6_final.sdc 6_final.spef; do \
+	  test -f $(FLOW_RESULTS)/$$file || { echo "hold-slacks: FAIL, no $(FLOW_RESULTS)/$$file"; exit 1; }; \
+	done
 	mkdir -p $(HOLD_DIR)
 	HOLD_DB=$(abspath $(FLOW_RESULTS)/4_cts.odb) HOLD_SDC=$(abspath $(FLOW_RESULTS)/4_cts.sdc) HOLD_SPEF= \
 	  HOLD_OUT=$(abspath $(HOLD_DIR)/cts.tsv) $(HOLD_RUN) RUN_LOG_NAME_STEM=hold_cts > $(HOLD_DIR)/cts.log 2>&1

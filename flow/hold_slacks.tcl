@@ -5,7 +5,9 @@
 # parasitics for every corner, as the final report does; without it the
 # wires are estimated from placement, as the clock tree stage sees them when
 # it repairs hold. Writes HOLD_OUT with one line an endpoint whose hold slack
-# at the fast corner is below HOLD_LIMIT ps: pin, slack in ps, the pin's kind.
+# at the fast corner is below HOLD_LIMIT ps: pin, slack in ps, the pin's kind
+# and the capturing clock's arrival at it in ps; then one line an SRAM with
+# the clock's arrival at the SRAM.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -47,9 +49,24 @@ foreach path_end $paths {
   } else {
     set kind port
   }
-  puts $out [format "%s\t%.2f\t%s" $name [sta::time_sta_ui [$path_end slack]] $kind]
+  puts $out [format "%s\t%.2f\t%s\t%.2f" $name [sta::time_sta_ui [$path_end slack]] $kind \
+    [sta::time_sta_ui [$path_end target_clk_arrival]]]
   incr count
 }
+
+# Clock arrival at each SRAM, from the earliest hold path into it
+set srams 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set ends [find_timing_paths -path_delay min -corner fast -to [get_pins -of_objects [get_cells [$inst getName]]]]
+  if {[llength $ends] == 0} {
+    puts "hold slacks: FAIL, no timed path ends at [$inst getName]"
+    exit 1
+  }
+  puts $out [format "%s\t%.2f\tsram_clock\t%.2f" [$inst getName] \
+    [sta::time_sta_ui [[lindex $ends 0] slack]] [sta::time_sta_ui [[lindex $ends 0] target_clk_arrival]]]
+  incr srams
+}
 close $out
-puts [format "hold slacks: %d endpoints below %s ps, worst %.2f ps, wires %s" \
-  $count $limit [sta::worst_slack -min] $source]
+puts [format "hold slacks: %d endpoints below %s ps, %d SRAMs, worst %.2f ps, wires %s" \
+  $count $limit $srams [sta::worst_slack -min] $source]
