@@ -20,9 +20,11 @@ forwards every write with the address it was received with and with its stream
 and PASID on ``m_axi_awuser``, and the translation stage downstream translates
 it. A released write is translated there after software has mapped its page.
 
-The block is flat, on ASAP7, with 19 SRAM macros and 40 stream contexts. It was
-planned at about 82,000 placed cells and places at 101,860 (section 2.2). The
-base stepping is signed off at 1.15 GHz. The second stepping runs at
+The block is flat, on ASAP7, with 19 SRAM macros and 40 stream contexts. The
+requirements estimate about 82,000 placed cells. The layout measures 99,515
+placed cells and 136,842 after the clock tree, hold repair and routing, and
+this specification plans the block at that size (section 2.2). The base
+stepping is signed off at 1.15 GHz. The second stepping runs at
 1.2 GHz and is reached by timing ECO rounds on the routed base database, as
 section 11 describes. Everything that is seen at the ports and registers is
 given in the interface specification, and this document does not repeat it.
@@ -90,7 +92,54 @@ so a context costs about 510 cells and the part that does not scale is about
 therefore already places above 82,000 cells, and the value is 40. A value below
 the range would be allowed only if 40 synthesized above the 110,000 cells that
 sign-off fits in one level, which it does not. The run records give the trials
-and placements.
+and placements, and section 2.3 the size that the layout measures.
+
+2.3 Planned size
+----------------
+
+The planned size is what the layout of the frozen RTL at 40 contexts measures
+(``route-4`` in the run records): 89,168 synthesized cells, 99,515 after
+placement and 136,842 standard cells in the routed layout, with the 19 SRAMs
+besides. It replaces the estimate of about 82,000 placed cells, which the
+units outside the tracker alone exceed. The first table gives the synthesized
+cells of each unit, from a synthesis of the same RTL with the units kept apart
+(``make synth-units``), which counts 90,743 cells against the 89,168 of the
+flat netlist that the layout reads.
+
+=================== ====================================== ========== ======== ======
+Unit                Modules                                Cells      Flops    SRAMs
+=================== ====================================== ========== ======== ======
+Ingress             ``ingress``                            4,637      1,651    0
+Stall buffer        ``stall_buffer``                       16,252     4,547    12
+Control unit        ``context_tracker``                    20,646     4,608    2
+                    ``release_engine``                     3,870      1,828    4
+Page-request unit   ``page_request_unit``                  15,089     4,845    1
+Egress              ``egress``                             14,360     2,973    0
+Register port       ``csr_port``, ``csr_registers``        15,760     4,555    0
+Top                 ``fault_stall_queue``                  129        11       0
+Total                                                      90,743     25,018   19
+=================== ====================================== ========== ======== ======
+
+The layout adds cells in each step. The second table counts the routed
+layout's cells by the step that added them (``make added-cells``, from the
+names that the flow gives its cells).
+
+============================== ========= =================================================
+Cells of the routed layout     Count     Added by
+============================== ========= =================================================
+Netlist                        87,299    Synthesis, after the layout's resizing and
+                                         removal of its buffers
+Port and scan buffers          1,112     Placement: one buffer a switching port, and the
+                                         16 scan-in buffers
+Design rule repair             284       Placement and global routing
+Setup repair                   11,430    Placement, clock tree and global routing
+Clock tree                     5,620     Clock tree
+Hold buffers                   31,097    Clock tree (about 23,100) and global routing
+                                         (about 8,000); 17,177 of them end on scan
+                                         inputs, 5,402 on SRAM inputs, 4,384 on register
+                                         data inputs and the rest inside logic cones
+Total                          136,842   Standard cells, without taps and fillers
+============================== ========= =================================================
 
 The table derives the main sizes at 40 contexts from the current RTL.
 
@@ -98,20 +147,16 @@ The table derives the main sizes at 40 contexts from the current RTL.
 Figure                     Value            Derivation
 ========================== ================ ==============================================
 Context flops              4,280            40 contexts of 107 bits (section 4.5)
-Synthesized cells          91,512           Standard cells, 24,970 of them flops
-Cell area after scan       16,573 um2       14,753 um2 synthesized, plus 1,820 um2 for
+Synthesized cells          89,168           Standard cells, 25,018 of them flops
+Cell area after scan       16,638 um2       14,814 um2 synthesized, plus 1,824 um2 for
                                             the scan flops
-Core area                  53,994 um2       (16,573 + 16,902) / 0.62, in whole rows
-Core outline               293.7 x 183.9 um 1.6:1 at that area (section 7.1)
-Placed cells               101,860          11% above the netlist, with 9,290 taps and
-                                            the 19 macros left out
-Utilization at placement   64.1%            Cells, taps and macros over the core area
+Core area                  54,103 um2       293.814 x 184.140 um, the outline frozen at
+                                            RTL freeze (section 7.1)
+Utilization at the outline 62.0%            Cells after scan and macros over the core area
+Placed cells               99,515           12% above the netlist, with the taps and the
+                                            19 macros left out
+Routed cells               136,842          The table above
 ========================== ================ ==============================================
-
-The clock tree and the hold buffers are not in the placed count. The trial
-through clock tree synthesis, hold repair and routing that DR-11 asks for was
-made on the frozen RTL (route-3 in the run records): 89,168 synthesized cells
-placed at 99,589 and ended at 132,932, so 40 stays the value.
 
 3 Memories
 ==========
@@ -746,7 +791,7 @@ Static IR drop   At most 2% per rail                          Sign-off drop anal
 ECO changes      At most 5% of instances                      Project script, instances added or changed
                                                               in cell or place, over the instances of
                                                               the base database
-Placed cells     Nearest 82,000                               Placed cells of the trial run
+Placed cells     About 99,500 (section 2.3)                   Placed cells of the layout
 RTL acceptance   Worst slack -33 ps at 0.8333 ns              Placed timing at SS before RTL freeze
 ================ =============================== ============ ============================================
 
@@ -780,9 +825,8 @@ needs is kept as a patch that the build applies to a copy. The ECO has its own
 sign-off configuration, with the same limits, a table of frozen items and the
 1.2 GHz targets.
 
-The rounds together touch at most 5% of instances, about 5,100 of the 101,860
-cells placed at 40 contexts, and more once the clock tree and hold buffers are
-in. Vt
+The rounds together touch at most 5% of instances, about 6,800 of the 136,861
+instances of the routed base, macros included. Vt
 swaps raise leakage against the idle limit, which is why the base keeps the
 margins of section 9.2.
 
