@@ -33,9 +33,20 @@ export SYNTH_LIBS
 
 synth: $(SYNTH_DIR)/$(TOP).v
 
+# Synthesis runs again when the content of its inputs changes, not their
+# dates: the stamp holds a checksum of the sources, the constraints, the
+# libraries' names and this step's files, and is rewritten only when that
+# changes.
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc constraints/common.tcl tools/synth.tcl tools/synth.mk
+
+$(SYNTH_DIR)/stamps/synth.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo $(SYNTH_INPUTS) $(SYNTH_LIBS) $(THREADS); cat $(SYNTH_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
+
 # The run writes into next/ and replaces the last results only when it ends
 # well, since the layout may be reading them.
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc constraints/common.tcl tools/synth.tcl tools/synth.mk
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/stamps/synth.sha
 	rm -rf $(SYNTH_DIR)/next
 	mkdir -p $(SYNTH_DIR)/next
 	gatesyn --run-record $(SYNTH_DIR)/next/run.json \
