@@ -90,6 +90,26 @@ Starting utilization                 62.0%, the base's floorplan
 Clock tree, ``core_clk`` port regs   mean 569.9 ps, 545.9 to 596.2 ps
 ==================================== =====================================
 
+The round was run again on the base rebuilt from commit 3354bcf, whose
+layout equals route-4's byte for byte, and made the same 156 swaps.
+
+What limits the round is its target on the flow's own extraction, 5 ps,
+which its last swaps met on the path from the release engine's issue
+pointer (``u_release_engine.u_issue.read_pointer[1]``) to the egress AW
+register (``u_egress.u_aw_out.main_data[68]``) at +5.1 ps. On sign-off's
+extraction the worst path is then the input ``m_axi_wready`` into the egress
+W register at +10.6 ps at SS: a port path, whose input budget is a share of
+the period, so that swaps inside the block shorten only its short internal
+part. Before the round the worst paths were the address pins of a bank-1
+tag SRAM fed from the release loop's pick and a tracker flop behind a link
+SRAM read (-1.7 ps on sign-off's extraction, -7.05 ps on the flow's).
+
+The swaps add leakage. In the idle window of the own power check (TT, the
+workload's idle stretch, extracted wires), the standard cells leak 264.2 uW
+on the base and 265.3 uW on the ECO layout, 1.1 uW or 0.4% more; the SRAMs'
+2.71 mW are unchanged. Idle over full-load power stays at 3.68% against the
+limit of 14%, since the full load rises with the faster clock as well.
+
 5 Open
 ======
 
