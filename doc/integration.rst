@@ -12,6 +12,27 @@ software answers their page requests, as the specification describes. The
 eight ports share the power budget of the package and sit idle between
 batches, so each one stops its own clocks when idle.
 
+The outline is a die of 298.134 x 188.460 um (56,187 um2), with the core
+2.16 um inside it on every side. It was fixed at RTL freeze and is the same
+for both steppings. The ports are 1,134 signal pins on M4 (north and south
+edges) and M5 (west and east edges), and the supplies ``VDD`` and ``VSS`` on
+the M9 straps. The table maps the pins to the edges; the picture of the
+final layout in the README shows them.
+
+============================== ====== =====
+Interface                      Edge   Pins
+============================== ====== =====
+AXI4 slave ``s_axi_``          West   401
+AXI4 master ``m_axi_``         East   413
+TLB requests ``tlb_req_``      North  54
+TLB responses ``tlb_rsp_``     North  31
+Page requests ``page_req_``    North  78
+Page responses ``page_rsp_``   North  43
+Register port ``csr_``         South  77
+Scan ``scan_``                 South  33
+Clocks and resets              South  4
+============================== ====== =====
+
 Two layouts are delivered. The base layout closes at 1.15 GHz for the first
 stepping, and the second stepping closes at 1.2 GHz after timing ECO rounds on
 the routed base. Both have the same outline, pins, macros, power grid and clock
@@ -43,9 +64,11 @@ the core side must drop its acknowledge within that reset.
 
 ``core_rst_n`` and ``reg_rst_n`` are asynchronous, active low, and synchronized
 inside the block. They can be driven from any source and asserted or released
-in any order. Their minimum lengths, and what each reset does alone, are given
-in the interface specification, section 6. Both reset inputs must be held high
-during scan shift.
+in any order. ``core_rst_n`` must stay low for at least 16 ``core_clk``
+cycles and ``reg_rst_n`` for at least 8 ``reg_clk`` cycles, each with its
+clock running; what each reset does alone is given in the interface
+specification, section 6. Both reset inputs must be held high during scan
+shift.
 
 A core reset loses every write inside the block. The partners in the table must
 therefore be reset with ``core_rst_n``.
@@ -115,7 +138,20 @@ South  Register port, scan,     Register fabric, test          Pins in a 20 um c
 Each interface keeps the input and output delay budget of the specification,
 section 9.3. The partner may use that share of the period, counted from the mean
 clock arrival at the registers of the block, with a ``BUFx4f_ASAP7_75t_R``
-driver and a 5 fF load assumed at every port. Every minimum delay is 0.
+driver and a 5 fF load assumed at every port. Every minimum delay is 0. The
+table gives the share outside the block by interface.
+
+============================== ================== ============================================
+Interface                      Clock              Outside the block
+============================== ================== ============================================
+``s_axi_``                     ``core_clk``       40% of the period (348 ps at 1.15 GHz,
+                                                  333 ps at 1.2 GHz)
+``m_axi_``                     ``core_clk``       50% (435 and 417 ps)
+``tlb_``, ``page_``            ``core_clk``       45% (391 and 375 ps)
+``csr_``                       ``reg_clk``        2.5 ns of the 5 ns period
+``scan_in``, ``scan_out``,     the chain's clock  40% of the clock's period, in ``shift`` of
+``scan_en``                                       the 10 ns shift period
+============================== ================== ============================================
 
 Signals of the block use M1 to M7, and its power grid takes M8 and M9. The chip
 must not route signals over the block.
@@ -154,6 +190,27 @@ SPEF     Parasitics of the routed block               One per stepping, since th
 SDC      Constraints of the block                     ``func`` and ``shift`` for each stepping       ``fault_stall_queue_func.sdc`` and shift
 Scan     Order of the flops in each chain             One, the same for both steppings               ``fault_stall_queue_scan_chains.txt``
 ======== ============================================ ============================================== ===========================================
+
+The table gives what each view was checked with, and what was not checked.
+
+======== ===========================================================================================
+View     Checked with
+======== ===========================================================================================
+GDS      Base: sign-off's drc and lvs checks in the whole runs of ``route-4``, on the GDS that the
+         hand-off copies. ECO: not checked; only the cell masters of 156 instances differ from the
+         base's, which its frozen check confirms on the DEF.
+LEF      Not checked against the GDS; it is written from the base database by the router.
+Liberty  Not checked; each corner is written in a session of its own, and no model was timed
+         against the flat netlist.
+Netlist  Equivalence with the RTL (CI for the base, ``make eco-equiv`` for the ECO); for the base
+         also sign-off's equiv, rtl and gate-level checks in its whole runs.
+SPEF     The flow's own extraction, read by the own checks and the ECO round; sign-off extracts
+         its own parasitics and does not read this file.
+SDC      Written from the constraints that sign-off's checks read; the written files themselves
+         were not read back.
+Scan     The own scan shift check flushes all 16 chains of each netlist; the list is the flow's
+         record of its stitching.
+======== ===========================================================================================
 
 The Liberty corners are SS (0.63 V, 100 C), TT (0.7 V) and FF (0.77 V), in
 ``func`` mode, each written in a session of its own and without the SDC's
