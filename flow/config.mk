@@ -101,6 +101,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 20
 
+# Hold repair uses the kit's delay cells, which the platform bars with its
+# other weak cells: one HB4xp67 gives about 42 ps at FF, three BUFx2's worth,
+# in the area of one BUFx4 (runs/hold_6.rst). The register port's input
+# paths get 20 ps more hold uncertainty in the layout than the constraints'
+# 8 ps, since the estimates before detailed routing put up to 25 ps more
+# delay on them than extraction finds.
+export HOLD_DELAY_CELLS            = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export LAYOUT_REG_HOLD_UNCERTAINTY = 28
+
 # ----------------------------------------------------------------------------
 # Routing and final
 # ----------------------------------------------------------------------------

@@ -15,8 +15,28 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
 
+# The input ports of reg_clk: the estimates of this stage and of global
+# routing put up to 25 ps more delay on such a port's net than extraction of
+# the routed layout finds, so that their hold slack fell from 26.6 ps at
+# global routing to 4.3 ps routed (csr_wdata[3], trial hold-6). The layout
+# times reg_clk's hold with the uncertainty of LAYOUT_REG_HOLD_UNCERTAINTY
+# (ps), which the written constraints carry to the later stages.
+if {[info exists ::env(LAYOUT_REG_HOLD_UNCERTAINTY)] && $::env(LAYOUT_REG_HOLD_UNCERTAINTY) ne ""} {
+  set_clock_uncertainty -hold $::env(LAYOUT_REG_HOLD_UNCERTAINTY) [get_clocks reg_clk]
+}
+
+# Hold repair may use the kit's delay cells (HOLD_DELAY_CELLS), which the
+# platform's list of weak cells bars elsewhere, so that one of them takes the
+# place of a string of buffers. Setup is repaired first, without them.
 estimate_parasitics -placement
-repair_timing_helper
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  repair_timing_helper -setup
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing_helper -hold
+  set_dont_use $::env(HOLD_DELAY_CELLS)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 

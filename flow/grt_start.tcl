@@ -20,3 +20,11 @@
 foreach {layer share} {M2 0.00 M3 0.15 M4 0.00 M5 0.15 M6 0.10 M7 0.10} {
   set_global_routing_layer_adjustment $layer $share
 }
+
+# The repair after global routing may use the kit's delay cells for hold
+# (HOLD_DELAY_CELLS, flow/cts_end.tcl). The stage runs its repairs in one
+# call, so they stay free for it all; setup repair and the design rules'
+# repair seek drive, which these weak cells do not give.
+if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+}
