@@ -26,7 +26,7 @@ include tools/xcheck.mk
 
 .PHONY: help ci function early routed lock signoff own-checks
 
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 6
 FINAL_ODB       := build/flow/results/6_final.odb
 
 help:
@@ -77,14 +77,27 @@ ci: function place early check-floorplan check-floorplan-cases routed
 # The whole run of each stepping, then the project's own checks of what the
 # command does not measure. Each goes on when another fails, and the target
 # fails at the end if the command failed or an own check failed that
-# signoff/pending does not list.
+# signoff/pending does not list. A whole run takes about six hours alone and
+# needs about 32 GB in its first hour at 6 threads, so the two cannot run side
+# by side on this machine: signoff-base and signoff-eco each fit one working
+# session, and signoff makes both, one after the other. RECORD=--record writes
+# the run's figures to runs/signoff.csv.
 ECO_CONFIG := signoff/fault_stall_queue_eco.toml
+RECORD     ?=
 
-signoff: gds eco-gds handoff
+.PHONY: signoff-base signoff-eco
+
+signoff: signoff-base signoff-eco
+
+signoff-base: gds handoff
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/fault_stall_queue || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(RECORD) --out $(SIGNOFF_OUT)/fault_stall_queue || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/fault_stall_queue_eco || status=1; \
+	exit $$status
+
+signoff-eco: eco-gds handoff
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(RECORD) --out $(SIGNOFF_OUT)/fault_stall_queue_eco || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 

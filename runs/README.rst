@@ -31,6 +31,9 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``grt-5a``           02adf70*  Global route    40    89,168 / 99,936   17,475.7   64.0    +19.8 / 0         -16.5 / -202.4       Global    not run 7        not run
 ``grt-5b``           02adf70*  Global route    40    89,168 / 99,445   17,476.3   64.0    +27.5 / 0         -8.8 / -158.3        Global    not run 21       not run
 ``eco-1``            d287d31   Timing ECO      40    89,168 / 136,842  20,667.5   64.1    not run           +10.6 / 0            GDS       +13.3   none     not run
+``hold-6``           3354bcf*  Hold trial      40    89,168 / 126,397  17,501.5   64.1    (+13.6)           -12.4 / -55.9        GDS       (+4.3)  8        0
+``hold-6b``          922b907   Hold, taken     40    89,168 / 126,519  17,501.5   64.1    +19.6 / 0         -12.4 / -55.9        GDS       +12.8   2        0
+``eco-2``            922b907   Timing ECO      40    89,168 / 126,519  19,648.6   64.1    not run           +2.9 / 0             GDS       +12.8   none     not run
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.
@@ -48,7 +51,12 @@ and ``grt-5b`` each add one change that was not taken, and stop after global
 routing with their placed setup. ``eco-1`` is the timing ECO of the second
 stepping on the database of ``route-4``, with sign-off's slack at 833.3 ps; it
 changes no wire, so it has no overflow of its own, and its cell area is the
-final one.
+final one. ``hold-6`` and ``hold-6b`` start from the placement of ``route-4``
+and each change the hold repair (record ``hold-6``); ``hold-6`` was judged
+only in the flow's own views, whose figures stand in parentheses, and
+``hold-6b``, whose
+settings 922b907 then committed, by sign-off's slack check. ``eco-2`` is the
+ECO round on ``hold-6b``.
 
 For the routed runs, setup, hold and the final cell count are sign-off's, on
 extracted parasitics, with hold the worst over both modes and all corners,
@@ -92,7 +100,13 @@ Run                  Record                     Decision
 ``grt-5b``           the bank row               ``route-4`` stays listed
 ``eco-1``            Timing ECO for 1.2 GHz,    Threshold swaps only, 156 cells, setup met
                      round 1                    at 833.3 ps
+``hold-6``,          Hold repair: cells by      The kit's delay cells for hold and 28 ps of
+``hold-6b``          class, correlation with    hold uncertainty on reg_clk in the layout are
+                     sign-off                   taken (``hold-6b``): 10,323 fewer cells
+``eco-2``            Timing ECO for 1.2 GHz on  Threshold swaps only, 214 cells, on the base
+                     the base of ``hold-6b``    of ``hold-6b``
 ==================== ========================== ===============================================
 
 The record of ``place-40-pick`` also covers ``place-40-copy``. The record of
-``route-4`` holds the picture of the current routed layout.
+``route-4`` holds the picture of its routed layout and the record of its
+whole sign-off runs.
