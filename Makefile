@@ -26,7 +26,7 @@ include tools/xcheck.mk
 
 .PHONY: help ci function early routed lock signoff own-checks
 
-SIGNOFF_THREADS ?= 6
+SIGNOFF_THREADS ?= 4
 FINAL_ODB       := build/flow/results/6_final.odb
 
 help:
@@ -81,7 +81,8 @@ ci: function place early check-floorplan check-floorplan-cases routed
 # needs about 32 GB in its first hour at 6 threads, so the two cannot run side
 # by side on this machine: signoff-base and signoff-eco each fit one working
 # session, and signoff makes both, one after the other. RECORD=--record writes
-# the run's figures to runs/signoff.csv.
+# the run's figures to runs/signoff.csv. The whole runs of the records were
+# made with SIGNOFF_THREADS=6; CI keeps 4.
 ECO_CONFIG := signoff/fault_stall_queue_eco.toml
 RECORD     ?=
 
