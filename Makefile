@@ -78,7 +78,7 @@ ci: function place early check-floorplan check-floorplan-cases routed
 # command does not measure. Each goes on when another fails, and the target
 # fails at the end if the command failed or an own check failed that
 # signoff/pending does not list. A whole run takes about six hours alone and
-# needs about 32 GB in its first hour at 6 threads, so the two cannot run side
+# needs about 35 GB in its first hour at 6 threads, so the two cannot run side
 # by side on this machine: signoff-base and signoff-eco each fit one working
 # session, and signoff makes both, one after the other. RECORD=--record writes
 # the run's figures to runs/signoff.csv. The whole runs of the records were

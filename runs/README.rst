@@ -107,6 +107,11 @@ Run                  Record                     Decision
                      the base of ``hold-6b``    of ``hold-6b``
 ==================== ========================== ===============================================
 
+``runs/signoff.csv`` is written by the sign-off command's ``--record``
+option; its row holds the figures of the third whole run of ``route-4``
+(``signoff-3``, SIGNOFF PASS), and the record check compares later whole runs
+with it.
+
 The record of ``place-40-pick`` also covers ``place-40-copy``. The record of
 ``route-4`` holds the picture of its routed layout and the record of its
 whole sign-off runs.

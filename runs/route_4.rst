@@ -1,6 +1,6 @@
-=========================================================
+============================================================
 Port buffers, global-route overflow and a whole sign-off run
-=========================================================
+============================================================
 
 1 Runs
 ======
@@ -193,7 +193,73 @@ command at this size, with sign-off's early run on the placed design (sdc,
 constrained, exceptions) and the own clock tree check (clocks) in their
 place. A whole run takes about six hours at this size and must run alone.
 
-7 Not checked and open
+7 Third whole sign-off run
+==========================
+
+The layout was rebuilt from commit 3354bcf, which writes the outline that the
+locked limits now bound into the flow's settings, and the rebuilt DEF and
+netlist equal route-4's byte for byte. The third whole run
+(``signoff run signoff/fault_stall_queue.toml -j 6 --record``, run
+``signoff-3``, patience 8) was started first in the session, at 10:43, and
+ended at 16:57, after 6 hours and 14 minutes. The four pending rows of the constraint
+audit and the record row were taken out of the pending list before it.
+
+.. code-block:: text
+
+   SIGNOFF PASS fault_stall_queue: 28 passed; not applicable: frozen,
+     antenna, rebuilt, levels, faults, record
+   PASS  slack        36 of 36 items passed, 2684 s
+   PASS  electrical   13 of 13 items passed, 2670 s
+   PASS  drc          3 of 3 items passed, 5055 s
+   PASS  lvs          7 of 7 items passed, 1261 s
+   PASS  gatesim      24 of 24 items passed, 4217 s
+   PASS  mutants      2 of 2 items passed, 5368 s
+   PASS  ir           2 of 2 items passed, 4258 s
+   PASS  exceptions   3 of 3 items passed, 22427 s
+   PASS  clocks       16 of 16 items passed, 22428 s
+   PASS  constrained  19 of 19 items passed, 22428 s
+   PASS  sdc          21 of 21 items passed, 22429 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       21 figures were written to runs/signoff.csv, not compared
+   figures: period_ns=0.8696 setup_slack_ns=0.023333 hold_slack_ns=0.01333
+     power_mw=88.074 die_area_um2=56186 synth_cells=89168
+
+The memory in use on the machine peaked at 35.0 GB 17 minutes into the run,
+while its timing sessions, DRC windows and gate-level builds ran side by
+side, with a 3 GB layout run beside it; through the audit the run took about
+19 GB, its own process 8.3 GB and each mode's audit session 5.2 GB. The
+audit began 45 minutes into the run, and its two censuses of the 1,128 ports
+took 5 hours and 29 minutes in all, to 6 hours and 14 minutes into the run.
+
+The run was not alone. Beside it ran, with the kernel told to stop them
+first if memory ran out: from 12 to 32 minutes in, layout runs of the hold
+trials on 8 threads (about 3 GB each); from 62 minutes, sign-off's slack
+checks of ``hold-6b`` and ``eco-2`` on 2 threads each, one after the other
+(about 13 GB); the project's own checks of those layouts; a clean-clone CI
+run with 2 sign-off threads (9 GB at most); and the project's own checks of
+this layout. The machine's memory in use peaked at 39.9 GB, 2 hours and 15
+minutes into the run, with the ECO trial's timing sessions and an own
+check's build beside the audit.
+
+The run gave SIGNOFF PASS with 28 checks passed, the constraint audit's four
+among them: the clocks reach the port registers near their mean arrival,
+the constraints are no easier than the specification's, nothing is
+unconstrained and every exception matches real paths. The other 24 checks
+repeat the second run's results (setup +23.3 ps and hold +13.3 ps, IR drop
+1.40% on VDD and 1.31% on VSS, 88.1 mW, DRC on 114 of 570 windows). The
+record check wrote the run's 21 figures to ``runs/signoff.csv``, the first
+row there, so it compared nothing. The four ``tool:`` rows and the record
+row of the pending list therefore stay out: the audit needs about five and a
+half hours at this size, and a whole run fits a session when it is started
+first, as here; the command was not found wrong.
+
+The project's own checks were run again on this layout in the same session
+(``make own-checks``) and all pass: scan shift through 16 chains, the
+four-state run, idle over full load 3.7% (1.530 against 41.308 mW), SLVT
+share 10.02%, final utilization 69.4%, clock tree at the port registers
+545.9 to 596.2 ps.
+
+8 Not checked and open
 ======================
 
 * Global routing ends 6 tracks over its adjusted capacity on 6 M6 gcell
