@@ -14,9 +14,9 @@ batches, so each one stops its own clocks when idle.
 
 The outline is a die of 298.134 x 188.460 um (56,187 um2), with the core
 2.16 um inside it on every side. It was fixed at RTL freeze and is the same
-for both steppings. The ports are 1,134 signal pins on M4 (north and south
-edges) and M5 (west and east edges), and the supplies ``VDD`` and ``VSS`` on
-the M9 straps. The table maps the pins to the edges; the picture of the
+for both steppings. The ports are 1,134 signal pins on M4 (west and east
+edges, 814 pins) and M5 (north and south edges, 320 pins), and the supplies
+``VDD`` and ``VSS`` on the M9 straps. The table maps the pins to the edges; the picture of the
 final layout in the README shows them.
 
 ============================== ====== =====
@@ -192,22 +192,40 @@ Scan     Order of the flops in each chain             One, the same for both ste
 ======== ============================================ ============================================== ===========================================
 
 The table gives what each view was checked with, and what was not checked.
+``make view-check`` (``scripts/check_views.py`` with the timing sessions of
+``flow/view_check.tcl``) makes the LEF, Liberty, netlist and SDC checks, and
+``make view-check-cases`` feeds it a LEF with one pin 10 nm narrower, a model
+10 ps optimistic on one output and an SDC with one budget 100 ps longer, on
+each of which it fails. The figures are those of its run on ``hold-6b`` and
+``eco-2`` (run ``views-1``, at the commit that added it).
 
 ======== ===========================================================================================
 View     Checked with
 ======== ===========================================================================================
-GDS      Base: sign-off's drc and lvs checks in the whole runs of ``route-4``, on the GDS that the
-         hand-off copies. ECO: not checked; only the cell masters of 156 instances differ from the
-         base's, which its frozen check confirms on the DEF.
-LEF      Not checked against the GDS; it is written from the base database by the router.
-Liberty  Not checked; each corner is written in a session of its own, and no model was timed
-         against the flat netlist.
+GDS      Base: sign-off's drc and lvs checks in its whole run, on the GDS that the hand-off
+         copies. ECO: sign-off's drc and lvs only in the ECO's whole run; its frozen check confirms
+         on the DEF that only the cell masters of the swapped instances differ from the base's.
+LEF      ``make view-check``: the outline equals the DEF's die, and each of the 1,134 signal pins
+         has the DEF's name, direction, layer and shape to the nanometre; ``VDD`` and ``VSS``
+         are present. The blockages were not compared with the GDS.
+Liberty  ``make view-check``: the pins and directions of each model equal the LEF's, its nominal
+         voltage is its corner's, and each model was timed in a wrapper against the flat routed
+         block at the same corner, with the same plain port constraints (zero external delay,
+         10 ps input slew, 5 fF load, propagated clocks), port by port. No slack of any model lies
+         more than 0.43 ps above the flat block's (tolerance 3 ps). On inputs the models are
+         pessimistic by up to 40.2 ps at SS, 28.9 at TT and 22.3 at FF, since a model holds one
+         clock insertion delay for each clock, while the port registers' clock arrivals spread
+         over about 40 ps; on outputs they agree within 0.5 ps. The asynchronous resets carry no
+         removal arc, as the block's constraints drop their hold check.
 Netlist  Equivalence with the RTL (CI for the base, ``make eco-equiv`` for the ECO); for the base
-         also sign-off's equiv, rtl and gate-level checks in its whole runs.
-SPEF     The flow's own extraction, read by the own checks and the ECO round; sign-off extracts
-         its own parasitics and does not read this file.
-SDC      Written from the constraints that sign-off's checks read; the written files themselves
-         were not read back.
+         also sign-off's equiv, rtl and gate-level checks in its whole run; ``make view-check``:
+         the ports equal the LEF's.
+SPEF     The flow's own extraction, read by the own checks, the ECO round and the view check;
+         sign-off extracts its own parasitics and does not read this file.
+SDC      ``make view-check``: each written file was read back on its routed block at SS, and
+         every port's setup and hold slack and the worst slacks equal those of the constraints
+         it was written from (largest difference 0.00 ps, tolerance 0.5 ps), for both modes of
+         both steppings.
 Scan     The own scan shift check flushes all 16 chains of each netlist; the list is the flow's
          record of its stitching.
 ======== ===========================================================================================
