@@ -17,6 +17,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include flow/flow.mk
 include eco/eco.mk
+include eco/eco_paths.mk
 include flow/handoff.mk
 include scripts/layout_checks.mk
 # The power check of the final netlist reads its extracted parasitics
