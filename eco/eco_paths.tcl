@@ -26,5 +26,5 @@ puts $out [format "hold_wns_ps %.2f" [sta::worst_slack -min]]
 close $out
 report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end -digits 1 \
   >> $::env(ECO_PATHS_OUTPUT)
-report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 \
   >> $::env(ECO_PATHS_OUTPUT)
