@@ -6,9 +6,13 @@ ECO_BUILD    ?= build/eco
 ECO_RESULTS   = $(ECO_BUILD)/results
 ECO_REPORTS   = $(ECO_BUILD)/reports
 
-# Round settings (ps)
+# Round settings (ps). The target is 10 ps on the flow's extraction: with 5 ps
+# (eco-2) the round left the link SRAM reads into the tracker at +6.7 ps in
+# the flow's view, and sign-off's extraction read them at +2.9 ps. The round
+# stops below the target where every cell of the worst path is already at
+# its fastest threshold or keeps its master (eco-3: 7.06 ps).
 ECO_PERIOD        = 833.3
-ECO_SETUP_TARGET  = 5.0
+ECO_SETUP_TARGET  = 10.0
 ECO_HOLD_FLOOR    = 5.0
 ECO_ROUNDS        = 10
 
