@@ -34,6 +34,7 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``hold-6``           3354bcf*  Hold trial      40    89,168 / 126,397  17,501.5   64.1    (+13.6)           -12.4 / -55.9        GDS       (+4.3)  8        0
 ``hold-6b``          922b907   Hold, taken     40    89,168 / 126,519  17,501.5   64.1    +19.6 / 0         -12.4 / -55.9        GDS       +12.8   2        0
 ``eco-2``            922b907   Timing ECO      40    89,168 / 126,519  19,648.6   64.1    not run           +2.9 / 0             GDS       +12.8   none     not run
+``eco-3``            741ada2   Timing ECO      40    89,168 / 126,519  19,648.6   64.1    not run           +12.6 / 0            GDS       +11.0   none     not run
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.
@@ -56,7 +57,8 @@ and each change the hold repair (record ``hold-6``); ``hold-6`` was judged
 only in the flow's own views, whose figures stand in parentheses, and
 ``hold-6b``, whose
 settings 922b907 then committed, by sign-off's slack check. ``eco-2`` is the
-ECO round on ``hold-6b``.
+ECO round on ``hold-6b`` with a 5 ps target, and ``eco-3`` the same round
+with the 10 ps target that 741ada2 committed.
 
 For the routed runs, setup, hold and the final cell count are sign-off's, on
 extracted parasitics, with hold the worst over both modes and all corners,
@@ -105,6 +107,9 @@ Run                  Record                     Decision
                      sign-off                   taken (``hold-6b``): 10,323 fewer cells
 ``eco-2``            Timing ECO for 1.2 GHz on  Threshold swaps only, 214 cells, on the base
                      the base of ``hold-6b``    of ``hold-6b``
+``eco-3``            Timing ECO for 1.2 GHz on  The round's target rises to 10 ps on the
+                     hold-6b, with a 10 ps      flow's extraction: 458 swaps, +12.6 ps in
+                     target                     sign-off's slack check
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``

@@ -67,5 +67,5 @@ meets 833.3 ps with less margin than the round aimed at.
 
 * The whole sign-off run of ``eco-2``, with its constraint audit, has not been
   made.
-* Its margin at SS is +2.9 ps; a higher target for the round would take the
-  link SRAM path further, and was not tried.
+* Its margin at SS is +2.9 ps. The round with a 10 ps target, ``eco-3``
+  (record ``runs/eco_3.rst``), took it to +12.6 ps and replaced ``eco-2``.
