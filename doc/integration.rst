@@ -92,6 +92,16 @@ register-port reset the requester must start a cut transfer again, with
 3 Rules for the DMA cluster
 ===========================
 
+The block keeps the orders of the interface specification, section 4.1,
+which integration may rely on: writes of one stream leave on the egress AW
+channel in their ingress AW order, aborted writes not at all (O1); egress W
+beats follow the egress AW order (O2); B responses of one AWID return on the
+slave B channel in ingress AW order, for passed, released and aborted writes
+alike (O3); every accepted write gets exactly one B response (O4); page
+requests leave in the order their groups were opened (O5). Writes of
+different streams, and B responses of different AWIDs, may pass one
+another. Rule O3 holds only while the DMA cluster keeps the rule below.
+
 All outstanding writes with one AWID must belong to one stream. The DMA cluster
 assigns AWIDs per stream, which meets the rule. If the rule is broken, B
 responses of that AWID can return out of order. The block does not check the
@@ -164,7 +174,12 @@ Power comes from micro-bumps directly above the block, on the rails ``VDD`` and
 two rails offset by half a pitch, which is about 30 sites per rail. Each site
 has a 16 um pad over the M9 straps of its rail. The static drop limit of 2% per
 rail belongs to the block alone and is measured from these pads, so the drop
-in the bumps and the package is outside it.
+in the bumps and the package is outside it. ``flow/power_sources.toml``, written by
+``flow/power_sources.tcl`` from the power grid (``make power-sources``),
+lists the feed points: 35 ``VDD`` sites and 40 ``VSS`` sites, the latter
+partly at the die's edges, with a point every 4 um along each M9 strap under
+a pad, 280 ``VDD`` and 255 ``VSS`` points in all. Sign-off's IR drop check
+feeds each rail at these points, with ideal supplies.
 
 In the testbench's workload at TT the base layout draws 88.1 mW, of which the
 SRAM macros take 74.9 mW. At idle the standard cells draw 3.7% of their power
@@ -197,7 +212,8 @@ The table gives what each view was checked with, and what was not checked.
 ``make view-check-cases`` feeds it a LEF with one pin 10 nm narrower, a model
 10 ps optimistic on one output and an SDC with one budget 100 ps longer, on
 each of which it fails. The figures are those of its run on ``hold-6b`` and
-``eco-2`` (run ``views-1``, at the commit that added it).
+``eco-3`` at commit 741ada2; on ``eco-2`` it gave the same model and SDC
+figures.
 
 ======== ===========================================================================================
 View     Checked with
