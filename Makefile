@@ -78,18 +78,42 @@ ci: function place early check-floorplan check-floorplan-cases routed
 # The whole run of each stepping, then the project's own checks of what the
 # command does not measure. Each goes on when another fails, and the target
 # fails at the end if the command failed or an own check failed that
-# signoff/pending does not list. A whole run takes about six hours alone and
-# needs about 35 GB in its first hour at 6 threads, so the two cannot run side
-# by side on this machine: signoff-base and signoff-eco each fit one working
-# session, and signoff makes both, one after the other. RECORD=--record writes
-# the run's figures to runs/signoff.csv. The whole runs of the records were
-# made with SIGNOFF_THREADS=6; CI keeps 4.
-ECO_CONFIG := signoff/fault_stall_queue_eco.toml
-RECORD     ?=
+# signoff/pending does not list. RECORD=--record writes the run's figures to
+# runs/signoff.csv.
+#
+# signoff-base and signoff-eco make one stepping each: a whole run alone
+# took 6 hours 14 minutes on 6 threads (runs signoff-3 and signoff-4), 48
+# minutes of timing sessions and checks and then the constraint audit, two
+# single-threaded sessions of about 5.2 GB that take about five and a half
+# hours. Alone, a run's memory peaked at 32 GB in its first 20 minutes: its
+# driver holds up to 10.9 GB and each timing session up to 5.3 GB. Through
+# the audit it holds about 19 GB.
+#
+# signoff runs both steppings side by side, each on SIGNOFF_PAIR_THREADS
+# cores, so that both audits start within the first hour and run at the same
+# time; the own checks of both follow. At 2 threads a run should hold about
+# 20 GB before its audit (its driver and two timing sessions), so the pair
+# about 40 GB of the machine's 47. That estimate and the time it gives (about
+# six and a half hours for the runs) come from the profile of signoff-4 and
+# of a 2-thread run of the timing checks; the pair has not been measured. The
+# logs of the two runs go beside their folders, which each run empties.
+ECO_CONFIG           := signoff/fault_stall_queue_eco.toml
+RECORD               ?=
+SIGNOFF_PAIR_THREADS ?= 2
 
 .PHONY: signoff-base signoff-eco
 
-signoff: signoff-base signoff-eco
+signoff: gds eco-gds handoff
+	@mkdir -p $(SIGNOFF_OUT); status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_PAIR_THREADS) $(RECORD) --out $(SIGNOFF_OUT)/fault_stall_queue \
+	  > $(SIGNOFF_OUT)/fault_stall_queue.log 2>&1 & base=$$!; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_THREADS) $(RECORD) --out $(SIGNOFF_OUT)/fault_stall_queue_eco \
+	  > $(SIGNOFF_OUT)/fault_stall_queue_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 2 $(SIGNOFF_OUT)/fault_stall_queue.log $(SIGNOFF_OUT)/fault_stall_queue_eco.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
 
 signoff-base: gds handoff
 	@status=0; \
