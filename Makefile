@@ -91,15 +91,19 @@ ci: function place early check-floorplan check-floorplan-cases routed
 #
 # signoff runs both steppings side by side, each on SIGNOFF_PAIR_THREADS
 # cores, so that both audits start within the first hour and run at the same
-# time; the own checks of both follow. At 2 threads a run should hold about
-# 20 GB before its audit (its driver and two timing sessions), so the pair
-# about 40 GB of the machine's 47. That estimate and the time it gives (about
-# six and a half hours for the runs) come from the profile of signoff-4 and
-# of a 2-thread run of the timing checks; the pair has not been measured. The
-# logs of the two runs go beside their folders, which each run empties.
+# time. At 2 threads a run should hold about 20 GB before its audit (its
+# driver and two timing sessions), so the pair about 40 GB of the machine's
+# 47, and about 38 GB once both are in their audits. The own checks of both
+# steppings (42 and 48 minutes, 4.6 GB at most) start SIGNOFF_OWN_AFTER
+# seconds in, when both runs should have ended their other checks, so that
+# the whole target ends with the runs. These figures and the time they give
+# (about six and a half hours) are estimates from the profile of signoff-4
+# and of a 2-thread run of the timing checks; the pair has not been measured.
+# The logs of the two runs go beside their folders, which each run empties.
 ECO_CONFIG           := signoff/fault_stall_queue_eco.toml
 RECORD               ?=
 SIGNOFF_PAIR_THREADS ?= 2
+SIGNOFF_OWN_AFTER    ?= 10800
 
 .PHONY: signoff-base signoff-eco
 
@@ -109,10 +113,11 @@ signoff: gds eco-gds handoff
 	  > $(SIGNOFF_OUT)/fault_stall_queue.log 2>&1 & base=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_THREADS) $(RECORD) --out $(SIGNOFF_OUT)/fault_stall_queue_eco \
 	  > $(SIGNOFF_OUT)/fault_stall_queue_eco.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	tail -n 2 $(SIGNOFF_OUT)/fault_stall_queue.log $(SIGNOFF_OUT)/fault_stall_queue_eco.log; \
+	sleep $(SIGNOFF_OWN_AFTER); \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 2 $(SIGNOFF_OUT)/fault_stall_queue.log $(SIGNOFF_OUT)/fault_stall_queue_eco.log; \
 	exit $$status
 
 signoff-base: gds handoff
