@@ -81,11 +81,11 @@ ci: function place early check-floorplan check-floorplan-cases routed
 # signoff/pending does not list. RECORD=--record writes the run's figures to
 # runs/signoff.csv.
 #
-# signoff-base and signoff-eco make one stepping each: a whole run alone
-# took 6 hours 14 minutes on 6 threads (runs signoff-3 and signoff-4), 48
-# minutes of timing sessions and checks and then the constraint audit, two
-# single-threaded sessions of about 5.2 GB that take about five and a half
-# hours. Alone, a run's memory peaked at 32 GB in its first 20 minutes: its
+# signoff-base and signoff-eco make one stepping each: a whole run took 6
+# hours 14 and 6 hours 42 minutes on 6 threads (runs signoff-3 and
+# signoff-4), 48 minutes of timing sessions and checks and then the
+# constraint audit, two single-threaded sessions of about 5.2 GB that take
+# five and a half to six hours. Alone, a run's memory peaked at 32 GB in its first 20 minutes: its
 # driver holds up to 10.9 GB and each timing session up to 5.3 GB. Through
 # the audit it holds about 19 GB.
 #

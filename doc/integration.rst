@@ -181,10 +181,12 @@ partly at the die's edges, with a point every 4 um along each M9 strap under
 a pad, 280 ``VDD`` and 255 ``VSS`` points in all. Sign-off's IR drop check
 feeds each rail at these points, with ideal supplies.
 
-In the testbench's workload at TT the base layout draws 88.1 mW, of which the
-SRAM macros take 74.9 mW. At idle the standard cells draw 3.7% of their power
-at full load (1.53 against 41.31 mW), against a limit of 14%. Both figures
-are estimates from the typical-only SRAM views (run ``route-4``).
+In the testbench's workload at TT the base layout draws 87.3 mW, of which the
+SRAM macros take 74.9 mW (sign-off's power check, run ``signoff-4``). At
+idle the standard cells draw 3.94% of their power at full load (1.519 against
+38.539 mW), against a limit of 14% (own check, run ``own-4``); on the second
+stepping 3.92% (1.576 against 40.180 mW, run ``eco-3``). The figures are
+estimates from the typical-only SRAM views.
 
 7 Hand-off views
 ================
@@ -218,8 +220,8 @@ figures.
 ======== ===========================================================================================
 View     Checked with
 ======== ===========================================================================================
-GDS      Base: sign-off's drc and lvs checks in its whole run, on the GDS that the hand-off
-         copies. ECO: sign-off's drc and lvs only in the ECO's whole run; its frozen check confirms
+GDS      Base: sign-off's drc and lvs checks in its whole run ``signoff-4``, on the GDS that the
+         hand-off copies. ECO: sign-off's drc and lvs only in the ECO's whole run; its frozen check confirms
          on the DEF that only the cell masters of the swapped instances differ from the base's.
 LEF      ``make view-check``: the outline equals the DEF's die, and each of the 1,134 signal pins
          has the DEF's name, direction, layer and shape to the nanometre; ``VDD`` and ``VSS``

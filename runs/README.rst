@@ -107,15 +107,17 @@ Run                  Record                     Decision
                      sign-off                   taken (``hold-6b``): 10,323 fewer cells
 ``eco-2``            Timing ECO for 1.2 GHz on  Threshold swaps only, 214 cells, on the base
                      the base of ``hold-6b``    of ``hold-6b``
+``signoff-4``        Whole sign-off run of      SIGNOFF PASS with 28 checks: the base
+                     ``hold-6b``                stepping at 1.15 GHz is signed off
 ``eco-3``            Timing ECO for 1.2 GHz on  The round's target rises to 10 ps on the
                      hold-6b, with a 10 ps      flow's extraction: 458 swaps, +12.6 ps in
                      target                     sign-off's slack check
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``
-option; its row holds the figures of the third whole run of ``route-4``
-(``signoff-3``, SIGNOFF PASS), and the record check compares later whole runs
-with it.
+option; its row holds the figures of the whole run of ``hold-6b``
+(``signoff-4``, SIGNOFF PASS), which replaced those of ``route-4``'s third
+run, and the record check compares later whole runs with it.
 
 The record of ``place-40-pick`` also covers ``place-40-copy``. The record of
 ``route-4`` holds the picture of its routed layout and the record of its
