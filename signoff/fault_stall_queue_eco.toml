@@ -96,6 +96,12 @@ keep   = ["ports", "logic", "placement", "clock_tree", "pins", "outline"]
 layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the second stepping is a timing ECO on the routed base of the first"
 
+# The power check runs the workload with the core clock at the second
+# stepping's period; the testbench takes the first +period_ns it is given,
+# and this one comes before the base's period that sign-off adds to each run
+[power]
+workload = "test=workload +period_ns=0.8333"
+
 # Targets of the second stepping
 [[goal]]
 figure = "period_ns"
