@@ -81,29 +81,31 @@ ci: function place early check-floorplan check-floorplan-cases routed
 # signoff/pending does not list. RECORD=--record writes the run's figures to
 # runs/signoff.csv.
 #
-# signoff-base and signoff-eco make one stepping each: a whole run took 6
-# hours 14 and 6 hours 42 minutes on 6 threads (runs signoff-3 and
-# signoff-4), 48 minutes of timing sessions and checks and then the
-# constraint audit, two single-threaded sessions of about 5.2 GB that take
-# five and a half to six hours. Alone, a run's memory peaked at 32 GB in its first 20 minutes: its
-# driver holds up to 10.9 GB and each timing session up to 5.3 GB. Through
-# the audit it holds about 19 GB.
+# signoff-base and signoff-eco make one stepping each. A whole run is timing
+# sessions and other checks first, and then the constraint audit: two
+# single-threaded timing sessions that trace each of the 1,128 ports and
+# took 5 hours 29 minutes and 5 hours 56 minutes (runs signoff-3 and
+# signoff-4). On 8 threads the audit began 32 minutes in, and the run's
+# memory peaked at 41 GB 14 minutes in, with its six timing sessions side by
+# side (run signoff-5); on 6 threads it began after 48 minutes, with a peak of
+# 32 GB. Through the audit a run holds about 21 GB: its driver 11 GB and each
+# audit session 5.2 GB.
 #
 # signoff runs both steppings side by side, each on SIGNOFF_PAIR_THREADS
-# cores, so that both audits start within the first hour and run at the same
-# time. At 2 threads a run should hold about 20 GB before its audit (its
-# driver and two timing sessions), so the pair about 40 GB of the machine's
-# 47, and about 38 GB once both are in their audits. The own checks of both
-# steppings (42 and 48 minutes, 4.6 GB at most) start SIGNOFF_OWN_AFTER
-# seconds in, when both runs should have ended their other checks, so that
-# the whole target ends with the runs. These figures and the time they give
-# (about six and a half hours) are estimates from the profile of signoff-4
-# and of a 2-thread run of the timing checks; the pair has not been measured.
+# cores, so that both audits run at the same time. On 2 threads, beside the
+# audit of another run, a run's first audit session began 85 minutes in and
+# its processes held 20 GB at most (run pair-probe), so the pair should hold
+# about 40 GB of the machine's 47 before the audits and 42 GB through them.
+# That leaves no room for the own checks (4.6 GB at most), which therefore
+# run after both runs, one stepping after the other (42 and 48 minutes).
+# From a clean clone the layouts of both steppings and their views take 14
+# minutes (run clean-1), so the target takes about 14 minutes, 85 minutes,
+# six hours of audit and 90 minutes of own checks: about nine hours, more
+# than a working session. Only its parts have been measured.
 # The logs of the two runs go beside their folders, which each run empties.
 ECO_CONFIG           := signoff/fault_stall_queue_eco.toml
 RECORD               ?=
 SIGNOFF_PAIR_THREADS ?= 2
-SIGNOFF_OWN_AFTER    ?= 10800
 
 .PHONY: signoff-base signoff-eco
 
@@ -113,11 +115,10 @@ signoff: gds eco-gds handoff
 	  > $(SIGNOFF_OUT)/fault_stall_queue.log 2>&1 & base=$$!; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_THREADS) $(RECORD) --out $(SIGNOFF_OUT)/fault_stall_queue_eco \
 	  > $(SIGNOFF_OUT)/fault_stall_queue_eco.log 2>&1 & eco=$$!; \
-	sleep $(SIGNOFF_OWN_AFTER); \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	wait $$base || status=1; wait $$eco || status=1; \
 	tail -n 2 $(SIGNOFF_OUT)/fault_stall_queue.log $(SIGNOFF_OUT)/fault_stall_queue_eco.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 signoff-base: gds handoff
