@@ -181,8 +181,12 @@ partly at the die's edges, with a point every 4 um along each M9 strap under
 a pad, 280 ``VDD`` and 255 ``VSS`` points in all. Sign-off's IR drop check
 feeds each rail at these points, with ideal supplies.
 
-In the testbench's workload at TT the base layout draws 87.3 mW, of which the
-SRAM macros take 74.9 mW (sign-off's power check, run ``signoff-4``). At
+In the testbench's workload at TT the base layout draws 87.3 mW at 869.6 ps,
+of which the SRAM macros take 74.9 mW (sign-off's power check, run
+``signoff-4``), and the second stepping 87.9 mW at 833.3 ps, 75.3 mW of it
+in the SRAMs (run ``eco-power``). The static drop from the feed points is
+1.39% on ``VDD`` and 1.31% on ``VSS`` for the base and 1.40% and 1.31% for
+the second stepping, worst at the bank-3 strobe SRAM. At
 idle the standard cells draw 3.94% of their power at full load (1.519 against
 38.539 mW), against a limit of 14% (own check, run ``own-4``); on the second
 stepping 3.92% (1.576 against 40.180 mW, run ``eco-3``). The figures are

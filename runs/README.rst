@@ -112,6 +112,10 @@ Run                  Record                     Decision
 ``eco-3``            Timing ECO for 1.2 GHz on  The round's target rises to 10 ps on the
                      hold-6b, with a 10 ps      flow's extraction: 458 swaps, +12.6 ps in
                      target                     sign-off's slack check
+``signoff-5``,       Whole sign-off run of      The power workload of the second stepping
+``eco-power``        ``eco-3``                  runs at 833.3 ps; power and IR drop pass
+``clean-1``,         Time and memory of         The own checks run after both whole runs;
+``pair-probe``       ``make signoff``           the target takes about nine hours (listed)
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``
