@@ -126,3 +126,6 @@ GB.
 * ``make signoff-eco`` runs the own checks after the command; they had not
   run in this session when its work landed. The own checks on ``eco-3``
   are those of run ``eco-3-own``, on the same layout.
+* A whole run takes about 6.1 to 6.6 hours on 8 threads, since the audit
+  alone takes five and a half to six: it ends only after the first six hours
+  of a working session, when that session's work has to land.
