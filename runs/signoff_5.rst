@@ -50,10 +50,11 @@ seconds into the run:
    PASS  mutants      2 of 2 items passed, 4157 s
 
 The constraint audit (the checks clocks, sdc, constrained and exceptions)
-began its two sessions at 02:18 (shift) and 02:21 (func). They were still
-running when the session's work landed, so the run gave no verdict, the
-goals and record checks did not run, and no row was written to
-``runs/signoff.csv``.
+began its two sessions at 02:18 (shift) and 02:21 (func). The shift session
+ended at 07:20, after 5 hours 2 minutes; the func session was still running
+at 07:37, 5 hours 16 minutes in, when the session's work landed. The run
+therefore gave no verdict, the audit's four checks, goals and record did not
+report, and no row was written to ``runs/signoff.csv``.
 
 3 The power check's miss
 ========================
