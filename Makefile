@@ -31,7 +31,7 @@ SIGNOFF_THREADS ?= 4
 FINAL_ODB       := build/flow/results/6_final.odb
 
 help:
-	@echo "make sim | sim-team | model | synth | place | route | gds | eco | handoff | equiv | check-floorplan | ci | signoff"
+	@echo "make sim | sim-team | model | synth | place | route | gds | eco | handoff | equiv | check-floorplan | ci | signoff | release-base | release-eco"
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -132,6 +132,22 @@ signoff-eco: eco-gds handoff
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(RECORD) --out $(SIGNOFF_OUT)/fault_stall_queue_eco || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
+
+# A release run of each stepping: every check with the release bars, where an
+# item that signoff/pending lists fails instead of leaving the run open. It
+# cannot be limited to some checks, so each is a whole run of about six and a
+# half hours; its folder and log are apart from the whole run's.
+.PHONY: release-base release-eco
+
+release-base: gds handoff
+	@mkdir -p $(SIGNOFF_OUT)/release; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/release/fault_stall_queue \
+	  2>&1 | tee $(SIGNOFF_OUT)/release/fault_stall_queue.log; exit $${PIPESTATUS[0]}
+
+release-eco: eco-gds handoff
+	@mkdir -p $(SIGNOFF_OUT)/release; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --release --out $(SIGNOFF_OUT)/release/fault_stall_queue_eco \
+	  2>&1 | tee $(SIGNOFF_OUT)/release/fault_stall_queue_eco.log; exit $${PIPESTATUS[0]}
 
 # Each own check with the key under which signoff/pending lists it while missed
 OWN_CHECKS = scan-shift:scan_shift xcheck:four_state idle-power:idle_power slvt-share:slvt_share \
