@@ -54,13 +54,22 @@ module register_requester
     waited = 0;
   endtask
 
+  // The write data is inverted in the edge that lowers the request, so that
+  // a port that takes the fields without a request writes a value the test
+  // does not expect. Address and direction stay, so that the decode still
+  // hits the register under test.
+  task automatic withdraw();
+    req <= 0;
+    wdata <= ~wdata;
+  endtask
+
   always @(posedge clk) begin
     if (!rst_n) begin
       // A transfer cut by the reset is started again once the reset ends,
       // from a low request. A requester outside the reset may hold its
       // request high until then.
-      if (!requester_holds_in_reset) begin
-        req <= 0;
+      if (!requester_holds_in_reset && req) begin
+        withdraw();
       end
       if (phase == WAIT_ACK) begin
         current.cuts++;
@@ -81,7 +90,7 @@ module register_requester
         end
         RESTART: begin
           if (req) begin
-            req <= 0;
+            withdraw();
           end else begin
             present(current);
             phase = WAIT_ACK;
@@ -91,7 +100,7 @@ module register_requester
           if (ack) begin
             current.rdata = rdata;
             current.ack_time = $realtime;
-            req <= 0;
+            withdraw();
             phase = WAIT_RELEASE;
           end else if (++waited == ACK_TIMEOUT) begin
             // Reported, then started again from a low request so that the
@@ -99,7 +108,7 @@ module register_requester
             timeouts++;
             $display("ERROR %0.3f ns: no register acknowledge within %0d cycles (addr %h)", $realtime,
                      ACK_TIMEOUT, current.addr);
-            req <= 0;
+            withdraw();
             phase = RESTART;
           end
         end
