@@ -20,6 +20,7 @@ include eco/eco.mk
 include eco/eco_paths.mk
 include flow/handoff.mk
 include scripts/layout_checks.mk
+include formal/formal.mk
 # The power check of the final netlist reads its extracted parasitics
 LAYOUT_SPEF ?= build/flow/results/6_final.spef
 include scripts/netlist.mk
@@ -66,7 +67,7 @@ routed: $(FINAL_ODB)
 # second stepping follows, which stops if setup at 1.2 GHz stays negative,
 # and its netlist is held to the RTL as well. The round's own stops are seen
 # to fail on bad settings.
-ci: function place early check-floorplan check-floorplan-cases routed
+ci: function mutant-proof place early check-floorplan check-floorplan-cases routed
 	$(MAKE) equiv NETLIST=build/flow/results/6_final.v
 	$(MAKE) eco-equiv
 	$(MAKE) eco-cases
