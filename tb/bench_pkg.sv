@@ -338,7 +338,10 @@ package bench_pkg;
   int noc_error_pct   = 0;
 
   // register requester
-  bit requester_holds_in_reset = 0;
+  bit          requester_holds_in_reset = 0;
+  bit          requester_retargets      = 0;
+  logic [9:0]  retarget_addr            = '0;
+  logic [31:0] retarget_wdata           = '0;
 
   function automatic void default_settings();
     dma_aw_gap_pct = 0;
@@ -362,6 +365,7 @@ package bench_pkg;
     noc_delay_max = 2;
     noc_error_pct = 0;
     requester_holds_in_reset = 0;
+    requester_retargets = 0;
   endfunction
 
   function automatic int random_range(int low, int high);

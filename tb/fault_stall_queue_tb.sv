@@ -2073,6 +2073,86 @@ module fault_stall_queue_tb;
   endtask
 
   // ==========================================================================
+  // Register-port reset racing a new request
+  // ==========================================================================
+
+  // The requester lowers a request cut by the reset and moves its fields to
+  // another fault counter, as the register port allows once the request is
+  // low. That counter must keep its value whatever the reset cuts.
+  task automatic test_reset_race();
+    localparam logic [9:0]  TARGET          = ADDR_FAULT_COUNT + 10'd100;
+    localparam logic [9:0]  BYSTANDER       = ADDR_FAULT_COUNT + 10'd155;
+    localparam logic [31:0] BYSTANDER_VALUE = 32'h0000_1357;
+    localparam logic [31:0] STRAY_VALUE     = 32'h0000_2468;
+    localparam int          STEPS           = 15;
+    localparam real         FIRST_OFFSET_NS = -4.5;
+    register_transfer transfer;
+    int cut_steps;
+
+    register_write(TARGET, 32'h0);
+    register_write(BYSTANDER, BYSTANDER_VALUE);
+    retarget_addr = BYSTANDER;
+    retarget_wdata = STRAY_VALUE;
+    requester_retargets = 1;
+    cut_steps = 0;
+
+    // Reset swept across the request edge
+    // The transfer is queued just after a reg_clk edge, so the request rises
+    // on the next one. The reset falls from one cycle before that edge to two
+    // after it, in 1 ns steps kept 0.5 ns off every edge.
+    for (int step = 0; step < STEPS; step++) begin
+      real offset_ns;
+      string where;
+      logic [31:0] pattern;
+      logic [31:0] value;
+      int waited;
+      offset_ns = FIRST_OFFSET_NS + 1.0 * step;
+      where = $sformatf("register reset %0.1f ns from the request edge", offset_ns);
+      pattern = 32'h0000_5A00 + 32'(step);
+
+      @(posedge reg_clk);
+      #0.5;
+      transfer = new();
+      transfer.write = 1;
+      transfer.addr = TARGET;
+      transfer.wdata = pattern;
+      register_queue.push_back(transfer);
+      #(REG_PERIOD_NS - 0.5 + offset_ns);
+      reg_reset();
+
+      waited = 0;
+      while (!transfer.done && waited < 2000) begin
+        @(posedge reg_clk);
+        waited++;
+      end
+      if (!transfer.done) begin
+        fail($sformatf("%s: transfer not finished", where));
+      end
+      if (transfer.cuts > 0) begin
+        cut_steps++;
+      end
+      if (offset_ns > 0.0 && offset_ns < REG_PERIOD_NS && transfer.cuts != 1) begin
+        fail($sformatf("%s: transfer not cut", where));
+      end
+
+      register_read(BYSTANDER, value);
+      if (value != BYSTANDER_VALUE) begin
+        fail($sformatf("%s: register %h reads %h, expected %h (%h never presented with csr_req high)", where,
+                       BYSTANDER, value, BYSTANDER_VALUE, STRAY_VALUE));
+      end
+      register_read(TARGET, value);
+      if (value != pattern) begin
+        fail($sformatf("%s: register %h reads %h, expected %h", where, TARGET, value, pattern));
+      end
+    end
+    $display("test reset_race: %0d of %0d steps cut a transfer", cut_steps, STEPS);
+
+    requester_retargets = 0;
+    register_write(TARGET, 32'h0);
+    register_write(BYSTANDER, 32'h0);
+  endtask
+
+  // ==========================================================================
   // Both resets, from a random start
   // ==========================================================================
 
@@ -2322,6 +2402,7 @@ module fault_stall_queue_tb;
       "reset_core":  test_reset_core();
       "reset_reg":   test_reset_reg();
       "reset_both":  test_reset_both();
+      "reset_race":  test_reset_race();
       "random":      test_random(seed);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase

@@ -57,10 +57,17 @@ module register_requester
   // The write data is inverted in the edge that lowers the request, so that
   // a port that takes the fields without a request writes a value the test
   // does not expect. Address and direction stay, so that the decode still
-  // hits the register under test.
+  // hits the register under test. When retargeted, address and data move to
+  // another register instead, so that such a write survives the restarted
+  // transfer.
   task automatic withdraw();
     req <= 0;
-    wdata <= ~wdata;
+    if (requester_retargets) begin
+      addr <= retarget_addr;
+      wdata <= retarget_wdata;
+    end else begin
+      wdata <= ~wdata;
+    end
   endtask
 
   always @(posedge clk) begin
