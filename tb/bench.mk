@@ -36,19 +36,28 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 # A run passes when its last line is BENCH PASS and nothing reported an
 # error. A run that hangs is stopped and fails.
-.PHONY: sim
+define run_bench
+@failed=0; \
+for run in $(1); do \
+  name=$$(echo $$run | tr ':' ','); \
+  log=$(BENCH_DIR)/$$name.log; \
+  timeout 300 $(BENCH_BIN) +$$(echo $$run | sed 's/:/ +/g') +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+  last=$$(grep -v -e '^FIGURE ' -e '^SIGNOFF ' -e '^- ' -e '^ *$$' $$log | tail -n 1); \
+  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
+    echo "pass  $$name"; \
+  else \
+    echo "FAIL  $$name: $$last"; \
+    failed=1; \
+  fi; \
+done; \
+exit $$failed
+endef
+
+.PHONY: sim sim-reset-race
 sim: $(BENCH_BIN)
-	@failed=0; \
-	for run in $(BENCH_RUNS); do \
-	  name=$$(echo $$run | tr ':' ','); \
-	  log=$(BENCH_DIR)/$$name.log; \
-	  timeout 300 $(BENCH_BIN) +$$(echo $$run | sed 's/:/ +/g') +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
-	  last=$$(grep -v -e '^FIGURE ' -e '^SIGNOFF ' -e '^- ' -e '^ *$$' $$log | tail -n 1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' $$log; then \
-	    echo "pass  $$name"; \
-	  else \
-	    echo "FAIL  $$name: $$last"; \
-	    failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
+	$(call run_bench,$(BENCH_RUNS))
+
+# The register-port reset racing a new request. The port is known to fail
+# it, so it stays out of the sign-off runs and is run on its own.
+sim-reset-race: $(BENCH_BIN)
+	$(call run_bench,test=reset_race)
