@@ -89,6 +89,20 @@ across a core reset is carried out once after the reset ends. After a
 register-port reset the requester must start a cut transfer again, with
 ``csr_req`` low first.
 
+The register port has one known fault. It loads the access fields one
+``reg_clk`` edge after it first samples ``csr_req`` high. When ``reg_rst_n``
+falls in the ``reg_clk`` cycle after ``csr_req`` rises, and the requester
+lowers the request and changes the fields at the next edge, the port still
+starts the access and the core writes the new fields, which were never
+presented with ``csr_req`` high. The testbench run ``reset_race`` shows it
+for resets 0.5 to 4.5 ns after the request edge (``make sim-reset-race``,
+record ``survivors_1.rst``). Until the RTL is changed, the requester must
+keep ``csr_write``, ``csr_addr`` and ``csr_wdata`` unchanged for one
+``reg_clk`` cycle after it lowers ``csr_req``, so that a late start
+carries the fields that the request was raised with. The cut transfer is
+then repeated as usual. This follows from the port's sampling and has not
+been simulated.
+
 3 Rules for the DMA cluster
 ===========================
 
