@@ -152,7 +152,7 @@ release-eco: eco-gds handoff
 
 # Each own check with the key under which signoff/pending lists it while missed
 OWN_CHECKS = scan-shift:scan_shift xcheck:four_state idle-power:idle_power slvt-share:slvt_share \
-	floorplan-util:floorplan_util clock-tree:clock_tree
+	floorplan-util:floorplan_util clock-tree:clock_tree sim-reset-race:csr_reset_race
 
 own-checks:
 	@failed=0; \
