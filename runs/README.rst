@@ -116,6 +116,9 @@ Run                  Record                     Decision
 ``eco-power``        ``eco-3``                  runs at 833.3 ps; power and IR drop pass
 ``clean-1``,         Time and memory of         The own checks run after both whole runs;
 ``pair-probe``       ``make signoff``           the target takes about nine hours (listed)
+``signoff-6``        Whole sign-off run of      Every check that ended passed; the audit
+                     ``eco-3`` on the corrected did not end before the work had to land
+                     configuration
 ``survivors-1``,     Surviving mutants and the  One survivor is caught after a testbench
 ``tb-final``         register port's reset      change and two are equivalent; the race
                      race                       is listed as an open fault
