@@ -32,7 +32,7 @@ SIGNOFF_THREADS ?= 4
 FINAL_ODB       := build/flow/results/6_final.odb
 
 help:
-	@echo "make sim | sim-team | model | synth | place | route | gds | eco | handoff | equiv | check-floorplan | ci | signoff | release-base | release-eco"
+	@echo "make sim | sim-reset-race | mutant-proof | sim-team | model | synth | place | route | gds | eco | handoff | equiv | check-floorplan | ci | signoff | release-base | release-eco"
 
 # ----------------------------------------------------------------------------
 # Sign-off command
