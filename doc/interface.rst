@@ -228,7 +228,9 @@ Row  Condition                              Stall enable Outcome
 A write is also held, and waits undecided, when it must park and no slot is free (512 in use), when it needs a new
 context and none is free, or when it must open a page group and none is free
 (256 in use) or the page request queue is full. Holding the decision holds the
-AW channel behind it, so later writes of every stream wait too.
+AW channel behind it, so later writes of every stream wait too. Up to six AWs
+are still accepted behind a held write, and their TLB requests are sent, but
+their decisions wait.
 
 The stall enable is read at the decision. Changing it affects later decisions
 only, and never a write that is already parked or passed.
@@ -257,7 +259,7 @@ and PASID. Page requests leave in the order their groups were opened.
 The page request group index is ``{generation, number}``. The number (0 to
 255) names one of the 256 groups. The generation bit toggles each time the
 number is given out again, so that a late response to an earlier use of the
-number is recognized.
+number is recognized, and is 1 at its first use after reset.
 
 A group number is free again only when its group has been answered and every
 write that belongs to it has been released or aborted. A number is never given
@@ -322,7 +324,8 @@ writes                                              answers; a later fault on th
 Stall enable set while the stream has aborts        Later faults park (row 6)
 pending
 Register write racing a fault counter increment     The register write wins; the increment of that
-on the same stream, in the same cycle               cycle is lost
+on the same stream, or a write of ``DROPPED``       cycle is lost
+racing a discarded response, in the same cycle
 Register read racing a fault counter increment      The read returns the value before or after the
                                                     increment; which one is free
 Fault on the stream being written or read           As the two rows above
@@ -335,7 +338,13 @@ A write of a new stream when every context is used  Held until a context frees
 
 The queue parks one W beat and releases one W beat in every core clock cycle,
 sustained, when the DMA cluster, the TLB, the page-request link and the NoC do
-not back-pressure it. A page group response reaches the egress AW channel with
+not back-pressure it and page groups are opened no more than once in three
+cycles on average. A group open takes three cycles of the single-port
+page-group table (the open, the read for its page request and the read for its
+response), which bounds the rate of opens. The queue's own workload, with four
+faulting writes to each page, stays inside that bound. When every two-beat write
+opens a group, the queue parks and releases one write every three cycles, about two
+thirds of the full rate. A page group response reaches the egress AW channel with
 the first write of its group within 12 core clock cycles of its handshake,
 without contention. A stream whose write is released in one cycle can have its
 next write released in the next cycle.
@@ -344,7 +353,9 @@ next write released in the next cycle.
 -----------------------------
 
 The response code follows PRI. Any code other than these three is treated as
-failure.
+failure. A code affects only the writes of its group. A failure does not stop
+later page requests, as it would for a PCIe function, because the queue has no
+page-request enable.
 
 ====== ================ ===============================================
 Code   Name             Outcome for the writes of the group

@@ -150,8 +150,8 @@ Context flops              4,280            40 contexts of 107 bits (section 4.5
 Synthesized cells          89,168           Standard cells, 25,018 of them flops
 Cell area after scan       16,638 um2       14,814 um2 synthesized, plus 1,824 um2 for
                                             the scan flops
-Core area                  54,103 um2       293.814 x 184.140 um, the outline frozen at
-                                            RTL freeze (section 7.1)
+Core area                  54,103 um2       The outline frozen at RTL freeze
+                                            (section 7.1)
 Utilization at the outline 62.0%            Cells after scan and macros over the core area
 Placed cells               99,515           12% above the netlist, with the taps and the
                                             19 macros left out
@@ -520,9 +520,9 @@ Edge  Entry, after ``core_rst_n`` falls           Exit, after ``core_rst_n`` ris
 ===== =========================================== ===========================================
 
 Entry takes at most 5 edges, and the minimum of 16 ``core_clk`` cycles leaves
-11 cycles of margin. A transfer can be accepted from the sixth edge after the
-reset ends, two edges inside the eighth that the interface specification
-allows.
+11 cycles of margin. A transfer can be accepted from the fifth edge after the
+reset ends, or the sixth when the first synchronizer stage misses the change,
+two edges inside the eighth that the interface specification allows.
 
 The register-port reset must also outlast the acknowledge from the core side,
 because the acknowledge synchronizer would otherwise pick up a stale
@@ -588,10 +588,12 @@ Macro                Size (um)      Area (um2)  Count Total (um2)
 Total                                           19    16,901.64
 ==================== ============== =========== ===== ============
 
-At 40 contexts synthesis gives 16,573 um2 of cells after scan replacement, so
-the core area is (16,573 + 16,902) / 0.62 = 53,991 um2. At 1.6:1 and in whole
-rows the core is 293.65 um wide and 183.87 um tall (681 rows), or 53,994 um2.
-The planning estimate of 13,000 um2 of cells had given 278 by 174 um.
+At RTL freeze synthesis gave 16,637.9 um2 of cells after scan replacement, so
+the core area is (16,637.9 + 16,901.6) / 0.62 = 54,096 um2. The height is
+rounded up to whole rows of 0.27 um and the width to whole sites of 0.054 um,
+which gives a core of 293.814 x 184.140 um (682 rows, 54,103 um2) and, with
+the 2.16 um margin, a die of 298.134 x 188.460 um. The outline stays fixed
+whatever later netlists measure.
 
 7.2 Pins
 --------
