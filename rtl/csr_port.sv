@@ -28,18 +28,20 @@ module csr_port (
   logic        armed;
   logic        launch;
   logic        request;
+  logic        request_tag;
   logic        hold_clock;
   logic        hold_write;
   logic [9:0]  hold_addr;
   logic [31:0] hold_wdata;
-  logic        ack_sync;
+  logic [1:0]  ack_sync;
   logic        acknowledged;
 
   logic        request_sync;
   logic        request_seen;
   logic        access_strobe;
   logic        access_done;
-  logic        core_ack;
+  logic        access_tag;
+  logic [1:0]  core_ack;
   logic        read_load;
   logic        read_clock;
   logic [31:0] read_hold;
@@ -72,15 +74,28 @@ module csr_port (
   end
 
   // Launch and hold the request
-  assign launch = !reg_rst && armed && request_in && !request && !ack_sync;
+  // The launch also needs csr_req high at the launch edge, where the fields
+  // are loaded. A requester cut by reg_rst_n can lower csr_req and change
+  // the fields one edge after raising them, before reg_rst acts. The launch
+  // also waits until no acknowledge of either tag is up.
+  assign launch = !reg_rst && armed && request_in && csr_req && !request && ack_sync == 2'b00;
 
   always_ff @(posedge reg_clk) begin
-    if (reg_rst)
+    if (reg_rst || !csr_req)
       request <= 1'b0;
     else if (launch)
       request <= 1'b1;
-    else if (!request_in)
-      request <= 1'b0;
+  end
+
+  // Transfer tag
+  // Each launch takes the other tag, and only the acknowledge of the
+  // current tag is taken. An acknowledge that a core reset repeats for an
+  // earlier transfer then cannot end the next one.
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst)
+      request_tag <= 1'b0;
+    else if (launch)
+      request_tag <= !request_tag;
   end
 
   // Held access fields
@@ -104,27 +119,33 @@ module csr_port (
   assign acc_addr  = hold_addr;
   assign acc_wdata = hold_wdata;
 
-  // Acknowledge return
-  sync_cell u_ack_sync (
+  // Acknowledge return, one synchronizer per tag
+  sync_cell u_ack_sync_zero (
     .clk (reg_clk),
-    .d   (core_ack),
-    .q   (ack_sync)
+    .d   (core_ack[0]),
+    .q   (ack_sync[0])
   );
 
-  assign acknowledged = request && ack_sync;
+  sync_cell u_ack_sync_one (
+    .clk (reg_clk),
+    .d   (core_ack[1]),
+    .q   (ack_sync[1])
+  );
 
+  assign acknowledged = request && !csr_ack && ack_sync[request_tag];
+
+  // csr_ack and csr_rdata hold until csr_req is seen low
   always_ff @(posedge reg_clk) begin
-    if (reg_rst)
+    if (reg_rst || !csr_req)
       csr_ack <= 1'b0;
-    else
-      csr_ack <= acknowledged;
+    else if (acknowledged)
+      csr_ack <= 1'b1;
   end
 
-  // Read data, loaded as the acknowledge rises
   always_ff @(posedge reg_clk) begin
-    if (reg_rst || !acknowledged)
+    if (reg_rst || !csr_req)
       csr_rdata <= '0;
-    else if (!csr_ack && !hold_write)
+    else if (acknowledged && !hold_write)
       csr_rdata <= read_hold;
   end
 
@@ -140,22 +161,29 @@ module csr_port (
   );
 
   // Access and acknowledge
-  // request_seen clears in reset, so a request held through core_rst is
-  // carried out once when the reset ends.
+  // request_seen clears in reset, so a request still up when the reset ends
+  // is carried out once more. Its acknowledge carries the request's own
+  // tag, so the register side takes it only while that request is up.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       request_seen  <= 1'b0;
       access_strobe <= 1'b0;
-      core_ack      <= 1'b0;
+      core_ack      <= 2'b00;
     end else begin
       request_seen  <= request_sync;
       access_strobe <= request_sync && !request_seen;
-      core_ack      <= request_sync && (core_ack || access_done);
+      core_ack[0]   <= request_sync && (core_ack[0] || (access_done && !access_tag));
+      core_ack[1]   <= request_sync && (core_ack[1] || (access_done && access_tag));
     end
   end
 
   always_ff @(posedge core_clk) begin
     access_done <= access_strobe;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (access_strobe)
+      access_tag <= request_tag;
   end
 
   // The strobe is also masked by core_rst itself, because its flop sees the
