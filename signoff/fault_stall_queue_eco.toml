@@ -49,18 +49,18 @@ reason = "every page request is the last of its group and asks for write access,
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_csr_port.request", "u_csr_port.core_ack"]
-reason = "the four-phase request and acknowledge of the register port, each through two flops into the other domain"
+reason = "the register port's request and its acknowledge lines, one for each transfer tag, each through two flops into the other domain"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_csr_port.hold_addr", "u_csr_port.hold_write", "u_csr_port.hold_wdata"]
-reason = "address, direction and write data are held in the register domain while the request is high, and the core domain reads them only after the synchronized request"
+from   = ["u_csr_port.hold_addr", "u_csr_port.hold_write", "u_csr_port.hold_wdata", "u_csr_port.request_tag"]
+reason = "address, direction, write data and transfer tag are held in the register domain while the request is high, and the core domain reads them only after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr_port.read_hold"]
 to     = ["u_csr_port.csr_rdata"]
-reason = "read data is held in the core domain while the acknowledge is high, and the register domain loads it only after the synchronized acknowledge"
+reason = "read data is loaded in the core domain before the acknowledge of its transfer's tag rises and held while that request is up, and a repeat of the access after a core reset comes later than the last sample of an acknowledge cut by the reset; the register domain loads it once, on the synchronized acknowledge of the tag of its own request"
 
 [[crossing]]
 scheme = "reset"
