@@ -462,3 +462,120 @@ No.  Choice                                                Reason
 11   Port slices run on ``core_clk`` ahead of the coarse   Their registered valids open the gates in time, and
      gates                                                 only their control flops run in every cycle
 ==== ===================================================== ===================================================
+
+12 Register port
+================
+
+The register port (``csr_port``) carries each register transfer from
+``reg_clk`` to ``core_clk`` and back. It holds one request at a time. The
+request crosses into the core domain through a two-flop synchronizer, and the
+acknowledge returns on one of two lines, each through its own two-flop
+synchronizer. Every transfer carries a one-bit tag, and the acknowledge
+returns on the line of that tag, so the register side can tell the
+acknowledge of its own request from that of the transfer before it. The
+access itself runs in ``csr_registers`` in the core domain.
+
+12.1 Handshake
+--------------
+
+The register side samples ``csr_req`` at every edge. A request is launched at
+an edge at which ``csr_req`` is high and was also high at the edge before,
+when the port is armed, no request is up and neither acknowledge line is high
+after its synchronizer. The launch loads ``csr_write``, ``csr_addr`` and
+``csr_wdata`` into the held fields and takes the other tag. Because both
+edges see ``csr_req`` high, the fields always come from a cycle in which the
+request was presented.
+
+The core side starts the access in the cycle after it sees the synchronized
+request rise, and captures the tag with it. A read loads the read register
+two cycles later, and the acknowledge line of the captured tag rises in the
+same cycle. The line stays high while the synchronized request is high.
+
+The register side takes only the synchronized acknowledge of its own tag.
+It then raises ``csr_ack`` and, for a read, loads ``csr_rdata`` from the read
+register, once. Both stay high until ``csr_req`` is seen low, which also
+lowers the request. The next launch waits until the core side has seen the
+request fall and both acknowledge lines are low again.
+
+The table lists the flops of the port.
+
+======================= ======== ================ =================================================
+Flop                    Clock    Reset            Function
+======================= ======== ================ =================================================
+``request_in``          reg      none             ``csr_req`` of the previous edge
+``request_delayed``     reg      none             ``request_in`` one edge later, aligned with
+                                                  ``reg_rst``
+``armed``               reg      none             Set while ``csr_req`` is seen low, cleared by a
+                                                  request seen high in ``reg_rst``
+``request``             reg      ``reg_rst``      Request toward the core side
+``request_tag``         reg      ``reg_rst``, 0   Tag of the request, toggled at each launch
+``hold_*``              reg      none             Direction, address and write data, gated by
+                                                  the launch
+``csr_ack``             reg      ``reg_rst``      Acknowledge output
+``csr_rdata``           reg      ``reg_rst``      Read data output
+``u_ack_sync_zero``,    reg      none             Synchronizers of the two acknowledge lines
+``u_ack_sync_one``
+``u_request_sync``      core     none             Synchronizer of the request
+``request_seen``        core     ``core_rst``     Synchronized request of the previous cycle
+``access_strobe``       core     ``core_rst``     Access cycle, ``acc_valid``
+``access_done``         core     none             Cycle after the access
+``access_tag``          core     none             Tag captured with the access
+``core_ack``            core     ``core_rst``     Acknowledge lines, one for each tag
+``read_hold``           core     none             Read register, gated by a read's second cycle
+======================= ======== ================ =================================================
+
+12.2 Transfer timing
+--------------------
+
+The table counts rising edges of ``reg_clk`` from the edge at which a
+requester on ``reg_clk`` flops raises ``csr_req`` (edge 0), for a requester
+that lowers ``csr_req`` at the edge at which it samples ``csr_ack`` high and
+no synchronizer stage that misses an edge.
+
+===== ===================================================================
+Edge  Step
+===== ===================================================================
+1     ``csr_req`` sampled
+2     Launch: request, held fields and tag loaded
+3     The core side has made the access and raised the acknowledge line,
+      at most 5 ``core_clk`` cycles (4.4 ns) after edge 2, and the first
+      synchronizer stage takes it
+4     Acknowledge synchronized
+5     ``csr_ack`` rises, with ``csr_rdata`` for a read
+6     The requester samples ``csr_ack`` and lowers ``csr_req``
+7     ``csr_req`` sampled low: ``csr_ack``, ``csr_rdata`` and the request
+      fall
+===== ===================================================================
+
+A transfer therefore takes 7 ``reg_clk`` cycles from the rise of
+``csr_req`` to the fall of ``csr_ack``. A synchronizer stage that misses an
+edge can add one cycle in either direction, so a transfer takes up to 9
+cycles. ``csr_ack`` never rises before edge 5.
+
+12.3 Resets
+-----------
+
+``reg_rst`` clears the request, the tag, ``csr_ack`` and ``csr_rdata``. The
+held fields and the read register have no reset, and ``reg_rst`` does not
+open their gates, so an access that the core side starts late still sees the
+fields it was launched with. A request seen high during ``reg_rst`` clears
+``armed``, and the port waits until ``csr_req`` is seen low before it takes
+a request again. The tag restarts at 0, so the first launch after the reset
+takes tag 1. An acknowledge of a request that the reset cut falls within the
+minimum length of ``reg_rst_n``, and the launch waits for it in any case.
+
+``core_rst`` clears the core side's record of the request and both
+acknowledge lines. A request that is still up when the reset ends is carried
+out once more, with its own tag. The register side lowers the request at the
+first edge at which it samples ``csr_req`` low, so the core side repeats a
+transfer only when ``csr_req`` was still high at the last ``reg_clk`` edge
+before the core side leaves reset. The interface specification, section 6.1,
+gives the resulting rule at the port.
+
+A repeat of a transfer that the register side has already ended returns the
+old tag on its line. The register side ignores it, and the next launch
+waits until it has fallen, so a repeat can delay the next transfer but not
+end it. A repeat of a read reloads the read register at least 20
+``core_clk`` cycles after ``core_rst_n`` falls, which is more than 3 ns after
+the last ``reg_clk`` edge at which an acknowledge cut by the reset can still
+load ``csr_rdata``.
