@@ -406,6 +406,10 @@ the core logic is in reset, every ready and valid output of the AXI4, TLB and
 page-request ports is low, and a register request is not acknowledged. A
 register request that is held across the reset is carried out once after the
 reset ends, even if it had been carried out and acknowledged before the reset.
+A request counts as held across the reset when ``csr_req`` is still high as
+``core_rst_n`` rises, a request whose ``csr_req`` fell one ``reg_clk`` cycle
+or more before ``core_rst_n`` rose is not carried out again, and one whose
+``csr_req`` fell within that last cycle may be.
 Every register write is idempotent, so the repeat has no further effect. A
 read whose acknowledge is already on its way to ``reg_clk`` when
 the reset is asserted can be acknowledged with ``csr_rdata`` 0, so a requester
