@@ -89,20 +89,6 @@ across a core reset is carried out once after the reset ends. After a
 register-port reset the requester must start a cut transfer again, with
 ``csr_req`` low first.
 
-The register port has one known fault. It loads the access fields one
-``reg_clk`` edge after it first samples ``csr_req`` high. When ``reg_rst_n``
-falls in the ``reg_clk`` cycle after ``csr_req`` rises, and the requester
-lowers the request and changes the fields at the next edge, the port still
-starts the access and the core writes the new fields, which were never
-presented with ``csr_req`` high. The testbench run ``reset_race`` shows it
-for resets 0.5 to 4.5 ns after the request edge (``make sim-reset-race``,
-record ``survivors_1.rst``). Until the RTL is changed, the requester must
-keep ``csr_write``, ``csr_addr`` and ``csr_wdata`` unchanged for one
-``reg_clk`` cycle after it lowers ``csr_req``, so that a late start
-carries the fields that the request was raised with. The cut transfer is
-then repeated as usual. This follows from the port's sampling and has not
-been simulated.
-
 3 Rules for the DMA cluster
 ===========================
 
@@ -137,10 +123,11 @@ samples ``csr_ack`` and ``csr_rdata`` on ``reg_clk``. Every one of these ports
 has 2.5 ns of the 5 ns period outside the block. Address, data and direction
 must stay stable while ``csr_req`` is high.
 
-A transfer takes 6 to 8 ``reg_clk`` cycles from the rise of ``csr_req`` to the
-fall of ``csr_ack``, depending on where the synchronizers sample. Each edge of
-the handshake passes a two-flop synchronizer into ``core_clk`` and another back
-into ``reg_clk``.
+A transfer takes 7 ``reg_clk`` cycles from the rise of ``csr_req`` to the
+fall of ``csr_ack`` when the requester lowers ``csr_req`` at the edge at which
+it samples ``csr_ack`` high, and up to 9 when a synchronizer stage misses an
+edge. Each edge of the handshake passes a two-flop synchronizer into
+``core_clk`` and another back into ``reg_clk``.
 
 5 Pin edges and budgets
 =======================
