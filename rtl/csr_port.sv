@@ -35,6 +35,7 @@ module csr_port (
   logic [31:0] hold_wdata;
   logic [1:0]  ack_sync;
   logic        acknowledged;
+  logic [31:0] read_data;
 
   logic        request_sync;
   logic        request_seen;
@@ -134,7 +135,7 @@ module csr_port (
 
   assign acknowledged = request && !csr_ack && ack_sync[request_tag];
 
-  // csr_ack and csr_rdata hold until csr_req is seen low
+  // csr_ack holds until csr_req is seen low
   always_ff @(posedge reg_clk) begin
     if (reg_rst || !csr_req)
       csr_ack <= 1'b0;
@@ -142,12 +143,16 @@ module csr_port (
       csr_ack <= 1'b1;
   end
 
+  // Read data, loaded once as the acknowledge is taken
+  // csr_ack masks these flops at the output, so csr_req reaches none of
+  // them. A flop input reached by both csr_req and read_hold would take the
+  // one-period bound of the crossing in the synthesis estimate.
   always_ff @(posedge reg_clk) begin
-    if (reg_rst || !csr_req)
-      csr_rdata <= '0;
-    else if (acknowledged && !hold_write)
-      csr_rdata <= read_hold;
+    if (acknowledged)
+      read_data <= hold_write ? '0 : read_hold;
   end
+
+  assign csr_rdata = csr_ack ? read_data : '0;
 
   // --------------------------------------------------------------------------
   // Core clock domain
