@@ -57,7 +57,7 @@ reason = "address, direction, write data and transfer tag are held in the regist
 [[crossing]]
 scheme = "qualified"
 from   = ["u_csr_port.read_hold"]
-to     = ["u_csr_port.csr_rdata"]
+to     = ["u_csr_port.read_data"]
 reason = "read data is loaded in the core domain before the acknowledge of its transfer's tag rises and held while that request is up, and a repeat of the access after a core reset comes later than the last sample of an acknowledge cut by the reset; the register domain loads it once, on the synchronized acknowledge of the tag of its own request"
 
 [[crossing]]
