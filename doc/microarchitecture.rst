@@ -492,10 +492,13 @@ two cycles later, and the acknowledge line of the captured tag rises in the
 same cycle. The line stays high while the synchronized request is high.
 
 The register side takes only the synchronized acknowledge of its own tag.
-It then raises ``csr_ack`` and, for a read, loads ``csr_rdata`` from the read
-register, once. Both stay high until ``csr_req`` is seen low, which also
-lowers the request. The next launch waits until the core side has seen the
-request fall and both acknowledge lines are low again.
+It then raises ``csr_ack`` and loads ``read_data`` once, from the read
+register for a read and with zero for a write. ``csr_rdata`` is
+``read_data`` while ``csr_ack`` is high and zero otherwise, so no flop input
+is reached both by ``csr_req`` and by the crossing from the read register.
+``csr_ack`` stays high until ``csr_req`` is seen low, which also lowers the
+request. The next launch waits until the core side has seen the request fall
+and both acknowledge lines are low again.
 
 The table lists the flops of the port.
 
@@ -512,7 +515,8 @@ Flop                    Clock    Reset            Function
 ``hold_*``              reg      none             Direction, address and write data, gated by
                                                   the launch
 ``csr_ack``             reg      ``reg_rst``      Acknowledge output
-``csr_rdata``           reg      ``reg_rst``      Read data output
+``read_data``           reg      none             Read data of the transfer, output as
+                                                  ``csr_rdata`` while ``csr_ack`` is high
 ``u_ack_sync_zero``,    reg      none             Synchronizers of the two acknowledge lines
 ``u_ack_sync_one``
 ``u_request_sync``      core     none             Synchronizer of the request
@@ -555,12 +559,12 @@ cycles. ``csr_ack`` never rises before edge 5.
 12.3 Resets
 -----------
 
-``reg_rst`` clears the request, the tag, ``csr_ack`` and ``csr_rdata``. The
-held fields and the read register have no reset, and ``reg_rst`` does not
-open their gates, so an access that the core side starts late still sees the
-fields it was launched with. A request seen high during ``reg_rst`` clears
-``armed``, and the port waits until ``csr_req`` is seen low before it takes
-a request again. The tag restarts at 0, so the first launch after the reset
+``reg_rst`` clears the request, the tag and ``csr_ack``, and with it
+``csr_rdata``. The held fields, the read register and ``read_data`` have no
+reset, and ``reg_rst`` does not open the gate of the held fields, so an
+access that the core side starts late still sees the fields it was launched
+with. A request seen high during ``reg_rst`` clears ``armed``, and the port
+waits until ``csr_req`` is seen low before it takes a request again. The tag restarts at 0, so the first launch after the reset
 takes tag 1. An acknowledge of a request that the reset cut falls within the
 minimum length of ``reg_rst_n``, and the launch waits for it in any case.
 
@@ -578,4 +582,4 @@ waits until it has fallen, so a repeat can delay the next transfer but not
 end it. A repeat of a read reloads the read register at least 20
 ``core_clk`` cycles after ``core_rst_n`` falls, which is more than 3 ns after
 the last ``reg_clk`` edge at which an acknowledge cut by the reset can still
-load ``csr_rdata``.
+load ``read_data``.
