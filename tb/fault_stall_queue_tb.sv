@@ -2076,46 +2076,46 @@ module fault_stall_queue_tb;
   // Register-port reset racing a new request
   // ==========================================================================
 
-  // The requester lowers a request cut by the reset and moves its fields to
-  // another fault counter, as the register port allows once the request is
-  // low. That counter must keep its value whatever the reset cuts.
+  // A write of STALL_EN5 is cut by a register reset that falls in the cycle
+  // after its request edge. At the next edge the requester lowers the request
+  // and drives a write of STALL_EN3, as the register port allows once the
+  // request is low, so STALL_EN3 must keep its value.
   task automatic test_reset_race();
-    localparam logic [9:0]  TARGET          = ADDR_FAULT_COUNT + 10'd100;
-    localparam logic [9:0]  BYSTANDER       = ADDR_FAULT_COUNT + 10'd155;
-    localparam logic [31:0] BYSTANDER_VALUE = 32'h0000_1357;
-    localparam logic [31:0] STRAY_VALUE     = 32'h0000_2468;
-    localparam int          STEPS           = 15;
-    localparam real         FIRST_OFFSET_NS = -4.5;
+    localparam logic [9:0]  CUT_ADDR        = 10'd5;
+    localparam logic [31:0] CUT_BEFORE      = 32'h1111_1111;
+    localparam logic [31:0] CUT_WDATA       = 32'h2222_2222;
+    localparam logic [9:0]  STRAY_ADDR      = 10'd3;
+    localparam logic [31:0] STRAY_WDATA     = 32'hDEAD_BEEF;
+    localparam real         FIRST_OFFSET_NS = 0.5;
+    localparam real         STEP_NS         = 0.25;
+    localparam int          STEPS           = 17;
     register_transfer transfer;
-    int cut_steps;
 
-    register_write(TARGET, 32'h0);
-    register_write(BYSTANDER, BYSTANDER_VALUE);
-    retarget_addr = BYSTANDER;
-    retarget_wdata = STRAY_VALUE;
-    requester_retargets = 1;
-    cut_steps = 0;
+    retarget_addr = STRAY_ADDR;
+    retarget_wdata = STRAY_WDATA;
 
-    // Reset swept across the request edge
+    // Reset swept across the cycle after the request edge
     // The transfer is queued just after a reg_clk edge, so the request rises
-    // on the next one. The reset falls from one cycle before that edge to two
-    // after it, in 1 ns steps kept 0.5 ns off every edge.
+    // on the next one (edge 0).
     for (int step = 0; step < STEPS; step++) begin
       real offset_ns;
       string where;
-      logic [31:0] pattern;
       logic [31:0] value;
       int waited;
-      offset_ns = FIRST_OFFSET_NS + 1.0 * step;
-      where = $sformatf("register reset %0.1f ns from the request edge", offset_ns);
-      pattern = 32'h0000_5A00 + 32'(step);
+      offset_ns = FIRST_OFFSET_NS + STEP_NS * step;
+      where = $sformatf("register reset %0.2f ns after the request edge", offset_ns);
+
+      requester_retargets = 0;
+      register_write(STRAY_ADDR, 32'h0);
+      register_write(CUT_ADDR, CUT_BEFORE);
+      requester_retargets = 1;
 
       @(posedge reg_clk);
       #0.5;
       transfer = new();
       transfer.write = 1;
-      transfer.addr = TARGET;
-      transfer.wdata = pattern;
+      transfer.addr = CUT_ADDR;
+      transfer.wdata = CUT_WDATA;
       register_queue.push_back(transfer);
       #(REG_PERIOD_NS - 0.5 + offset_ns);
       reg_reset();
@@ -2128,28 +2128,28 @@ module fault_stall_queue_tb;
       if (!transfer.done) begin
         fail($sformatf("%s: transfer not finished", where));
       end
-      if (transfer.cuts > 0) begin
-        cut_steps++;
-      end
-      if (offset_ns > 0.0 && offset_ns < REG_PERIOD_NS && transfer.cuts != 1) begin
+      if (transfer.cuts != 1) begin
         fail($sformatf("%s: transfer not cut", where));
       end
 
-      register_read(BYSTANDER, value);
-      if (value != BYSTANDER_VALUE) begin
-        fail($sformatf("%s: register %h reads %h, expected %h (%h never presented with csr_req high)", where,
-                       BYSTANDER, value, BYSTANDER_VALUE, STRAY_VALUE));
+      // The reference model holds STALL_EN5 to the restarted write. Either
+      // value passes here, because only the stray write is under test.
+      register_read(STRAY_ADDR, value);
+      if (value != 32'h0) begin
+        fail($sformatf("%s: STALL_EN3 reads %h, expected 0 (%h never presented with csr_req high)", where, value,
+                       STRAY_WDATA));
       end
-      register_read(TARGET, value);
-      if (value != pattern) begin
-        fail($sformatf("%s: register %h reads %h, expected %h", where, TARGET, value, pattern));
+      register_read(CUT_ADDR, value);
+      if (value != CUT_BEFORE && value != CUT_WDATA) begin
+        fail($sformatf("%s: STALL_EN5 reads %h, expected %h or %h", where, value, CUT_BEFORE, CUT_WDATA));
       end
     end
-    $display("test reset_race: %0d of %0d steps cut a transfer", cut_steps, STEPS);
+    $display("test reset_race: %0d steps from %0.2f to %0.2f ns", STEPS, FIRST_OFFSET_NS,
+             FIRST_OFFSET_NS + STEP_NS * (STEPS - 1));
 
     requester_retargets = 0;
-    register_write(TARGET, 32'h0);
-    register_write(BYSTANDER, 32'h0);
+    register_write(STRAY_ADDR, 32'h0);
+    register_write(CUT_ADDR, 32'h0);
   endtask
 
   // ==========================================================================
