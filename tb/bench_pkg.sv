@@ -342,6 +342,7 @@ package bench_pkg;
   bit          requester_retargets      = 0;
   logic [9:0]  retarget_addr            = '0;
   logic [31:0] retarget_wdata           = '0;
+  bit          requester_back_to_back   = 0;
 
   function automatic void default_settings();
     dma_aw_gap_pct = 0;
@@ -366,6 +367,7 @@ package bench_pkg;
     noc_error_pct = 0;
     requester_holds_in_reset = 0;
     requester_retargets = 0;
+    requester_back_to_back = 0;
   endfunction
 
   function automatic int random_range(int low, int high);

@@ -97,6 +97,15 @@ module reference_model
   localparam int REG_QUIET_EDGES  = 4;
   localparam int REG_ACK_EDGES    = 3;
 
+  // csr_ack may rise on the third reg_clk edge after csr_req rises at the
+  // earliest, since the request and the acknowledge each pass two flops.
+  localparam int REQUEST_ACK_EDGES = 3;
+
+  // A write whose csr_req fell at most this many reg_clk cycles before
+  // core_rst_n rose may or may not be carried out again after the reset.
+  // Outside this window the outcome is held strictly.
+  localparam int REPEAT_WINDOW_CYCLES = 3;
+
   // ==========================================================================
   // State
   // ==========================================================================
@@ -173,6 +182,20 @@ module reference_model
   int          reg_reset_edges;
   real         core_reset_time;
   int          acks;
+  int          request_edges;
+
+  // register transfers across a core reset
+  bit          write_acked_in_reset;
+  bit          write_fell;
+  logic [9:0]  fallen_addr;
+  logic [31:0] fallen_wdata;
+  real         fallen_time;
+  bit          read_before_reset;
+  logic [31:0] before_enable;
+  logic [31:0] before_other;
+  bit          before_unsure;
+  int          before_low;
+  int          before_high;
 
   initial begin
     active = 0;
@@ -208,6 +231,18 @@ module reference_model
     reg_reset_edges = 0;
     core_reset_time = 0.0;
     acks = 0;
+    request_edges = 0;
+    write_acked_in_reset = 0;
+    write_fell = 0;
+    fallen_addr = '0;
+    fallen_wdata = '0;
+    fallen_time = 0.0;
+    read_before_reset = 0;
+    before_enable = '0;
+    before_other = '0;
+    before_unsure = 0;
+    before_low = 0;
+    before_high = 0;
     forget_core_state();
   end
 
@@ -275,6 +310,15 @@ module reference_model
   endfunction
 
   always @(negedge core_rst_n) begin
+    read_before_reset = 0;
+    if ((csr_req || csr_ack) && request_seen && !request_write) begin
+      read_before_reset = 1;
+      before_enable = stall_enable[request_addr[2:0]];
+      before_other = stall_other[request_addr[2:0]];
+      before_unsure = stall_unsure[request_addr[2:0]];
+      before_low = low_at_request;
+      before_high = register_high(request_addr);
+    end
     forget_core_state();
     core_reset_time = $realtime;
     if (csr_req || csr_ack) begin
@@ -297,10 +341,27 @@ module reference_model
     end
   end
 
+  always @(negedge csr_req) begin
+    if (active && reg_rst_n && request_seen && request_write) begin
+      write_fell = 1;
+      fallen_addr = request_addr;
+      fallen_wdata = request_wdata;
+      fallen_time = $realtime;
+    end
+  end
+
   // A request still held when the core reset ends is carried out after it,
   // even one already acknowledged before the reset.
   always @(posedge core_rst_n) begin
     held_through_core_reset = csr_req;
+    if (held_through_core_reset && request_write && write_acked_in_reset) begin
+      events_at_request = register_events(request_addr);
+      register_written(request_addr, request_wdata, 0);
+    end else if (write_fell && $realtime - fallen_time <= REPEAT_WINDOW_CYCLES * 5.0) begin
+      write_maybe_repeated(fallen_addr, fallen_wdata);
+    end
+    write_acked_in_reset = 0;
+    write_fell = 0;
   end
 
   // ==========================================================================
@@ -412,22 +473,67 @@ module reference_model
     end
   endfunction
 
+  // After a core reset a repeated write leaves its register either at the
+  // reset value or at the written one.
+  function automatic void write_maybe_repeated(logic [9:0] addr, logic [31:0] wdata);
+    if (addr < 10'd8) begin
+      stall_other[addr[2:0]] = wdata;
+      stall_unsure[addr[2:0]] = stall_other[addr[2:0]] != stall_enable[addr[2:0]];
+    end else if (addr == ADDR_DROPPED) begin
+      dropped_high = saturate(dropped_high + int'(wdata[15:0]));
+    end else if (addr[9:8] == 2'b01) begin
+      fault_high[addr[7:0]] = saturate(fault_high[addr[7:0]] + int'(wdata[15:0]));
+    end
+  endfunction
+
+  function automatic bit value_fits(logic [9:0] addr, logic [31:0] value, logic [31:0] enable, logic [31:0] other,
+                                    bit unsure, int low, int high);
+    if (addr < 10'd8) begin
+      return value == enable || (unsure && value == other);
+    end
+    if (addr == ADDR_STATUS) begin
+      return value[31:28] == 0 && value[8:0] <= CONTEXTS_MOST && value[18:9] <= SLOTS &&
+             value[27:19] <= GROUP_NUMBERS;
+    end
+    if (addr == ADDR_DROPPED || addr[9:8] == 2'b01) begin
+      return value[31:16] == 0 && int'(value[15:0]) >= low && int'(value[15:0]) <= high;
+    end
+    return value == 0;
+  endfunction
+
+  function automatic bit read_fits(logic [9:0] addr, logic [31:0] value, int low);
+    return value_fits(addr, value, stall_enable[addr[2:0]], stall_other[addr[2:0]], stall_unsure[addr[2:0]], low,
+                      register_high(addr));
+  endfunction
+
+  // A read that met a core reset returns the value from before the reset, 0
+  // if its acknowledge was crossing when the reset fell, or the value after
+  // the reset if it was carried out then.
+  function automatic void read_across_core_reset(logic [9:0] addr, logic [31:0] value);
+    if (value == 0 || read_fits(addr, value, register_low(addr))) begin
+      return;
+    end
+    if (read_before_reset && value_fits(addr, value, before_enable, before_other, before_unsure, before_low,
+                                        before_high)) begin
+      return;
+    end
+    fail($sformatf("register %h read %h across a core reset, which is neither 0 nor its value before or after",
+                   addr, value));
+  endfunction
+
   function automatic void register_read(logic [9:0] addr, logic [31:0] value);
     string name;
     name = $sformatf("register %h", addr);
+    if (read_fits(addr, value, low_at_request)) begin
+      return;
+    end
     if (addr < 10'd8) begin
-      if (value != stall_enable[addr[2:0]] && !(stall_unsure[addr[2:0]] && value == stall_other[addr[2:0]])) begin
-        fail($sformatf("%s (STALL_EN%0d) read %h, expected %h", name, addr, value, stall_enable[addr[2:0]]));
-      end
+      fail($sformatf("%s (STALL_EN%0d) read %h, expected %h", name, addr, value, stall_enable[addr[2:0]]));
     end else if (addr == ADDR_STATUS) begin
-      if (value[31:28] != 0 || value[8:0] > CONTEXTS_MOST || value[18:9] > SLOTS || value[27:19] > GROUP_NUMBERS) begin
-        fail($sformatf("STATUS read %h, beyond the contexts, slots or groups that exist", value));
-      end
+      fail($sformatf("STATUS read %h, beyond the contexts, slots or groups that exist", value));
     end else if (addr == ADDR_DROPPED || addr[9:8] == 2'b01) begin
-      if (value[31:16] != 0 || int'(value[15:0]) < low_at_request || int'(value[15:0]) > register_high(addr)) begin
-        fail($sformatf("%s read %h, expected %h to %h", name, value, low_at_request, register_high(addr)));
-      end
-    end else if (value != 0) begin
+      fail($sformatf("%s read %h, expected %h to %h", name, value, low_at_request, register_high(addr)));
+    end else begin
       fail($sformatf("unlisted %s read %h, expected 0", name, value));
     end
   endfunction
@@ -1006,6 +1112,7 @@ module reference_model
   // ==========================================================================
 
   always @(posedge reg_clk) begin
+    request_edges = csr_req ? request_edges + 1 : 0;
     if (!reg_rst_n) begin
       reg_reset_edges++;
       if (reg_reset_edges >= REG_QUIET_EDGES && (csr_ack || csr_rdata != 0)) begin
@@ -1047,14 +1154,22 @@ module reference_model
       ack_rdata = csr_rdata;
       if (!csr_req) begin
         fail("csr_ack rose with csr_req low");
+      end else if (request_edges <= REQUEST_ACK_EDGES) begin
+        fail($sformatf("csr_ack seen high %0d reg_clk edges after csr_req rose", request_edges));
       end
       if (core_quiet) begin
         fail("csr_ack rose while the core was in reset");
       end
-      if (csr_write) begin
-        register_written(csr_addr, csr_wdata, (transfer_met_core_reset && !held_through_core_reset) || !core_rst_n);
+
+      // A write acknowledged in a core reset is judged when the reset ends.
+      if (csr_write && !core_rst_n) begin
+        write_acked_in_reset = 1;
+      end else if (csr_write) begin
+        register_written(csr_addr, csr_wdata, 0);
       end else if (!transfer_met_core_reset && core_rst_n) begin
         register_read(csr_addr, csr_rdata);
+      end else begin
+        read_across_core_reset(csr_addr, csr_rdata);
       end
     end
     // A core reset can take back an acknowledge, also one that was still

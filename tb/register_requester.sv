@@ -124,6 +124,13 @@ module register_requester
             current.done = 1;
             current = null;
             phase = IDLE;
+
+            // next request in the edge that sees the acknowledge low
+            if (requester_back_to_back && register_queue.size() > 0) begin
+              current = register_queue.pop_front();
+              present(current);
+              phase = WAIT_ACK;
+            end
           end
         end
       endcase
