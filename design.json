@@ -78,7 +78,10 @@
       "+test=reset_both +verilator+rand+reset+2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_race"
+      "+test=reset_race",
+      "+test=reset_ack",
+      "+test=reset_ack_random +seed=1",
+      "+test=reset_ack_random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2153,6 +2153,181 @@ module fault_stall_queue_tb;
   endtask
 
   // ==========================================================================
+  // Core reset while a register acknowledge crosses
+  // ==========================================================================
+
+  // A read of DROPPED rises at edge R0, and core_rst_n falls 0.34 ns after R3
+  // and rises 1 ns after R6, while the read's acknowledge is on its way. The
+  // requester then writes STALL_EN1 and reads it back, each request raised in
+  // the edge that sees the last acknowledge low. The sequence is tried with
+  // R0 in each eighth of the core_clk period.
+  localparam int RESET_ACK_PHASES = 8;
+
+  string reset_ack_trace [$];
+
+  task automatic reset_ack_trial(int phase, real core_edge, real core_period);
+    localparam logic [9:0]  ENABLE_ADDR  = 10'd1;
+    localparam logic [31:0] ENABLE_WDATA = 32'h0000_0114;
+    localparam int          TRACE_EDGES  = 20;
+    register_transfer dropped_read;
+    register_transfer write;
+    register_transfer read;
+    real core_phase;
+    int waited;
+    int errors_before;
+
+    // edge before R0, picked by the core_clk phase at R0
+    do begin
+      @(posedge reg_clk);
+      core_phase = ($realtime + REG_PERIOD_NS - core_edge) / core_period;
+      core_phase = core_phase - $floor(core_phase);
+    end while (int'($floor(core_phase * RESET_ACK_PHASES)) != phase);
+
+    errors_before = model.errors;
+    requester_back_to_back = 1;
+    dropped_read = new();
+    dropped_read.addr = ADDR_DROPPED;
+    write = new();
+    write.write = 1;
+    write.addr = ENABLE_ADDR;
+    write.wdata = ENABLE_WDATA;
+    read = new();
+    read.addr = ENABLE_ADDR;
+    #0.5;
+    register_queue.push_back(dropped_read);
+    register_queue.push_back(write);
+    register_queue.push_back(read);
+
+    // port as sampled at each edge from R0 on
+    reset_ack_trace.delete();
+    fork
+      for (int edge_index = 0; edge_index <= TRACE_EDGES; edge_index++) begin
+        @(posedge reg_clk);
+        reset_ack_trace.push_back($sformatf("R%0d: csr_req %0d csr_ack %0d csr_write %0d csr_addr %h csr_rdata %h",
+                                            edge_index, csr_req, csr_ack, csr_write, csr_addr, csr_rdata));
+      end
+    join_none
+
+    @(posedge reg_clk);
+    reg_cycles(3);
+    #0.34;
+    core_rst_n = 0;
+    reg_cycles(3);
+    #1.0;
+    core_rst_n = 1;
+
+    waited = 0;
+    while (!read.done && waited < 200) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    if (!read.done) begin
+      fail($sformatf("reset_ack at core_clk phase %0.2f: the read of STALL_EN1 did not finish", core_phase));
+    end else if (read.rdata != ENABLE_WDATA) begin
+      fail($sformatf("reset_ack at core_clk phase %0.2f: STALL_EN1 read %h after the write of %h", core_phase,
+                     read.rdata, ENABLE_WDATA));
+    end
+    requester_back_to_back = 0;
+    reg_cycles(TRACE_EDGES);
+    if (model.errors != errors_before) begin
+      foreach (reset_ack_trace[index]) begin
+        $display("reset_ack at core_clk phase %0.2f %s", core_phase, reset_ack_trace[index]);
+      end
+    end
+    register_write(ENABLE_ADDR, 32'h0);
+  endtask
+
+  // The period is measured, because the simulator rounds the half period to
+  // its time precision.
+  task automatic test_reset_ack();
+    real core_edge;
+    real core_period;
+    @(posedge core_clk);
+    core_edge = $realtime;
+    @(posedge core_clk);
+    core_period = $realtime - core_edge;
+    core_edge = $realtime;
+    for (int phase = 0; phase < RESET_ACK_PHASES; phase++) begin
+      reset_ack_trial(phase, core_edge, core_period);
+    end
+  endtask
+
+  // the forked register traffic shares these with the test
+  bit register_traffic_stop = 0;
+  bit register_traffic_stopped = 0;
+  int register_transfers = 0;
+
+  // Register transfers run alone while core resets of random length fall at
+  // random times in them. Requests follow one another back to back or with
+  // gaps. The reference model judges every acknowledge and every read.
+  task automatic test_reset_ack_random();
+    localparam int RESETS          = 300;
+    localparam int LONGEST_RESET   = 60;
+    localparam int LATEST_RESET_NS = 45;
+    logic [9:0] addresses [12] = '{10'h000, 10'h001, 10'h003, 10'h005, 10'h007, ADDR_STATUS, ADDR_DROPPED,
+                                   ADDR_FAULT_COUNT, ADDR_FAULT_COUNT + 10'd77, ADDR_FAULT_COUNT + 10'd255,
+                                   10'h00A, 10'h2F0};
+    register_traffic_stop = 0;
+    register_traffic_stopped = 0;
+    register_transfers = 0;
+
+    // register traffic in bursts of up to four
+    fork
+      begin
+        while (!register_traffic_stop) begin
+          register_transfer burst [$];
+          int waited;
+          requester_back_to_back = chance(60);
+          repeat (random_range(1, 4)) begin
+            register_transfer transfer;
+            transfer = new();
+            transfer.write = chance(50);
+            transfer.addr = addresses[random_range(0, 11)];
+            transfer.wdata = {$urandom} & (chance(30) ? 32'h0000_FFFF : 32'hFFFF_FFFF);
+            if (chance(20)) begin
+              transfer.wdata = 32'h0;
+            end
+            burst.push_back(transfer);
+            register_queue.push_back(transfer);
+          end
+          waited = 0;
+          while (!burst[burst.size() - 1].done && waited < 2000) begin
+            @(posedge reg_clk);
+            waited++;
+          end
+          if (!burst[burst.size() - 1].done) begin
+            fail("reset_ack_random: register transfers not finished");
+          end
+          register_transfers += burst.size();
+          reg_cycles(random_range(0, 3));
+        end
+        register_traffic_stopped = 1;
+      end
+    join_none
+
+    // core resets, each started at a random time after a request rises
+    for (int index = 0; index < RESETS; index++) begin
+      int length;
+      @(posedge csr_req);
+      #(0.001 * random_range(0, LATEST_RESET_NS * 1000));
+      length = chance(75) ? random_range(CORE_RESET_CYCLES, CORE_RESET_CYCLES + 8) :
+                            random_range(CORE_RESET_CYCLES, LONGEST_RESET);
+      core_rst_n = 0;
+      #(0.001 * random_range(int'(core_period_ns * length * 1000.0), int'(core_period_ns * (length + 1) * 1000.0)));
+      core_rst_n = 1;
+      reg_cycles(random_range(0, 12));
+    end
+
+    register_traffic_stop = 1;
+    while (!register_traffic_stopped) begin
+      @(posedge reg_clk);
+    end
+    requester_back_to_back = 0;
+    $display("test reset_ack_random: %0d core resets over %0d register transfers", RESETS,
+             register_transfers);
+  endtask
+
+  // ==========================================================================
   // Both resets, from a random start
   // ==========================================================================
 
@@ -2403,6 +2578,8 @@ module fault_stall_queue_tb;
       "reset_reg":   test_reset_reg();
       "reset_both":  test_reset_both();
       "reset_race":  test_reset_race();
+      "reset_ack":   test_reset_ack();
+      "reset_ack_random": test_reset_ack_random();
       "random":      test_random(seed);
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
