@@ -418,7 +418,7 @@ page-request ports is low, and a register request is not acknowledged. A
 register request that is held across the reset is carried out once after the
 reset ends, even if it had been carried out and acknowledged before the reset.
 A request counts as held across the reset when ``csr_req`` is still high as
-``core_rst_n`` rises, a request whose ``csr_req`` fell one ``reg_clk`` cycle
+``core_rst_n`` rises. A request whose ``csr_req`` fell one ``reg_clk`` cycle
 or more before ``core_rst_n`` rose is not carried out again, and one whose
 ``csr_req`` fell within that last cycle may be.
 Every register write is idempotent, so the repeat has no further effect. A

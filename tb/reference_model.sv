@@ -104,7 +104,7 @@ module reference_model
   // A write whose csr_req fell at most this many reg_clk cycles before
   // core_rst_n rose may or may not be carried out again after the reset.
   // Outside this window the outcome is held strictly.
-  localparam int REPEAT_WINDOW_CYCLES = 3;
+  localparam int REPEAT_WINDOW_CYCLES = 1;
 
   // ==========================================================================
   // State
