@@ -54,10 +54,6 @@ done; \
 exit $$failed
 endef
 
-.PHONY: sim sim-reset-race
+.PHONY: sim
 sim: $(BENCH_BIN)
 	$(call run_bench,$(BENCH_RUNS))
-
-# The reset_race run alone
-sim-reset-race: $(BENCH_BIN)
-	$(call run_bench,test=reset_race)
