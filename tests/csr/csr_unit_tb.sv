@@ -454,7 +454,7 @@ module csr_unit_tb;
     fault_mode = 3;
     for (int target = 0; target < 2; target++) begin
       race_mark = count_races + dropped_races;
-      for (int offset = 0; offset < 24; offset++) begin
+      for (int offset = 0; offset < 40; offset++) begin
         @(negedge reg_clk);
         start_access(1'b1, (target == 0) ? 10'h142 : 10'h009, 32'h0000_0500 + 32'(offset * 16));
         fork
@@ -586,7 +586,7 @@ module csr_unit_tb;
 
     // Both resets in every part of a transfer, released in either order
     fault_mode = 1;
-    for (int offset = 0; offset < 24; offset++) begin
+    for (int offset = 0; offset < 40; offset++) begin
       @(negedge reg_clk);
       start_access(1'b1, 10'h001, 32'h1111_0000 + 32'(offset));
       #(offset * 2.3);
@@ -610,7 +610,7 @@ module csr_unit_tb;
 
     // Fields changed in reg reset while core reset ends around the moment
     // the held request falls; a late access must still use the old fields
-    for (int offset = 0; offset < 24; offset++) begin
+    for (int offset = 0; offset < 40; offset++) begin
       core_rst_n = 1'b0;
       @(negedge reg_clk);
       start_access(1'b1, 10'h007, 32'h7777_0000 + 32'(offset));
