@@ -123,11 +123,13 @@ samples ``csr_ack`` and ``csr_rdata`` on ``reg_clk``. Every one of these ports
 has 2.5 ns of the 5 ns period outside the block. Address, data and direction
 must stay stable while ``csr_req`` is high.
 
-A transfer takes 7 ``reg_clk`` cycles from the rise of ``csr_req`` to the
-fall of ``csr_ack`` when the requester lowers ``csr_req`` at the edge at which
-it samples ``csr_ack`` high, and up to 9 when a synchronizer stage misses an
-edge. Each edge of the handshake passes a two-flop synchronizer into
-``core_clk`` and another back into ``reg_clk``.
+Each edge of the handshake passes a two-flop synchronizer into ``core_clk``
+and another back into ``reg_clk``. With a requester on ``reg_clk`` flops that
+lowers ``csr_req`` at the edge at which it samples ``csr_ack`` high,
+``csr_ack`` rises at the fifth ``reg_clk`` edge after ``csr_req`` rises, the
+requester lowers ``csr_req`` at the sixth, and ``csr_ack`` falls at the
+seventh, so a transfer takes 7 ``reg_clk`` cycles. A synchronizer stage that
+misses an edge can add one cycle, up to 9 in all.
 
 5 Pin edges and budgets
 =======================

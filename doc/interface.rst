@@ -436,9 +436,10 @@ transfers again no later than the eighth rising edge of ``core_clk`` after
 -----------------------
 
 ``reg_rst_n`` resets only the register port's own handshake logic. The
-registers keep their values. From the third rising edge of ``reg_clk`` after
-``reg_rst_n`` falls until the reset ends, ``csr_ack`` and ``csr_rdata`` are
-low and requests are ignored. A transfer cut by the reset must be started
+registers keep their values. From the fourth rising edge of ``reg_clk`` after
+``reg_rst_n`` falls (the third when the first synchronizer stage does not miss
+the change) until the reset ends, ``csr_ack`` and ``csr_rdata`` are low and
+requests are ignored. A transfer cut by the reset must be started
 again by the requester, with ``csr_req`` low first. A write that the core side
 had already carried out stays done.
 

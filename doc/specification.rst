@@ -560,9 +560,12 @@ cannot move them.
 
 The register port crosses to ``core_clk`` by a four-phase request and
 acknowledge, with a two-flop synchronizer on the request into ``core_clk`` and
-on the acknowledge into ``reg_clk``. Address, data and direction are stable
-while the request is high, and read data while the acknowledge is high, so they
-cross without synchronizers. The register access itself runs in the core
+on each of two acknowledge lines into ``reg_clk``. Each request carries a
+one-bit tag that alternates from one transfer to the next, and the core side
+answers on the acknowledge line of that tag, so the register side never takes
+the acknowledge of an earlier transfer that a core reset repeated. Address,
+data, direction and tag are stable while the request is high, and read data
+while the acknowledge is high, so they cross without synchronizers. The register access itself runs in the core
 domain.
 
 7 Floorplan
