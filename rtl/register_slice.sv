@@ -13,7 +13,9 @@ module register_slice #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             queued_valid,
+  output logic [WIDTH-1:0] queued_data
 );
 
   logic             main_valid;
@@ -30,6 +32,11 @@ module register_slice #(
   assign in_ready  = ready;
   assign out_valid = main_valid;
   assign out_data  = main_data;
+
+  // The entry behind the output, for a user that must see every transfer
+  // taken and not yet passed on
+  assign queued_valid = spare_valid;
+  assign queued_data  = spare_data;
 
   assign accept          = in_valid && ready;
   assign main_load       = !main_valid || out_ready;
