@@ -367,18 +367,22 @@ module page_request_unit
   response_word_t check;
   logic           outstanding;
   logic           owner_match;
+  logic           response_queued_valid;
+  response_word_t response_queued;
 
   register_slice #(
     .WIDTH ($bits(response_word_t))
   ) u_response (
-    .clk       (port_clk),
-    .rst       (rst),
-    .in_valid  (page_rsp_valid),
-    .in_ready  (page_rsp_ready),
-    .in_data   ({page_rsp_group, page_rsp_code, page_rsp_stream, page_rsp_pasid}),
-    .out_valid (response_valid),
-    .out_ready (table_read_response),
-    .out_data  (response_head)
+    .clk          (port_clk),
+    .rst          (rst),
+    .in_valid     (page_rsp_valid),
+    .in_ready     (page_rsp_ready),
+    .in_data      ({page_rsp_group, page_rsp_code, page_rsp_stream, page_rsp_pasid}),
+    .out_valid    (response_valid),
+    .out_ready    (table_read_response),
+    .out_data     (response_head),
+    .queued_valid (response_queued_valid),
+    .queued_data  (response_queued)
   );
 
   always_ff @(posedge clk) begin
@@ -423,47 +427,100 @@ module page_request_unit
     end
   end
 
-  // A response applied in the decision cycle closes its group for that
-  // decision too, so a write whose TLB response was taken together with the
-  // page response opens a new group. The test is prepared as the response
-  // enters the check stage, so that the join search sees only two flops. A
-  // write that can join holds the group's stream and PASID, which stand in
-  // for the table word, and an open entry is outstanding under its own
-  // generation unless it was inserted in that same cycle.
-  logic                    check_owner_deciding;
-  logic [RECENT_COUNT-1:0] check_entry;
-  logic                    owner_incoming;
-  logic                    owner_held;
+  // --------------------------------------------------------------------------
+  // Groups closed to joins
+  // --------------------------------------------------------------------------
 
-  assign owner_incoming = response_head.stream == incoming_stream
-                       && response_head.pasid == incoming_pasid;
-  assign owner_held     = response_head.stream == coalesce_stream
-                       && response_head.pasid == coalesce_pasid;
+  // A group closes to joins in the cycle after its response is taken, however
+  // long the table read waits, so every response not yet checked is compared:
+  // on the port, at the slice output and behind it. A write that can join
+  // holds the group's stream and PASID, so these stand in for the table word.
+  localparam int SOURCE_COUNT = 3;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      check_owner_deciding <= 1'b0;
-    end else begin
-      check_owner_deciding <= table_read_response && (incoming_taken ? owner_incoming : owner_held);
+  logic           [SOURCE_COUNT-1:0]                   source_valid;
+  response_word_t [SOURCE_COUNT-1:0]                   source;
+  logic           [SOURCE_COUNT-1:0]                   incoming_next;
+  logic           [SOURCE_COUNT-1:0]                   held_next;
+  logic           [SOURCE_COUNT-1:0][RECENT_COUNT-1:0] entry_next;
+  logic                                                port_incoming;
+  logic                                                port_held;
+  logic           [RECENT_COUNT-1:0]                   port_entry;
+  logic                                                decision_loaded;
+  logic           [SOURCE_COUNT-1:1]                   slice_incoming;
+  logic           [SOURCE_COUNT-1:1]                   slice_held;
+  logic           [SOURCE_COUNT-1:1][RECENT_COUNT-1:0] slice_entry;
+  logic           [SOURCE_COUNT-1:0][RECENT_COUNT-1:0] source_entry;
+  logic           [SOURCE_COUNT-1:0]                   source_owner;
+  logic           [RECENT_COUNT-1:0]                   inserted_last;
+
+  assign source_valid[0] = page_rsp_valid && page_rsp_ready;
+  assign source[0]       = '{group: page_rsp_group, code: page_rsp_code, stream: page_rsp_stream, pasid: page_rsp_pasid};
+  assign source_valid[1] = response_valid;
+  assign source[1]       = response_head;
+  assign source_valid[2] = response_queued_valid;
+  assign source[2]       = response_queued;
+
+  for (genvar index = 0; index < SOURCE_COUNT; index++) begin : g_source
+    assign incoming_next[index] = source_valid[index]
+                               && source[index].stream == incoming_stream
+                               && source[index].pasid == incoming_pasid;
+    assign held_next[index]     = source_valid[index]
+                               && source[index].stream == coalesce_stream
+                               && source[index].pasid == coalesce_pasid;
+
+    for (genvar entry = 0; entry < RECENT_COUNT; entry++) begin : g_entry
+      assign entry_next[index][entry] = source[index].group == {recent_generation[entry], recent_group[entry]};
     end
   end
 
-  for (genvar entry = 0; entry < RECENT_COUNT; entry++) begin : g_closing
-    logic inserted;
-
-    assign inserted = open_group && recent_pointer == entry;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        check_entry[entry] <= 1'b0;
-      end else begin
-        check_entry[entry] <= table_read_response
-                           && !inserted
-                           && response_head.group == {recent_generation[entry], recent_group[entry]};
+  // The unit clock can still be stopped in the cycle of the handshake, so
+  // the port's compare is registered on the port clock, as the slice is. The
+  // compares are registered for both writes that can be decided next, and the
+  // late take into the decision register is registered once to choose.
+  always_ff @(posedge port_clk) begin
+    if (rst) begin
+      port_incoming   <= 1'b0;
+      port_held       <= 1'b0;
+      decision_loaded <= 1'b0;
+    end else begin
+      if (source_valid[0] || port_incoming || port_held) begin
+        port_incoming <= incoming_next[0];
+        port_held     <= held_next[0];
       end
+      decision_loaded <= incoming_taken;
     end
+  end
 
-    assign recent_closing[entry] = check_owner_deciding && check_entry[entry];
+  always_ff @(posedge port_clk) begin
+    if (source_valid[0]) begin
+      port_entry <= entry_next[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slice_incoming <= '0;
+      slice_held     <= '0;
+    end else begin
+      slice_incoming <= incoming_next[SOURCE_COUNT-1:1];
+      slice_held     <= held_next[SOURCE_COUNT-1:1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_entry <= entry_next[SOURCE_COUNT-1:1];
+  end
+
+  assign source_owner = decision_loaded ? {slice_incoming, port_incoming} : {slice_held, port_held};
+  assign source_entry = {slice_entry, port_entry};
+
+  // An entry inserted in the last cycle holds another group now
+  for (genvar entry = 0; entry < RECENT_COUNT; entry++) begin : g_closing
+    assign inserted_last[entry]  = opened && recent_pointer == $clog2(RECENT_COUNT)'(entry + 1);
+    assign recent_closing[entry] = !inserted_last[entry]
+                                && ((source_owner[0] && source_entry[0][entry])
+                                 || (source_owner[1] && source_entry[1][entry])
+                                 || (source_owner[2] && source_entry[2][entry]));
   end
 
   // The response slice runs ahead of the gate, so its valid opens the gate
