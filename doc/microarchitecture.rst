@@ -342,20 +342,41 @@ every two cycles.
 7.3 Responses
 -------------
 
-A response is taken into a two-entry port slice, reads the table in its
-first cycle and is checked in the next. It is applied when its group is in
-use and unanswered, the generation matches and stream and PASID equal the
-table's. The group state is then updated, the entry among the recent groups
-is closed, and the answer is broadcast to the tracker in the cycle after.
-Any other response is counted as dropped.
+A response is taken into a two-entry port slice and reads the table in the
+first cycle in which no group open writes it. It is checked in the cycle
+after the read. It is applied when its group is in use and unanswered, the
+generation matches and stream and PASID equal the table's. The group state is
+then updated, the entry among the recent groups is closed, and the answer is
+broadcast to the tracker in the cycle after. Any other response is counted
+as dropped.
 
-A response that is applied in a decision cycle also hides its entry from
-that decision, so a write whose TLB response was taken in the same cycle as
-the page response opens a new group. The test is prepared as the response
-enters the check stage, in one flop per recent entry for its group number
-and generation, and in one flop for the stream and PASID of the write that
-decides in the next cycle, which equal the table's whenever that write can
-join. The join search then sees only two flops per entry.
+A group is closed to joins from the cycle after its response is taken,
+however long the table read waits. Every response that has been taken and
+not yet checked is compared with the recent entries, in its handshake cycle
+on the port and afterwards in either entry of the port slice. The result is
+registered in one flop per response and entry, for group number and
+generation, and in two flops per response for stream and PASID, one against
+the write held in the decision register and one against the write entering
+it. A flop that records whether the decision register was loaded chooses
+between the two in the next cycle. A write that can join holds the stream and
+PASID of the group, so these stand in for the table word, and a response that
+will be dropped closes nothing. The flops for the port run on ``core_clk``
+ahead of the unit gate, because the gate can still be closed in the
+handshake cycle. An entry that was inserted in the cycle before holds another
+group and is not closed by them.
+
+The table gives the outcome for a faulting write on the page and stream of an
+open recent group, by its decision cycle D and its TLB response cycle T,
+counted from the handshake cycle H of a response that is applied to that
+group. A write is decided two cycles after its TLB response at the earliest.
+
+=================================== ==========================================
+Write                               Outcome
+=================================== ==========================================
+D at or before H                    Joins, and follows the answer
+D after H                           Opens a new group and page request
+T at or after H                     Opens a new group, because D is after H
+=================================== ==========================================
 
 8 Egress
 ========
