@@ -308,6 +308,7 @@ module fault_stall_queue #(
   logic                         allocate;
   logic                         open_group;
   logic [3:0]                   slot_take;
+  logic [1:0]                   take_beats;
   logic                         park;
   logic [CONTEXT_WIDTH-1:0]     park_context;
   logic [1:0]                   park_bank_pointer;
@@ -393,6 +394,7 @@ module fault_stall_queue #(
     .allocate               (allocate),
     .open_group             (open_group),
     .slot_take              (slot_take),
+    .take_beats             (take_beats),
     .park                   (park),
     .park_context           (park_context),
     .park_bank_pointer      (park_bank_pointer),
@@ -442,6 +444,7 @@ module fault_stall_queue #(
     .free_slot           (free_slot),
     .bank_queue_room     (bank_queue_room),
     .slot_take           (slot_take),
+    .take_beats          (take_beats),
     .slots_in_use        (slots_in_use),
     .park_beat_valid     (park_beat_valid),
     .park_beat_ready     (park_beat_ready),

@@ -69,6 +69,7 @@ module ingress
   output logic                     allocate,
   output logic                     open_group,
   output logic [3:0]               slot_take,
+  output logic [1:0]               take_beats,
   output logic                     park,
   output logic [CONTEXT_WIDTH-1:0] park_context,
   output logic [1:0]               park_bank_pointer,
@@ -373,6 +374,10 @@ module ingress
   for (genvar bank = 0; bank < 4; bank++) begin : g_take
     assign slot_take[bank] = decided && parked && chosen_bank == bank;
   end
+
+  // Beats that the write will leave in its data bank. A parked abort drains
+  // its beats, and the select uses flops alone to keep the bank choice short.
+  assign take_beats = abort_kind ? 2'd0 : {decide_write.aw.len[0], !decide_write.aw.len[0]};
 
   // New contexts start on the bank after the last one given out
   always_ff @(posedge clk) begin

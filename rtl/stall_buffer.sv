@@ -17,6 +17,7 @@ module stall_buffer
   output logic [3:0][6:0]       free_slot,
   output logic [3:0]            bank_queue_room,
   input  logic [3:0]            slot_take,
+  input  logic [1:0]            take_beats,
   output logic [9:0]            slots_in_use,
 
   // Parked beats
@@ -51,9 +52,6 @@ module stall_buffer
 
   localparam int QUEUE_DEPTH = 2;
 
-  // A bank takes a new write only with room for both of its beats
-  localparam logic [$clog2(QUEUE_DEPTH):0] ROOM_LIMIT = QUEUE_DEPTH[$clog2(QUEUE_DEPTH):0] - 2'd2;
-
   typedef struct packed {
     logic [7:0]   address;
     logic [255:0] data;
@@ -84,6 +82,7 @@ module stall_buffer
     logic [$clog2(QUEUE_DEPTH):0] queue_count;
     logic         write_here;
     logic [7:0]   address;
+    logic [$clog2(QUEUE_DEPTH):0] reserved;
 
     // Free slots of the bank
     for (genvar index = 0; index < 128; index++) begin : g_release
@@ -111,7 +110,19 @@ module stall_buffer
 
     assign queue_full            = queue_count == QUEUE_DEPTH[$clog2(QUEUE_DEPTH):0];
     assign park_beat_ready[bank] = !queue_full;
-    assign bank_queue_room[bank] = queue_count <= ROOM_LIMIT;
+
+    // Beats given the bank and not yet in its macro. A bank takes a write
+    // only while they leave queue room for all of its beats, so a parked beat
+    // never waits for an entry, however long the release reads the bank.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        reserved <= '0;
+      end else begin
+        reserved <= reserved + (slot_take[bank] ? take_beats : 2'd0) - {1'b0, write_here};
+      end
+    end
+
+    assign bank_queue_room[bank] = {1'b0, reserved} + {1'b0, take_beats} <= QUEUE_DEPTH[$clog2(QUEUE_DEPTH)+1:0];
 
     fifo #(
       .WIDTH       ($bits(queued_beat_t)),
