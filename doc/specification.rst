@@ -225,13 +225,50 @@ reads need no such compare, because a slot is released only when it is complete
 (section 4.2).
 
 Each context has a bank pointer that sends the successive writes of its stream
-to successive data banks, skipping a bank with no free slot or a full write
-queue (DR-08). An in-order release of one stream then reads each bank for two
-cycles in turn. At full rate the data banks see one park write and one release
-read per cycle, half of their four accesses. The depth of the bank write queues
-is set by the release-pipeline model, so that the sustained workload parks one
-beat and releases one beat in every cycle. Two entries per bank are enough for
-that.
+to successive data banks (DR-08). An in-order release of one stream then reads
+each bank for two cycles in turn. At full rate the data banks see one park
+write and one release read per cycle, half of their four accesses. Streams
+released in turn can still read one bank for much longer, because their heads
+can share a bank. At 40 contexts one bank can be read for 80 cycles while
+parked beats arrive for it, and a write queue sized to the release would need
+80 entries.
+
+The write queues therefore keep two entries, and the bank choice keeps them
+from overflowing. Each bank counts the beats that decisions have given it and
+that are not yet written to its macros. A decision skips a bank whose count,
+with the beats of the write, would exceed two, as it skips a bank with no free
+slot. A parked abort drains its beats and counts none. A parked beat then
+always finds an entry, and no data bank holds ``s_axi_wready`` low.
+
+The decision must still find a bank with room at the beat rate. A write's beats
+reach its queue two and three cycles after its decision, and every bank that
+the release does not read writes one queued beat per cycle. For two-beat
+writes a decision comes every second cycle and needs a bank with no beats
+outstanding. The writes decided two and four cycles earlier still hold their
+banks. An older write holds its bank only if the release has read that bank in
+all but one of the cycles since its first beat could be written, and two older
+writes in different banks would need two reads in one cycle. At most three
+banks are held, so the fourth takes the write. For one-beat writes a decision
+comes every cycle and needs a bank with one beat outstanding at most. The
+queued beats can grow only in a cycle in which all of them wait in the bank
+being read, so at most three are queued at once. With the writes of the last
+two cycles at most five beats are outstanding, and a bank without room holds
+two, so some bank has room. When the W beats lag their AWs, the decisions run ahead and wait for
+room, while the beats arrive at full rate for the writes already decided.
+
+Two entries per bank are thus enough for one park beat and one release beat in
+every cycle, with one-beat or two-beat writes and any order of streams, as
+long as slots are free and the tag queues have room. The eight entries of 297
+bits stay as they were, where a depth sized to the release would have cost
+78 entries more per bank.
+
+The derivation covers the data banks. Tags and links have two banks each, and
+one-beat writes at full rate read and write each of these memories in every
+cycle, which takes every access of both banks. The tag bank is chosen with the
+data bank, but a link is written in the bank of the stream's old tail. With
+one-beat writes of many streams, the link write queues therefore keep pace
+only as far as appends and head advances fall on different link banks, and the
+park rate falls below one beat per cycle where they do not.
 
 3.4 Other storage
 -----------------
