@@ -130,10 +130,13 @@ Follower, park      A slot in a usable bank and room in the link queues
 abort
 =================== ===================================================================
 
-A bank is usable when it has a free slot, its write queue is empty and the
-tag queue of the slot's tag bank has room. The search starts at the context's
-bank pointer, or for a new context at the bank after the last one given to a
-new context, and the chosen bank plus one becomes the pointer.
+A bank is usable when it has a free slot, its beat count leaves room in its
+write queue for the write's beats, and the tag queue of the slot's tag bank
+has room. The search starts at the context's bank pointer, or for a new
+context at the bank after the last one given to a new context, and the chosen
+bank plus one becomes the pointer. The ingress gives the stall buffer the
+write's beat count (one or two, none for a parked abort), formed from the
+decision register alone.
 
 3.3 W routes
 ------------
@@ -163,6 +166,13 @@ then stays in the bank's write queue of two entries. A queue entry holds the
 word address, 256 data bits, 32 strobe bits and WLAST, and its last beat
 marks the slot's data written when it leaves for the macro. Read data leave
 the bank in the next cycle and are selected by the registered bank number.
+
+Each bank keeps a 2-bit count of the beats given to it and not yet written to
+its macros. A slot taken from the bank adds the write's beats, and every beat
+that leaves the queue for the macro takes one away. A bank is offered to the
+decision only while the count and the write's beats fit in the queue, so a
+parked beat always finds an entry and ``park_beat_ready`` stays high. The
+macro address and write enable do not depend on the count.
 
 4.2 Slots
 ---------
@@ -396,7 +406,7 @@ Queue                       Depth  Reason
 Port slices                 2      Full rate with a registered ready
 Pending AW FIFO             4      TLB round trip of three cycles at one write per cycle
 Route FIFO                  8      AW ahead of W
-Bank write queue            2      Two beats of one write meeting a two-cycle release read
+Bank write queue            2      Beats counted at the decision (specification, section 3.3)
 Tag write queue, per bank   4      Picks reading the bank in successive cycles
 Link write queue, per bank  4      As the tag queue
 Release issue FIFO          4      Repick at one per cycle while AW drains
