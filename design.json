@@ -77,7 +77,8 @@
       "+test=reset_reg",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=group_window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1315,6 +1315,138 @@ module fault_stall_queue_tb;
   endtask
 
   // ==========================================================================
+  // Group response racing later joins
+  // ==========================================================================
+
+  localparam int WINDOW_STREAM = 70;
+  localparam int WINDOW_OTHER  = 71;
+
+  // Write B follows the parked write A onto its page, behind writes of
+  // another stream that each open a group. The TLB holds every lookup and
+  // then lets them go, one response per cycle from step 0, and the page
+  // response of A's group is taken in the given step. B is decided after
+  // that response, so it must open a group of its own.
+  task automatic race_group_window(int ahead, int response_step, logic [3:0] code, int variant);
+    write_item   first;
+    write_item   joiner;
+    write_item   others [$];
+    write_item   writes [$];
+    page_answer  response;
+    logic [19:0] pasid;
+    string       what;
+    int          start;
+    int          waited;
+
+    what = $sformatf("group window %0d (%0d ahead, response in step %0d, code %0d)", variant, ahead,
+                     response_step, code);
+    pasid = pasid_of(WINDOW_STREAM);
+
+    // A parked, its page request sent
+    first = make_write(WINDOW_STREAM, 1, page_address(WINDOW_STREAM, 1 + variant, 0), 0);
+    send(first);
+    wait_requested(first);
+    cycles(10);
+
+    // lookups of the writes ahead and of B held at the TLB
+    tlb_pause = 1;
+    for (int index = 0; index < ahead; index++) begin
+      write_item other;
+      other = make_write(WINDOW_OTHER, 1, page_address(WINDOW_OTHER, 10 * variant + index + 1, 0), 0);
+      other.pasid = pasid ^ 20'h1;
+      others.push_back(other);
+    end
+    joiner = make_write(WINDOW_STREAM, 1, page_address(WINDOW_STREAM, 1 + variant, 1), 0);
+    send_all(others);
+    send(joiner);
+    waited = 0;
+    while (tlb.answers.size() < ahead + 1 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(4);
+
+    // Released at a falling edge, the TLB offers its first response at the
+    // next rising edge, which is taken at the edge after.
+    @(negedge core_clk);
+    start = tlb.cycle + 2;
+    tlb_pause = 0;
+    response = software.answer(first.group.index, code, first.group.stream, first.group.pasid, response_step + 1);
+    wait_taken(joiner, 200);
+    waited = 0;
+    while (!response.done && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    foreach (others[index]) begin
+      if (others[index].take_cycle != start + index) begin
+        fail($sformatf("bench: %s, TLB response of %s taken in step %0d", what, others[index].describe(),
+                       others[index].take_cycle - start));
+      end
+    end
+    if (joiner.take_cycle != start + ahead || response.handshake_cycle != start + response_step) begin
+      fail($sformatf("bench: %s, TLB response of B taken in step %0d and page response in step %0d", what,
+                     joiner.take_cycle - start, response.handshake_cycle - start));
+    end
+
+    // B must ask for its own group and wait for the answer
+    waited = 0;
+    while (!(joiner.group != null && joiner.group != first.group && joiner.group.requested) &&
+           !joiner.egressed && !joiner.b_done && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (joiner.egressed) begin
+      fail($sformatf("%s: B left on the egress AW in step %0d with no page request of its own", what,
+                     joiner.egress_cycle - start));
+    end else if (joiner.b_done) begin
+      fail($sformatf("%s: B answered %0d in step %0d with no page request of its own", what, joiner.b_resp,
+                     joiner.b_cycle - start));
+    end else if (!(joiner.group != null && joiner.group.requested)) begin
+      fail($sformatf("%s: no page request for B (page %h, stream %0d, pasid %h)", what, joiner.addr[47:12],
+                     WINDOW_STREAM, pasid));
+    end else begin
+      cycles(20);
+      if (joiner.egressed || joiner.b_done) begin
+        fail($sformatf("%s: B went on before its own group was answered", what));
+      end
+      void'(software.answer(joiner.group.index, CODE_SUCCESS, joiner.group.stream, joiner.group.pasid));
+    end
+
+    answer_groups(others, CODE_SUCCESS);
+    writes = others;
+    writes.push_back(first);
+    writes.push_back(joiner);
+    wait_all_done(writes, 2000);
+    expect_response(first, code == CODE_SUCCESS ? RESP_OKAY : RESP_SLVERR, what);
+    expect_response(joiner, RESP_OKAY, what);
+  endtask
+
+  task automatic test_group_window();
+    int variant;
+    set_stall_streams(WINDOW_STREAM, WINDOW_OTHER, 1);
+    if (!$value$plusargs("variant=%d", variant)) begin
+      variant = -1;
+    end
+
+    // response between the TLB response of the last write ahead and that of B
+    if (variant < 0 || variant == 0) begin
+      race_group_window(3, 2, CODE_SUCCESS, 0);
+    end
+    if (variant < 0 || variant == 1) begin
+      race_group_window(3, 2, CODE_FAILURE, 1);
+    end
+
+    // response in the cycle of B's TLB response
+    if (variant < 0 || variant == 2) begin
+      race_group_window(2, 2, CODE_SUCCESS, 2);
+    end
+    if (variant < 0 || variant == 3) begin
+      race_group_window(3, 3, CODE_SUCCESS, 3);
+    end
+    wait_idle();
+  endtask
+
+  // ==========================================================================
   // Limits
   // ==========================================================================
 
@@ -2397,6 +2529,7 @@ module fault_stall_queue_tb;
       "abort_order": test_abort_order();
       "hazards":     test_hazards();
       "groups":      test_groups();
+      "group_window": test_group_window();
       "limits":      test_limits();
       "registers":   test_registers();
       "reset_core":  test_reset_core();
