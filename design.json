@@ -78,7 +78,8 @@
       "+test=reset_both +verilator+rand+reset+2",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=group_window"
+      "+test=group_window",
+      "+test=park_release"
     ],
     "timescale": "1ns/1ps"
   },

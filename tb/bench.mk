@@ -16,7 +16,7 @@ BENCH_FILES  := tb/bench_pkg.sv tb/axi_write_checker.sv tb/dma_master.sv tb/tlb_
 # One entry a run, plusargs joined by ':'
 BENCH_RUNS := test=workload test=latency test=abort_order test=hazards test=groups test=limits \
               test=registers test=reset_core test=reset_reg test=reset_both:verilator+rand+reset+2 \
-              test=random:seed=1 test=random:seed=2 test=group_window
+              test=random:seed=1 test=random:seed=2 test=group_window test=park_release
 
 BENCH_BIN := $(BENCH_DIR)/verilator/bench
 

@@ -1447,6 +1447,192 @@ module fault_stall_queue_tb;
   endtask
 
   // ==========================================================================
+  // Parking while releasing
+  // ==========================================================================
+
+  int ingress_stalls = 0;
+
+  always @(posedge core_clk) begin
+    if (s_axi_wvalid && !s_axi_wready) begin
+      ingress_stalls <= ingress_stalls + 1;
+    end
+  end
+
+  // Beats taken at the ingress and sent on the egress in a window. The DMA
+  // must still have writes queued at its end, or the window was not
+  // sustained.
+  task automatic measure_window(string what, int length, output real park_pct, output real release_pct);
+    int start_ingress;
+    int start_egress;
+    int start_stalls;
+    start_ingress = ingress_beats;
+    start_egress = egress_beats;
+    start_stalls = ingress_stalls;
+    cycles(length);
+    park_pct = 100.0 * (ingress_beats - start_ingress) / length;
+    release_pct = 100.0 * (egress_beats - start_egress) / length;
+    $display("%s window: %0d beats parked (%0.1f%%) and %0d released (%0.1f%%) in %0d cycles, %s %0d",
+             what, ingress_beats - start_ingress, park_pct, egress_beats - start_egress, release_pct, length,
+             "s_axi_wready low in", ingress_stalls - start_stalls);
+    if (dma_queue.size() == 0) begin
+      fail($sformatf("bench: %s ran out of writes before the end of its window", what));
+    end
+  endtask
+
+  // Eight streams release long chains of followers while eight others, each
+  // parked behind an unanswered fault, take followers in turn. Every W beat
+  // in the window is parked and every egress beat is a release.
+  task automatic park_while_releasing(int beats, int followers, int arrivals, output real park_pct,
+                                      output real release_pct);
+    localparam int RELEASING = 80;
+    localparam int PARKING   = 88;
+    localparam int WINDOW    = 400;
+    localparam int SETTLE    = 40;
+    write_item heads [$];
+    write_item chains [$];
+    write_item blocked [$];
+    write_item arriving [$];
+    write_item writes [$];
+    string     what;
+    bit        answered;
+    int        waited;
+
+    what = $sformatf("park_release %0d-beat", beats);
+    set_stall_streams(RELEASING, PARKING + 7, 1);
+    noc_delay_min = 1;
+    noc_delay_max = 1;
+
+    // each releasing stream's faulting head and its followers, then the
+    // faulting heads of the blocked streams
+    for (int stream = RELEASING; stream < RELEASING + 8; stream++) begin
+      for (int serial = 0; serial <= followers; serial++) begin
+        chains.push_back(make_write(stream, serial == 0, page_address(stream, 1, serial), beats - 1));
+      end
+      heads.push_back(chains[chains.size() - followers - 1]);
+    end
+    for (int stream = PARKING; stream < PARKING + 8; stream++) begin
+      blocked.push_back(make_write(stream, 1, page_address(stream, 1, 0), beats - 1));
+    end
+    send_all(chains);
+    send_all(blocked);
+    foreach (heads[index]) begin
+      wait_requested(heads[index]);
+    end
+    foreach (blocked[index]) begin
+      wait_requested(blocked[index]);
+    end
+    waited = 0;
+    while (!(dma_queue.size() == 0 && dma.idle()) && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(10);
+
+    // answers of the releasing streams, with followers of the blocked ones
+    for (int serial = 1; serial <= arrivals; serial++) begin
+      for (int stream = PARKING; stream < PARKING + 8; stream++) begin
+        arriving.push_back(make_write(stream, 0, page_address(stream, 2, serial), beats - 1));
+      end
+    end
+    foreach (heads[index]) begin
+      void'(software.answer(heads[index].group.index, CODE_SUCCESS, heads[index].group.stream,
+                            heads[index].group.pasid));
+    end
+    send_all(arriving);
+    answered = 0;
+    waited = 0;
+    while (!answered && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+      answered = 1;
+      foreach (heads[index]) begin
+        answered &= heads[index].group.answered;
+      end
+    end
+    cycles(SETTLE);
+    measure_window(what, WINDOW, park_pct, release_pct);
+
+    // drain
+    answer_groups(blocked, CODE_SUCCESS);
+    writes = chains;
+    foreach (blocked[index]) begin
+      writes.push_back(blocked[index]);
+    end
+    foreach (arriving[index]) begin
+      writes.push_back(arriving[index]);
+    end
+    wait_all_done(writes);
+    wait_idle();
+    noc_delay_min = 2;
+    noc_delay_max = 2;
+  endtask
+
+  // Every write faults, 64 to a page, and software answers each group 40
+  // cycles after its request. The window opens once releases flow, as in the
+  // sustained workload.
+  task automatic fault_every_write(output real park_pct, output real release_pct);
+    localparam int FIRST       = 96;
+    localparam int STREAMS     = 8;
+    localparam int PAGE_WRITES = 64;
+    localparam int WRITES      = 1024;
+    localparam int WINDOW      = 1024;
+    write_item writes [$];
+    int start_egress;
+    int waited;
+
+    set_stall_streams(FIRST, FIRST + STREAMS - 1, 1);
+    software_auto = 1;
+    software_delay_min = 40;
+    software_delay_max = 40;
+    noc_delay_min = 2;
+    noc_delay_max = 6;
+    for (int index = 0; index < WRITES; index++) begin
+      int stream;
+      int serial;
+      stream = FIRST + index % STREAMS;
+      serial = index / STREAMS;
+      writes.push_back(make_write(stream, 1, page_address(stream, serial / PAGE_WRITES, serial % PAGE_WRITES), 1));
+    end
+    start_egress = egress_beats;
+    send_all(writes);
+
+    waited = 0;
+    while (egress_beats - start_egress < 128 && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    measure_window("park_release every write faulting", WINDOW, park_pct, release_pct);
+    wait_all_done(writes);
+    wait_idle();
+    software_auto = 0;
+    noc_delay_min = 2;
+    noc_delay_max = 2;
+  endtask
+
+  task automatic test_park_release();
+    real   park_pct [3];
+    real   release_pct [3];
+    string names [3] = '{"two-beat", "one-beat", "every write faulting"};
+    string shortfall;
+
+    park_while_releasing(2, 31, 32, park_pct[0], release_pct[0]);
+    park_while_releasing(1, 59, 60, park_pct[1], release_pct[1]);
+    fault_every_write(park_pct[2], release_pct[2]);
+
+    shortfall = "";
+    foreach (park_pct[index]) begin
+      if (park_pct[index] < 100.0 || release_pct[index] < 100.0) begin
+        shortfall = {shortfall, $sformatf(" %s %0.1f%% parked and %0.1f%% released;", names[index],
+                                          park_pct[index], release_pct[index])};
+      end
+    end
+    if (shortfall != "") begin
+      model.errors++;
+      $error("below one beat parked and one released per cycle:%s", shortfall);
+    end
+  endtask
+
+  // ==========================================================================
   // Limits
   // ==========================================================================
 
@@ -2530,6 +2716,7 @@ module fault_stall_queue_tb;
       "hazards":     test_hazards();
       "groups":      test_groups();
       "group_window": test_group_window();
+      "park_release": test_park_release();
       "limits":      test_limits();
       "registers":   test_registers();
       "reset_core":  test_reset_core();
