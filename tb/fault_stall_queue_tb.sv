@@ -1616,7 +1616,7 @@ module fault_stall_queue_tb;
     string shortfall;
 
     park_while_releasing(2, 31, 32, park_pct[0], release_pct[0]);
-    park_while_releasing(1, 59, 60, park_pct[1], release_pct[1]);
+    park_while_releasing(1, 59, 62, park_pct[1], release_pct[1]);
     fault_every_write(park_pct[2], release_pct[2]);
 
     shortfall = "";
