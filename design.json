@@ -81,7 +81,9 @@
       "+test=reset_race",
       "+test=reset_ack",
       "+test=reset_ack_random +seed=1",
-      "+test=reset_ack_random +seed=2"
+      "+test=reset_ack_random +seed=2",
+      "+test=group_window",
+      "+test=park_release"
     ],
     "timescale": "1ns/1ps"
   },
