@@ -67,23 +67,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,park_release",
       "+test=abort_order",
       "+test=hazards",
-      "+test=groups",
+      "+test=groups,group_window",
       "+test=limits",
       "+test=registers",
-      "+test=reset_core",
-      "+test=reset_reg",
+      "+test=reset_core,reset_ack",
+      "+test=reset_reg,reset_race",
       "+test=reset_both +verilator+rand+reset+2",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=reset_race",
-      "+test=reset_ack",
-      "+test=reset_ack_random +seed=1",
-      "+test=reset_ack_random +seed=2",
-      "+test=group_window",
-      "+test=park_release"
+      "+test=random,reset_ack_random +seed=1",
+      "+test=random,reset_ack_random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,11 +14,10 @@ BENCH_FILES  := tb/bench_pkg.sv tb/axi_write_checker.sv tb/dma_master.sv tb/tlb_
                 tb/fault_stall_queue_tb.sv
 
 # One entry a run, plusargs joined by ':'
-BENCH_RUNS := test=workload test=latency test=abort_order test=hazards test=groups test=limits \
-              test=registers test=reset_core test=reset_reg test=reset_both:verilator+rand+reset+2 \
-              test=random:seed=1 test=random:seed=2 test=reset_race test=reset_ack \
-              test=reset_ack_random:seed=1 test=reset_ack_random:seed=2 \
-              test=group_window test=park_release
+BENCH_RUNS := test=workload test=latency,park_release test=abort_order test=hazards \
+              test=groups,group_window test=limits test=registers test=reset_core,reset_ack \
+              test=reset_reg,reset_race test=reset_both:verilator+rand+reset+2 \
+              test=random,reset_ack_random:seed=1 test=random,reset_ack_random:seed=2
 
 BENCH_BIN := $(BENCH_DIR)/verilator/bench
 

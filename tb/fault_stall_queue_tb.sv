@@ -2855,6 +2855,18 @@ module fault_stall_queue_tb;
     wait_done(second);
   endtask
 
+  // Test list
+  task automatic split_tests(string list, ref string names[$]);
+    int first;
+    first = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        names.push_back(list.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Run
   // ==========================================================================
@@ -2862,6 +2874,7 @@ module fault_stall_queue_tb;
   initial begin
     int seed;
     int failures;
+    string test_names[$];
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2884,25 +2897,37 @@ module fault_stall_queue_tb;
     if (break_awid_rule) begin
       break_awid_rule_stimulus();
     end
-    case (test_name)
-      "workload":    test_workload();
-      "latency":     test_latency();
-      "abort_order": test_abort_order();
-      "hazards":     test_hazards();
-      "groups":      test_groups();
-      "group_window": test_group_window();
-      "park_release": test_park_release();
-      "limits":      test_limits();
-      "registers":   test_registers();
-      "reset_core":  test_reset_core();
-      "reset_reg":   test_reset_reg();
-      "reset_both":  test_reset_both();
-      "reset_race":  test_reset_race();
-      "reset_ack":   test_reset_ack();
-      "reset_ack_random": test_reset_ack_random();
-      "random":      test_random(seed);
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run can hold several tests, separated by commas. Each later test
+    // starts from an idle queue and a reset of both domains.
+    split_tests(test_name, test_names);
+    for (int index = 0; index < test_names.size(); index++) begin
+      if (index > 0) begin
+        wait_idle();
+        check_registers();
+        default_settings();
+        first_reset();
+        cycles(2);
+      end
+      case (test_names[index])
+        "workload":    test_workload();
+        "latency":     test_latency();
+        "abort_order": test_abort_order();
+        "hazards":     test_hazards();
+        "groups":      test_groups();
+        "group_window": test_group_window();
+        "park_release": test_park_release();
+        "limits":      test_limits();
+        "registers":   test_registers();
+        "reset_core":  test_reset_core();
+        "reset_reg":   test_reset_reg();
+        "reset_both":  test_reset_both();
+        "reset_race":  test_reset_race();
+        "reset_ack":   test_reset_ack();
+        "reset_ack_random": test_reset_ack_random();
+        "random":      test_random(seed);
+        default:       fail($sformatf("unknown test %s", test_names[index]));
+      endcase
+    end
 
     wait_idle();
     check_registers();
