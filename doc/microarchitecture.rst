@@ -437,7 +437,7 @@ Pass queue                  4      Passes held by a low ``m_axi_awready``
 Pass data FIFO              2      One beat per cycle
 W order FIFO                8      AW ahead of W at the NoC
 Abort table                 4      Aborts waiting on slow NoC responses
-Request FIFO                4      Group opens ahead of page requests
+Request FIFO                16     Bursts of group opens (specification, section 3.3)
 Recent groups               16     Coalescing window of the interface specification
 =========================== ====== ============================================================
 

@@ -258,9 +258,22 @@ room, while the beats arrive at full rate for the writes already decided.
 
 Two entries per bank are thus enough for one park beat and one release beat in
 every cycle, with one-beat or two-beat writes and any order of streams, as
-long as slots are free and the tag queues have room. The eight entries of 297
-bits stay as they were, where a depth sized to the release would have cost
-78 entries more per bank.
+long as slots are free, the tag queues have room and nothing else holds the
+decision. The eight entries of 297 bits stay as they were, where a depth sized
+to the release would have cost 78 entries more per bank.
+
+A decision held from outside the banks lets the W beats catch up with the
+decided writes, and with two entries a bank takes only one two-beat write, so
+the decisions run at most three writes ahead. The longest such hold comes from
+the page-request FIFO. The page-group table has one port, which a group open
+writes and a response reads first, and a page request reads it only in a free
+cycle and at most every second cycle. When the next writes of several streams
+open groups in successive decisions, as they do once the answers of their
+previous pages arrive, every open pushes one group into the FIFO and the table
+can have no free cycle to pop one. The FIFO therefore holds 16 groups, so a
+burst of opens from up to 16 streams never waits for it. Longer bursts wait, and the
+sustained rate of opens is bounded by the table (interface specification,
+section 4.3).
 
 The derivation covers the data banks. Tags and links have two banks each, and
 one-beat writes at full rate read and write each of these memories in every
@@ -268,7 +281,7 @@ cycle, which takes every access of both banks. The tag bank is chosen with the
 data bank, but a link is written in the bank of the stream's old tail. With
 one-beat writes of many streams, the link write queues therefore keep pace
 only as far as appends and head advances fall on different link banks, and the
-park rate falls below one beat per cycle where they do not.
+park rate can fall below one beat per cycle where they do not.
 
 3.4 Other storage
 -----------------

@@ -60,7 +60,7 @@ module page_request_unit
 );
 
   localparam int RECENT_COUNT  = 16;
-  localparam int REQUEST_DEPTH = 4;
+  localparam int REQUEST_DEPTH = 16;
 
   typedef struct packed {
     logic [19:0] pasid;

@@ -50,7 +50,7 @@ module stall_buffer
   output logic [8:0]            completion_slot
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
 
   typedef struct packed {
     logic [7:0]   address;
