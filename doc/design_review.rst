@@ -63,9 +63,9 @@ DR-07  High     The middle band is about 44 um high.   The buses run on M6 over 
                 about 40% of its M4 and M6 tracks.     70% local density.
 DR-08  Medium   Four streams park in turn, so every    A bank pointer per context sends       ``+test=workload``
                 slot of one stream lands in bank 0.    successive writes to successive banks, (``park_beats_pct``,
-                Its release reads bank 0 every cycle,  skipping a full bank or queue. The     ``release_beats_pct``),
-                the queue fills and parking falls to   model sets the queue depth.            release-pipeline model
-                about 25%.
+                Its release reads bank 0 every cycle,  skipping a bank whose beats counted at ``release_beats_pct``),
+                the queue fills and parking falls to   the decision leave no room in its      ``+test=park_release``
+                about 25%.                             queue (specification, section 3.3).
 DR-09  Medium   One stream writes alternately to       The 16 most recently opened groups are ``+test=groups``, page requests
                 unmapped pages P and Q. Every write    kept with their pages in flops and     counted against the reference model
                 opens a group, and after 256 writes    matched by context and page.
