@@ -14,6 +14,7 @@ ECO_REPORTS   = $(ECO_BUILD)/reports
 ECO_PERIOD        = 833.3
 ECO_SETUP_TARGET  = 10.0
 ECO_HOLD_FLOOR    = 5.0
+ECO_HOLD_GUARD    = 15.0
 ECO_ROUNDS        = 10
 
 # The stock flow's run target gives the round its kit and corner settings,
@@ -38,7 +39,7 @@ $(ECO_RESULTS)/6_final.odb: $(FLOW_RESULTS)/6_final.odb $(STAMPS)/eco.sha
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_BUILD)/logs $(ECO_BUILD)/objects
 	ECO_BASE=$(abspath $(FLOW_RESULTS)) ECO_SDC=$(abspath $(FLOW_SDC)) \
 	  ECO_CORE_PERIOD=$(ECO_PERIOD) ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) \
-	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR) ECO_HOLD_GUARD=$(ECO_HOLD_GUARD) ECO_ROUNDS=$(ECO_ROUNDS) \
 	  $(ECO_FLOW) run RUN_SCRIPT=$(abspath eco/timing_eco.tcl) RUN_LOG_NAME_STEM=eco \
 	  > $(ECO_BUILD)/logs/eco.out 2>&1 || { tail -20 $(ECO_BUILD)/logs/eco.out; exit 1; }
 	grep '^eco:' $(ECO_BUILD)/logs/eco.out

@@ -69,6 +69,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       if {$drives_clock} {
         continue
       }
+
+      # A faster cell also shortens the hold paths that it launches or
+      # passes, which sent a scan path to -3.0 ps at the slow corner when its
+      # flop took SLVT (trial repair-2). A cell with an output whose hold
+      # slack is within ECO_HOLD_GUARD of the floor keeps its master.
+      set near_floor 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set hold_here [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_min]
+          if {$hold_here ne "" && $hold_here < $floor + $::env(ECO_HOLD_GUARD)} {
+            set near_floor 1
+          }
+        }
+      }
+      if {$near_floor} {
+        continue
+      }
       if {[regexp {^(.*)_ASAP7_75t_R$} $master -> cell]} {
         set new_name ${cell}_ASAP7_75t_L
       } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> cell]} {

@@ -98,17 +98,19 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_start.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_end.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 10
+export SETUP_SLACK_MARGIN     = 30
 export HOLD_SLACK_MARGIN      = 20
 
 # Hold repair uses the kit's delay cells, which the platform bars with its
 # other weak cells: one HB4xp67 gives about 42 ps at FF, three BUFx2's worth,
 # in the area of one BUFx4 (runs/hold_6.rst). The register port's input
 # paths get 20 ps more hold uncertainty in the layout than the constraints'
-# 8 ps, since the estimates before detailed routing put up to 25 ps more
-# delay on them than extraction finds.
+# 8 ps, and the functional inputs of core_clk a minimum input delay 20 ps
+# below the constraints', since the estimates before detailed routing put up
+# to 25 ps more delay on such paths than extraction finds.
 export HOLD_DELAY_CELLS            = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export LAYOUT_REG_HOLD_UNCERTAINTY = 28
+export LAYOUT_PORT_HOLD_MARGIN     = 20
 
 # ----------------------------------------------------------------------------
 # Routing and final

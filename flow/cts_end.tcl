@@ -25,6 +25,16 @@ if {[info exists ::env(LAYOUT_REG_HOLD_UNCERTAINTY)] && $::env(LAYOUT_REG_HOLD_U
   set_clock_uncertainty -hold $::env(LAYOUT_REG_HOLD_UNCERTAINTY) [get_clocks reg_clk]
 }
 
+# The functional inputs of core_clk show the same gap (s_axi_awuser[13] fell
+# from 20.0 ps at this stage to -4.6 ps routed, trial repair-1). The layout
+# times their hold against a minimum input delay LAYOUT_PORT_HOLD_MARGIN (ps)
+# below the constraints' zero, which the written constraints carry on. Only
+# the paths from these ports get the margin.
+if {[info exists ::env(LAYOUT_PORT_HOLD_MARGIN)] && $::env(LAYOUT_PORT_HOLD_MARGIN) ne ""} {
+  set core_inputs [get_ports -filter "direction == input" {s_axi_* m_axi_* tlb_* page_*}]
+  set_input_delay {*}$core_outside -min [expr {-$::env(LAYOUT_PORT_HOLD_MARGIN)}] $core_inputs
+}
+
 # Hold repair may use the kit's delay cells (HOLD_DELAY_CELLS), which the
 # platform's list of weak cells bars elsewhere, so that one of them takes the
 # place of a string of buffers. Setup is repaired first, without them.
