@@ -275,5 +275,5 @@ run at 100 MHz with ``scan_en`` high, which also opens every clock gate. The
 chains are stitched by location in the layout, with a lockup latch wherever a
 chain passes from one clock to the other. ``scan_en`` must be held low in
 functional operation. Every scan port has 40% of the 10 ns shift period
-outside the block. Chains 0 to 14 hold 1,662 or 1,663 ``core_clk`` flops each
-and chain 15 the 84 ``reg_clk`` flops, and the hand-off lists their order.
+outside the block. Chains 0 to 14 hold 1,673 or 1,674 ``core_clk`` flops each
+and chain 15 the 87 ``reg_clk`` flops, and the hand-off lists their order.

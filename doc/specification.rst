@@ -97,27 +97,27 @@ and placements, and section 2.3 the size that the layout measures.
 2.3 Planned size
 ----------------
 
-The planned size is what the layout of the frozen RTL at 40 contexts measures
-(``route-4`` in the run records): 89,168 synthesized cells, 99,515 after
-placement and 136,842 standard cells in the routed layout, with the 19 SRAMs
+The planned size is what the layout of the RTL at 40 contexts measures
+(``repair-3`` in the run records): 90,139 synthesized cells, 100,718 after
+placement and 125,283 standard cells in the routed layout, with the 19 SRAMs
 besides. It replaces the estimate of about 82,000 placed cells, which the
 units outside the tracker alone exceed. The first table gives the synthesized
 cells of each unit, from a synthesis of the same RTL with the units kept apart
-(``make synth-units``), which counts 90,743 cells against the 89,168 of the
+(``make synth-units``), which counts 92,392 cells against the 90,139 of the
 flat netlist that the layout reads.
 
 =================== ====================================== ========== ======== ======
 Unit                Modules                                Cells      Flops    SRAMs
 =================== ====================================== ========== ======== ======
-Ingress             ``ingress``                            4,637      1,651    0
-Stall buffer        ``stall_buffer``                       16,252     4,547    12
-Control unit        ``context_tracker``                    20,646     4,608    2
-                    ``release_engine``                     3,870      1,828    4
-Page-request unit   ``page_request_unit``                  15,089     4,845    1
-Egress              ``egress``                             14,360     2,973    0
-Register port       ``csr_port``, ``csr_registers``        15,760     4,555    0
-Top                 ``fault_stall_queue``                  129        11       0
-Total                                                      90,743     25,018   19
+Ingress             ``ingress``                            4,640      1,651    0
+Stall buffer        ``stall_buffer``                       16,682     4,555    12
+Control unit        ``context_tracker``                    20,669     4,608    2
+                    ``release_engine``                     3,828      1,828    4
+Page-request unit   ``page_request_unit``                  16,121     4,997    1
+Egress              ``egress``                             14,167     2,973    0
+Register port       ``csr_port``, ``csr_registers``        15,843     4,560    0
+Top                 ``fault_stall_queue``                  442        11       0
+Total                                                      92,392     25,183   19
 =================== ====================================== ========== ======== ======
 
 The layout adds cells in each step. The second table counts the routed
@@ -127,18 +127,18 @@ names that the flow gives its cells).
 ============================== ========= =================================================
 Cells of the routed layout     Count     Added by
 ============================== ========= =================================================
-Netlist                        87,299    Synthesis, after the layout's resizing and
+Netlist                        88,560    Synthesis, after the layout's resizing and
                                          removal of its buffers
 Port and scan buffers          1,112     Placement: one buffer a switching port, and the
                                          16 scan-in buffers
-Design rule repair             284       Placement and global routing
-Setup repair                   11,430    Placement, clock tree and global routing
-Clock tree                     5,620     Clock tree
-Hold buffers                   31,097    Clock tree (about 23,100) and global routing
-                                         (about 8,000); 17,177 of them end on scan
-                                         inputs, 5,402 on SRAM inputs, 4,384 on register
-                                         data inputs and the rest inside logic cones
-Total                          136,842   Standard cells, without taps and fillers
+Design rule repair             360       Placement and global routing
+Setup repair                   11,686    Placement, clock tree and global routing
+Clock tree                     2,786     Clock tree
+Hold buffers                   20,779    Clock tree and global routing; 13,699 of them
+                                         end on scan inputs, 2,128 on SRAM inputs, 1,480
+                                         on register data inputs and the rest inside
+                                         logic cones
+Total                          125,283   Standard cells, without taps and fillers
 ============================== ========= =================================================
 
 The table derives the main sizes at 40 contexts from the current RTL.
@@ -147,15 +147,15 @@ The table derives the main sizes at 40 contexts from the current RTL.
 Figure                     Value            Derivation
 ========================== ================ ==============================================
 Context flops              4,280            40 contexts of 107 bits (section 4.5)
-Synthesized cells          89,168           Standard cells, 25,018 of them flops
-Cell area after scan       16,638 um2       14,814 um2 synthesized, plus 1,824 um2 for
+Synthesized cells          90,139           Standard cells, 25,183 of them flops
+Cell area after scan       16,768 um2       14,932 um2 synthesized, plus 1,836 um2 for
                                             the scan flops
 Core area                  54,103 um2       The outline frozen at RTL freeze
                                             (section 7.1)
-Utilization at the outline 62.0%            Cells after scan and macros over the core area
-Placed cells               99,515           12% above the netlist, with the taps and the
+Utilization at the outline 62.2%            Cells after scan and macros over the core area
+Placed cells               100,718          12% above the netlist, with the taps and the
                                             19 macros left out
-Routed cells               136,842          The table above
+Routed cells               125,283          The table above
 ========================== ================ ==============================================
 
 3 Memories
