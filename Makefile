@@ -32,7 +32,7 @@ SIGNOFF_THREADS ?= 4
 FINAL_ODB       := build/flow/results/6_final.odb
 
 help:
-	@echo "make sim | mutant-proof | sim-team | model | synth | place | route | gds | eco | handoff | equiv | check-floorplan | ci | signoff | release-base | release-eco"
+	@echo "make sim | sim-random-seeds | mutant-proof | sim-team | model | synth | place | route | gds | eco | handoff | equiv | check-floorplan | ci | signoff | release-base | release-eco"
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -152,7 +152,7 @@ release-eco: eco-gds handoff
 
 # Each own check with the key under which signoff/pending lists it while missed
 OWN_CHECKS = scan-shift:scan_shift xcheck:four_state idle-power:idle_power slvt-share:slvt_share \
-	floorplan-util:floorplan_util clock-tree:clock_tree
+	floorplan-util:floorplan_util clock-tree:clock_tree sim-random-seeds:random_seeds
 
 own-checks:
 	@failed=0; \

@@ -109,7 +109,7 @@ R2-2   High     An abort through the pass queue        A pass abort stays at the
 Review cases were worked by hand, and nothing was simulated in the review.
 The covered-by column names where each case is checked, and a case stays open
 until its check passes. Every testbench run of the column passes, in the
-whole sign-off run ``signoff-4`` among others. The run through the clock
-tree for DR-11 (``route-4`` and ``hold-6b``, 126,519 cells after routing)
-and the drop analysis for DR-12 (1.39% on ``VDD`` and 1.31% on ``VSS`` in
-``signoff-4``) have been made.
+sign-off checks of the current layout (``repair-3-base``) among others. The
+run through the clock tree for DR-11 (``repair-3``, 125,283 cells after
+routing) and the drop analysis for DR-12 (IR_FIGURE in
+``repair-3-base``) have been made.

@@ -308,13 +308,13 @@ Two writes of one stream on one page, both fault    The second joins the first's
 Two streams fault on one page                       Separate groups and page requests
 A write faults on a page whose group was answered   A new group and page request
 One slot                                            A slot holds one write from park to issue or abort
-Group response racing a park into that group        A write decided before the response is taken
-                                                    joins and follows the answer; a group that has
-                                                    been answered is no longer open, so a write
-                                                    decided later opens a new group. Where the
-                                                    response is taken after the write's TLB response
-                                                    but before its decision, which of the two happens
-                                                    is free
+Group response racing a park into that group        A write decided before the response is taken,
+                                                    or in the cycle in which it is taken, joins and
+                                                    follows the answer; a group that has been
+                                                    answered is no longer open, so a write decided
+                                                    later opens a new group. Where the response is
+                                                    taken after the write's TLB response but before
+                                                    its decision, which of the two happens is free
 Response for a group that is not outstanding        Discarded, accepted with ``page_rsp_ready``, and
 (free number, already answered, other generation,   counted in ``DROPPED``; nothing else changes
 other stream or PASID)

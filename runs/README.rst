@@ -35,9 +35,21 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``hold-6b``          922b907   Hold, taken     40    89,168 / 126,519  17,501.5   64.1    +19.6 / 0         -12.4 / -55.9        GDS       +12.8   2        0
 ``eco-2``            922b907   Timing ECO      40    89,168 / 126,519  19,648.6   64.1    not run           +2.9 / 0             GDS       +12.8   none     not run
 ``eco-3``            741ada2   Timing ECO      40    89,168 / 126,519  19,648.6   64.1    not run           +12.6 / 0            GDS       +11.0   none     not run
+``depth-4``          6018dfd   Routing, ECO    40    94,120 / 106,059  18,826.4   66.5    -49.8 / -8,229    -52.7 (base)         GDS       +13.9   17       0
+``repair-1``         b44f0d4   Routing, ECO    40    90,139 / 100,718  17,634.9   64.3    +27.3 / 0         -20.7 (base)         GDS       -4.9    39       0
+``repair-2``         5696620*  Routing, ECO    40    90,139 / 100,718  17,634.9   64.3    +27.3 / 0         -23.1 (base)         GDS       +9.6    19       0
+``repair-3``         5696620   Routing, ECO    40    90,139 / 125,283  17,634.9   64.3    +31.6 / 0         -1.4 (base)          GDS       +8.5    22       0
+``repair-3-eco``     5696620   Timing ECO      40    90,139 / 125,283  19,650.3   64.3    not run           E_SETUP_SHORT        GDS       E_HOLD_SHORT none     not run
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.
+The ``depth-4`` and ``repair-*`` rows give the placed setup at 869.6 ps,
+except ``repair-3``, whose figure is sign-off's on the routed layout; their
+833.3 ps column is the routed base in the flow's timing before the ECO round,
+and their hold the flow's at FF, except ``repair-3``'s and
+``repair-3-eco``'s, which are sign-off's. ``repair-2`` ran the flow settings
+that 5696620 then committed, without the setup margin and the ECO's hold
+guard.
 The size trials and ``place-128`` used RTL in work on top of 2043664, before
 the restructuring of 85e119e, and ``place-40-copy`` added one change to the
 egress that was not taken. The RTL and flow settings of ``place-40-pick`` are
@@ -122,6 +134,10 @@ Run                  Record                     Decision
 ``survivors-1``,     Surviving mutants and the  One survivor is caught after a testbench
 ``tb-final``         register port's reset      change and two are equivalent; the race
                      race                       is listed as an open fault
+``repair-1`` to      RTL repairs and the        Four faults repaired with a failing test each;
+``repair-3``,        layouts of both steppings  the base meets 1.15 GHz and the ECO 1.2 GHz
+``repair-3-base``,   from the repaired RTL      with 34 swaps; every check run but gate-level
+``repair-3-eco``                                simulation passes; no whole run yet
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``

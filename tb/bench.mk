@@ -54,6 +54,12 @@ done; \
 exit $$failed
 endef
 
-.PHONY: sim
+.PHONY: sim sim-random-seeds
 sim: $(BENCH_BIN)
 	$(call run_bench,$(BENCH_RUNS))
+
+# The random test over more seeds than the sign-off runs take. Some of them
+# fail, on the RTL before the repairs of record repair_1.rst as well.
+RANDOM_SEEDS ?= $(shell seq 3 80)
+sim-random-seeds: $(BENCH_BIN)
+	$(call run_bench,$(foreach seed,$(RANDOM_SEEDS),test=random:seed=$(seed)))
