@@ -39,7 +39,7 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``repair-1``         b44f0d4   Routing, ECO    40    90,139 / 100,718  17,634.9   64.3    +27.3 / 0         -20.7 (base)         GDS       -4.9    39       0
 ``repair-2``         5696620*  Routing, ECO    40    90,139 / 100,718  17,634.9   64.3    +27.3 / 0         -23.1 (base)         GDS       +9.6    19       0
 ``repair-3``         5696620   Routing, ECO    40    90,139 / 125,283  17,634.9   64.3    +31.6 / 0         -1.4 (base)          GDS       +8.5    22       0
-``repair-3-eco``     5696620   Timing ECO      40    90,139 / 125,283  19,650.3   64.3    not run           E_SETUP_SHORT        GDS       E_HOLD_SHORT none     not run
+``repair-3-eco``     5696620   Timing ECO      40    90,139 / 125,283  19,650.3   64.3    not run           +13.4 / 0            GDS       +8.5    none     not run
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.

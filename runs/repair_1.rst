@@ -108,7 +108,8 @@ The layouts were held to every sign-off check but the constraint audit
 (``clocks``, ``sdc``, ``constrained``, ``exceptions``) and ``record``, with
 ``signoff run CONFIG --only ...``: ``repair-3-base`` on the base at 8 threads
 (54 minutes, 35.8 GB at most) and ``repair-3-eco`` on the second stepping at
-2 threads, beside other work. The project's own checks ran on both
+2 threads, beside other work, which was slow enough that its last checks ran
+again at 5 threads beside it (``repair-3-eco-b``). The project's own checks ran on both
 (``repair-3-own``, ``repair-3-eco-own``), the early constraint checks on the
 placed base (``repair-3-early``: constrained, sdc and exceptions pass), and
 the hand-off views were written and checked (``repair-3-views``).
@@ -129,7 +130,23 @@ the hand-off views were written and checked (``repair-3-views``).
    figures: setup_slack_ns=0.031556 hold_slack_ns=0.008477 power_mw=89.77
          ir_drop_pct=1.436 synth_cells=90139 placed_cells=125283
 
-ECO_RESULTS
+.. code-block:: text
+
+   repair-3-eco (2 threads)
+   PASS  lock, design 14/14, size, structure, crossings 7/7, lvs 7/7,
+         placement, grid, equiv 6/6, frozen 24/24, electrical 13/13,
+         parasitics, slack 36/36, corners 11/11, rtl 6/6, power 4/4,
+         ir 2/2, coverage 3/3, macros 19/19, routing 6/6, bench 16/16
+   FAIL  gatesim      23 of 24 items passed (the same run, the same error)
+   setup at SS 833.3 ps +13.4 ps, hold +8.5 ps (timing reports)
+
+   repair-3-eco-b (5 threads: macros, power, gatesim, routing, drc, ir, goals)
+   PASS  macros, routing, power 4/4, ir 2/2, drc 3/3
+   OPEN  gatesim      23 of 24 items passed (listed)
+   ERROR goals        this run measured no bench, die or ECO figures
+   figures: power_mw=90.508 ir_drop_pct=1.446 drc_violations=0
+
+ECO_ONE_END
 
 The table compares the layouts with those of the RTL before the repairs.
 
@@ -138,11 +155,11 @@ Figure                         ``hold-6b``       ``repair-3``      ``eco-3``    
 ============================== ================= ================= ================= =================
 Synthesized cells              89,168            90,139            89,168            90,139
 Routed standard cells          126,519           125,283           126,519           125,283
-Setup at SS (sign-off)         +19.6 ps          +31.6 ps          +12.6 ps          E_SETUP
-Hold, worst corner (sign-off)  +12.8 ps          +8.5 ps           +11.0 ps          E_HOLD
+Setup at SS (sign-off)         +19.6 ps          +31.6 ps          +12.6 ps          +13.4 ps
+Hold, worst corner (sign-off)  +12.8 ps          +8.5 ps           +11.0 ps          +8.5 ps
 ECO swaps                      none              none              458               34
-Static drop, VDD               1.39%             1.44%             1.40%             E_IRV
-Power at TT                    87.3 mW           89.8 mW           87.9 mW           E_PW
+Static drop, VDD               1.39%             1.44%             1.40%             1.45%
+Power at TT                    87.3 mW           89.8 mW           87.9 mW           90.5 mW
 Idle over full load            3.94%             3.74%             3.92%             3.71%
 SLVT share                     10.46%            11.35%            10.63%            11.36%
 Mutants caught                 28 of 30          26 of 30          the same RTL      the same RTL
@@ -164,9 +181,13 @@ Global route overflow          2 tracks          22 tracks         no routing ch
   reference model does not know, also appears in RTL simulation of the
   random test at other seeds: 13, 32 and 72 of the seeds 3 to 80 on the
   repaired RTL, and 17, 23, 48 and 51 on the RTL before the repairs, with
-  the testbench of this change. The fault is therefore older than the
-  repairs and lies in the page-group handling of the RTL or of the
-  reference model. It is listed (``random_seeds``, ``make sim-random-seeds``)
+  the testbench of this change. In the first error of seed 13 (repaired
+  RTL) and of seed 17 (RTL before the repairs) the queue answers a faulting
+  write with SLVERR six cycles after its TLB response, where the model
+  parks it in a new group (its trace with ``+trace``); writes of other
+  streams were aborted just before. The fault is therefore older than the
+  repairs and lies in the RTL or in the reference model's prediction of
+  that decision. It is listed (``random_seeds``, ``make sim-random-seeds``)
   and not yet found.
 * Mutants 24 (bit 13 of the registered join-window compare of the
   page-response port, inverted) and 30 (bit 1 of one context's bank
