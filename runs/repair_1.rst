@@ -146,7 +146,12 @@ the hand-off views were written and checked (``repair-3-views``).
    ERROR goals        this run measured no bench, die or ECO figures
    figures: power_mw=90.508 ir_drop_pct=1.446 drc_violations=0
 
-ECO_ONE_END
+The mutant and goals checks of ``repair-3-eco`` had not ended when this work
+landed, 2 hours 30 minutes into the run, and ``repair-3-eco-b`` could not
+judge the goals without the bench's figures. The mutant check runs on the
+RTL, which ``repair-3-base`` judged (26 of 30 and 20 of 20). The second
+stepping's goals, the ECO's share of instances among them (0.027% by the
+round's own report), were not judged by sign-off on this layout.
 
 The table compares the layouts with those of the RTL before the repairs.
 
