@@ -137,8 +137,9 @@ the hand-off views were written and checked (``repair-3-views``).
          placement, grid, equiv 6/6, frozen 24/24, electrical 13/13,
          parasitics, slack 36/36, corners 11/11, rtl 6/6, power 4/4,
          ir 2/2, coverage 3/3, macros 19/19, routing 6/6, bench 16/16
+         drc 3/3, mutants 2/2, goals 7/7
    FAIL  gatesim      23 of 24 items passed (the same run, the same error)
-   setup at SS 833.3 ps +13.4 ps, hold +8.5 ps (timing reports)
+   figures: setup_slack_ns=0.013406 hold_slack_ns=0.008477 power_mw=90.508
 
    repair-3-eco-b (5 threads: macros, power, gatesim, routing, drc, ir, goals)
    PASS  macros, routing, power 4/4, ir 2/2, drc 3/3
@@ -146,12 +147,10 @@ the hand-off views were written and checked (``repair-3-views``).
    ERROR goals        this run measured no bench, die or ECO figures
    figures: power_mw=90.508 ir_drop_pct=1.446 drc_violations=0
 
-The mutant and goals checks of ``repair-3-eco`` had not ended when this work
-landed, 2 hours 30 minutes into the run, and ``repair-3-eco-b`` could not
-judge the goals without the bench's figures. The mutant check runs on the
-RTL, which ``repair-3-base`` judged (26 of 30 and 20 of 20). The second
-stepping's goals, the ECO's share of instances among them (0.027% by the
-round's own report), were not judged by sign-off on this layout.
+``repair-3-eco`` then ended with its drc (3 of 3), mutants (26 of 30 and 20
+of 20) and goals (7 of 7: park and release 100%, resume latency 7, repick
+gap 1, die area 56,186 um2, period 0.8333 ns, ECO share of instances
+0.027%) passed: 24 checks passed and gatesim failed, 2 hours 33 minutes in.
 
 The table compares the layouts with those of the RTL before the repairs.
 
@@ -167,7 +166,7 @@ Static drop, VDD               1.39%             1.44%             1.40%        
 Power at TT                    87.3 mW           89.8 mW           87.9 mW           90.5 mW
 Idle over full load            3.94%             3.74%             3.92%             3.71%
 SLVT share                     10.46%            11.35%            10.63%            11.36%
-Mutants caught                 28 of 30          26 of 30          the same RTL      the same RTL
+Mutants caught                 28 of 30          26 of 30          the same RTL      26 of 30
 Global route overflow          2 tracks          22 tracks         no routing change no routing change
 ============================== ================= ================= ================= =================
 
