@@ -54,6 +54,10 @@ export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL          = $(FLOW_SCRIPTS)/floorplan_end.tcl
 export POWER_SOURCES         = $(RESULTS_DIR)/power_sources.toml
 
+# The floorplan stage's setup repair of the netlist works to 10 ps. The
+# clock tree and global routing stages repair to LAYOUT_SETUP_MARGIN.
+export SETUP_SLACK_MARGIN    = 10
+
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
@@ -98,7 +102,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_start.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_end.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN     = 30
+export LAYOUT_SETUP_MARGIN    = 30
 export HOLD_SLACK_MARGIN      = 20
 
 # Hold repair uses the kit's delay cells, which the platform bars with its

@@ -38,6 +38,10 @@ if {[info exists ::env(LAYOUT_PORT_HOLD_MARGIN)] && $::env(LAYOUT_PORT_HOLD_MARG
 # Hold repair may use the kit's delay cells (HOLD_DELAY_CELLS), which the
 # platform's list of weak cells bars elsewhere, so that one of them takes the
 # place of a string of buffers. Setup is repaired first, without them.
+# Setup is repaired to LAYOUT_SETUP_MARGIN (ps) from this stage on, while
+# the floorplan stage's SETUP_SLACK_MARGIN stays in the configuration.
+set ::env(SETUP_SLACK_MARGIN) $::env(LAYOUT_SETUP_MARGIN)
+
 estimate_parasitics -placement
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
   repair_timing_helper -setup

@@ -39,7 +39,7 @@ FINAL_INPUTS     = flow/final_start.tcl
 FLOORPLAN_SECTIONS = Design_and_kit Floorplan
 PLACE_SECTIONS     = Placement
 CTS_SECTIONS       = Clock_tree
-ROUTE_SECTIONS     = Routing_and_final
+ROUTE_SECTIONS     = Clock_tree Routing_and_final
 FINAL_SECTIONS     = Routing_and_final
 
 .PHONY: floorplan place cts grt route final gds power-sources flow-pictures check-floorplan check-floorplan-cases

@@ -28,3 +28,7 @@ foreach {layer share} {M2 0.00 M3 0.15 M4 0.00 M5 0.15 M6 0.10 M7 0.10} {
 if {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS) ne ""} {
   unset_dont_use $::env(HOLD_DELAY_CELLS)
 }
+
+# The repair after global routing works to the clock tree stage's setup
+# margin (flow/cts_end.tcl).
+set ::env(SETUP_SLACK_MARGIN) $::env(LAYOUT_SETUP_MARGIN)
