@@ -1423,6 +1423,8 @@ module fault_stall_queue_tb;
 
   task automatic test_group_window();
     int variant;
+    int requests_at_start;
+    requests_at_start = model.page_requests;
     set_stall_streams(WINDOW_STREAM, WINDOW_OTHER, 1);
     if (!$value$plusargs("variant=%d", variant)) begin
       variant = -1;
@@ -1443,7 +1445,119 @@ module fault_stall_queue_tb;
     if (variant < 0 || variant == 3) begin
       race_group_window(3, 3, CODE_SUCCESS, 3);
     end
+    // A's group in every place of the window
+    if (variant < 0 || variant == 4) begin
+      sweep_group_places(requests_at_start, 0, 4);
+    end
+    if (variant < 0 || variant == 5) begin
+      sweep_group_places(requests_at_start, 1, 20);
+    end
     wait_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Window races at every place among the recent groups
+  // --------------------------------------------------------------------------
+
+  // A and C are parked on two pages of one stream. B faults on A's page, its
+  // TLB response is taken in step 0 and the response of C's group in step 1,
+  // the cycle before B is decided. A's group is still open, so B must join it.
+  task automatic race_other_response(int variant);
+    write_item   first;
+    write_item   other;
+    write_item   joiner;
+    page_answer  response;
+    write_item   writes [$];
+    string       what;
+    int          requests_before;
+    int          start;
+    int          waited;
+
+    what = $sformatf("group window %0d (response of another group of the stream)", variant);
+    first = make_write(WINDOW_STREAM, 1, page_address(WINDOW_STREAM, 1 + variant, 0), 0);
+    other = make_write(WINDOW_STREAM, 1, page_address(WINDOW_STREAM, 100 + variant, 0), 0);
+    send(first);
+    send(other);
+    wait_requested(first);
+    wait_requested(other);
+    cycles(10);
+    requests_before = model.page_requests;
+
+    tlb_pause = 1;
+    joiner = make_write(WINDOW_STREAM, 1, page_address(WINDOW_STREAM, 1 + variant, 1), 0);
+    send(joiner);
+    waited = 0;
+    while (tlb.answers.size() < 1 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(4);
+
+    @(negedge core_clk);
+    start = tlb.cycle + 2;
+    tlb_pause = 0;
+    response = software.answer(other.group.index, CODE_SUCCESS, other.group.stream, other.group.pasid, 2);
+    wait_taken(joiner, 200);
+    waited = 0;
+    while (!response.done && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (joiner.take_cycle != start || response.handshake_cycle != start + 1) begin
+      fail($sformatf("bench: %s, TLB response of B taken in step %0d and page response in step %0d", what,
+                     joiner.take_cycle - start, response.handshake_cycle - start));
+    end
+
+    // B waits in A's group
+    cycles(40);
+    if (model.page_requests != requests_before) begin
+      fail($sformatf("%s: %0d page requests while B's page had an open group", what,
+                     model.page_requests - requests_before));
+    end
+    if (joiner.egressed || joiner.b_done) begin
+      fail($sformatf("%s: B went on before A's group was answered", what));
+    end
+
+    writes.push_back(first);
+    writes.push_back(joiner);
+    answer_groups(writes, CODE_SUCCESS);
+    writes.push_back(other);
+    wait_all_done(writes, 2000);
+    expect_response(joiner, RESP_OKAY, what);
+  endtask
+
+  // Each race and the spacer before it open a number of groups prime to 16,
+  // so sixteen races put A's group in every place of the recent groups. The
+  // place is counted from the page requests since the reset.
+  task automatic sweep_group_places(int requests_at_start, bit other_response, int first_variant);
+    bit covered [16];
+    int place;
+    int missing;
+    for (int step = 0; step < 16; step++) begin
+      write_item spacer;
+      spacer = make_write(WINDOW_OTHER, 1, page_address(WINDOW_OTHER, 500 + first_variant + step, 0), 0);
+      spacer.pasid = pasid_of(WINDOW_STREAM) ^ 20'h1;
+      send(spacer);
+      answer(spacer, CODE_SUCCESS);
+      wait_done(spacer);
+      wait_requests_out();
+      place = (model.page_requests - requests_at_start) % 16;
+      covered[place] = 1;
+      if (other_response) begin
+        race_other_response(first_variant + step);
+      end else begin
+        race_group_window(2, 2, CODE_SUCCESS, first_variant + step);
+      end
+      $display("group window race %0d with A's group in place %0d of the recent groups", first_variant + step,
+               place);
+    end
+    missing = 0;
+    foreach (covered[index]) begin
+      missing += !covered[index];
+    end
+    if (missing > 0) begin
+      fail($sformatf("bench: window race left %0d places of the recent groups untried", missing));
+    end
   endtask
 
   // ==========================================================================
