@@ -1723,12 +1723,64 @@ module fault_stall_queue_tb;
     noc_delay_max = 2;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Parking into unevenly filled data banks
+  // --------------------------------------------------------------------------
+
+  localparam int FILL_FIRST   = 104;
+  localparam int FILL_WRITES  = 260;
+  localparam int FILL_WINDOW  = 100;
+  localparam int FILL_BURST   = 96;
+
+  // The filling stream's writes are spaced, so that each decision takes the
+  // bank pointer from the stream's context and not from the decision before.
+  // Its parked writes then spread over the four banks, and the back-to-back
+  // two-beat writes of the window need free slots in three of them. The
+  // holders take the first contexts (10, or +fill_holders).
+  task automatic park_after_fill(output real park_pct);
+    write_item writes [$];
+    int        holders;
+    int        stream;
+    real       release_pct;
+
+    if (!$value$plusargs("fill_holders=%d", holders)) begin
+      holders = 10;
+    end
+    stream = FILL_FIRST + holders;
+    set_stall_streams(FILL_FIRST, stream, 1);
+
+    // holders, then the filling stream's head, each parked behind a fault
+    for (int index = 0; index <= holders; index++) begin
+      writes.push_back(make_write(FILL_FIRST + index, 1, page_address(FILL_FIRST + index, 1, 0), 1));
+      send(writes[index]);
+      wait_requested(writes[index]);
+    end
+
+    // spaced followers, then the burst that the window measures
+    for (int serial = 1; serial <= FILL_WRITES + FILL_BURST; serial++) begin
+      write_item follower;
+      follower = make_write(stream, 0, page_address(stream, 2 + serial / 64, serial % 64), 1);
+      follower.aw_delay = serial <= FILL_WRITES ? 2 : 0;
+      writes.push_back(follower);
+      send(follower);
+    end
+    wait_taken(writes[holders + FILL_WRITES], 5000);
+    cycles(20);
+    measure_window("park_release after fill", FILL_WINDOW, park_pct, release_pct);
+
+    answer_groups(writes, CODE_SUCCESS);
+    wait_all_done(writes);
+    wait_idle();
+  endtask
+
   task automatic test_park_release();
     real   park_pct [3];
     real   release_pct [3];
+    real   fill_park_pct;
     string names [3] = '{"two-beat", "one-beat", "every write faulting"};
     string shortfall;
 
+    park_after_fill(fill_park_pct);
     park_while_releasing(2, 31, 32, park_pct[0], release_pct[0]);
     park_while_releasing(1, 59, 62, park_pct[1], release_pct[1]);
     fault_every_write(park_pct[2], release_pct[2]);
@@ -1739,6 +1791,9 @@ module fault_stall_queue_tb;
         shortfall = {shortfall, $sformatf(" %s %0.1f%% parked and %0.1f%% released;", names[index],
                                           park_pct[index], release_pct[index])};
       end
+    end
+    if (fill_park_pct < 100.0) begin
+      shortfall = {shortfall, $sformatf(" after fill %0.1f%% parked;", fill_park_pct)};
     end
     if (shortfall != "") begin
       model.errors++;
