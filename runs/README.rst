@@ -138,6 +138,8 @@ Run                  Record                     Decision
 ``repair-3``,        layouts of both steppings  the base meets 1.15 GHz and the ECO 1.2 GHz
 ``repair-3-base``,   from the repaired RTL      with 34 swaps; every check run but gate-level
 ``repair-3-eco``                                simulation passes; no whole run yet
+``mutants-2``        Surviving mutants of the   Mutants 24 and 30 are caught by two new
+                     repaired RTL               testbench windows: 28 of 30 and 20 of 20
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``
