@@ -105,9 +105,9 @@ parks 80% (a scratch copy of the RTL, and sign-off's run of mutant 30):
      per cycle: after fill 80.0% parked;
 
 With ``+fill_holders=9`` the filling stream takes context 9 and the mutant
-passes. The window thus checks the pointer of one context only. Doing the
-same for all 40 contexts would take about 1,300 cycles each, 45 us of
-simulated time in a run that now takes 11 us.
+passes. The window thus checks the pointer of one context only. It takes
+about 3 us of simulated time with its drain, so doing the same for all 40
+contexts would add about 120 us to a run that now takes 11 us.
 
 4 Runs
 ======
