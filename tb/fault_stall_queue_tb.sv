@@ -1423,6 +1423,8 @@ module fault_stall_queue_tb;
 
   task automatic test_group_window();
     int variant;
+    int requests_at_start;
+    requests_at_start = model.page_requests;
     set_stall_streams(WINDOW_STREAM, WINDOW_OTHER, 1);
     if (!$value$plusargs("variant=%d", variant)) begin
       variant = -1;
@@ -1443,7 +1445,119 @@ module fault_stall_queue_tb;
     if (variant < 0 || variant == 3) begin
       race_group_window(3, 3, CODE_SUCCESS, 3);
     end
+    // A's group in every place of the window
+    if (variant < 0 || variant == 4) begin
+      sweep_group_places(requests_at_start, 0, 4);
+    end
+    if (variant < 0 || variant == 5) begin
+      sweep_group_places(requests_at_start, 1, 20);
+    end
     wait_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Window races at every place among the recent groups
+  // --------------------------------------------------------------------------
+
+  // A and C are parked on two pages of one stream. B faults on A's page, its
+  // TLB response is taken in step 0 and the response of C's group in step 1,
+  // the cycle before B is decided. A's group is still open, so B must join it.
+  task automatic race_other_response(int variant);
+    write_item   first;
+    write_item   other;
+    write_item   joiner;
+    page_answer  response;
+    write_item   writes [$];
+    string       what;
+    int          requests_before;
+    int          start;
+    int          waited;
+
+    what = $sformatf("group window %0d (response of another group of the stream)", variant);
+    first = make_write(WINDOW_STREAM, 1, page_address(WINDOW_STREAM, 1 + variant, 0), 0);
+    other = make_write(WINDOW_STREAM, 1, page_address(WINDOW_STREAM, 100 + variant, 0), 0);
+    send(first);
+    send(other);
+    wait_requested(first);
+    wait_requested(other);
+    cycles(10);
+    requests_before = model.page_requests;
+
+    tlb_pause = 1;
+    joiner = make_write(WINDOW_STREAM, 1, page_address(WINDOW_STREAM, 1 + variant, 1), 0);
+    send(joiner);
+    waited = 0;
+    while (tlb.answers.size() < 1 && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(4);
+
+    @(negedge core_clk);
+    start = tlb.cycle + 2;
+    tlb_pause = 0;
+    response = software.answer(other.group.index, CODE_SUCCESS, other.group.stream, other.group.pasid, 2);
+    wait_taken(joiner, 200);
+    waited = 0;
+    while (!response.done && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (joiner.take_cycle != start || response.handshake_cycle != start + 1) begin
+      fail($sformatf("bench: %s, TLB response of B taken in step %0d and page response in step %0d", what,
+                     joiner.take_cycle - start, response.handshake_cycle - start));
+    end
+
+    // B waits in A's group
+    cycles(40);
+    if (model.page_requests != requests_before) begin
+      fail($sformatf("%s: %0d page requests while B's page had an open group", what,
+                     model.page_requests - requests_before));
+    end
+    if (joiner.egressed || joiner.b_done) begin
+      fail($sformatf("%s: B went on before A's group was answered", what));
+    end
+
+    writes.push_back(first);
+    writes.push_back(joiner);
+    answer_groups(writes, CODE_SUCCESS);
+    writes.push_back(other);
+    wait_all_done(writes, 2000);
+    expect_response(joiner, RESP_OKAY, what);
+  endtask
+
+  // Each race and the spacer before it open a number of groups prime to 16,
+  // so sixteen races put A's group in every place of the recent groups. The
+  // place is counted from the page requests since the reset.
+  task automatic sweep_group_places(int requests_at_start, bit other_response, int first_variant);
+    bit covered [16];
+    int place;
+    int missing;
+    for (int step = 0; step < 16; step++) begin
+      write_item spacer;
+      spacer = make_write(WINDOW_OTHER, 1, page_address(WINDOW_OTHER, 500 + first_variant + step, 0), 0);
+      spacer.pasid = pasid_of(WINDOW_STREAM) ^ 20'h1;
+      send(spacer);
+      answer(spacer, CODE_SUCCESS);
+      wait_done(spacer);
+      wait_requests_out();
+      place = (model.page_requests - requests_at_start) % 16;
+      covered[place] = 1;
+      if (other_response) begin
+        race_other_response(first_variant + step);
+      end else begin
+        race_group_window(2, 2, CODE_SUCCESS, first_variant + step);
+      end
+      $display("group window race %0d with A's group in place %0d of the recent groups", first_variant + step,
+               place);
+    end
+    missing = 0;
+    foreach (covered[index]) begin
+      missing += !covered[index];
+    end
+    if (missing > 0) begin
+      fail($sformatf("bench: window race left %0d places of the recent groups untried", missing));
+    end
   endtask
 
   // ==========================================================================
@@ -1609,12 +1723,64 @@ module fault_stall_queue_tb;
     noc_delay_max = 2;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Parking into unevenly filled data banks
+  // --------------------------------------------------------------------------
+
+  localparam int FILL_FIRST   = 104;
+  localparam int FILL_WRITES  = 260;
+  localparam int FILL_WINDOW  = 100;
+  localparam int FILL_BURST   = 96;
+
+  // The filling stream's writes are spaced, so that each decision takes the
+  // bank pointer from the stream's context and not from the decision before.
+  // Its parked writes then spread over the four banks, and the back-to-back
+  // two-beat writes of the window need free slots in three of them. The
+  // holders take the first contexts (10, or +fill_holders).
+  task automatic park_after_fill(output real park_pct);
+    write_item writes [$];
+    int        holders;
+    int        stream;
+    real       release_pct;
+
+    if (!$value$plusargs("fill_holders=%d", holders)) begin
+      holders = 10;
+    end
+    stream = FILL_FIRST + holders;
+    set_stall_streams(FILL_FIRST, stream, 1);
+
+    // holders, then the filling stream's head, each parked behind a fault
+    for (int index = 0; index <= holders; index++) begin
+      writes.push_back(make_write(FILL_FIRST + index, 1, page_address(FILL_FIRST + index, 1, 0), 1));
+      send(writes[index]);
+      wait_requested(writes[index]);
+    end
+
+    // spaced followers, then the burst that the window measures
+    for (int serial = 1; serial <= FILL_WRITES + FILL_BURST; serial++) begin
+      write_item follower;
+      follower = make_write(stream, 0, page_address(stream, 2 + serial / 64, serial % 64), 1);
+      follower.aw_delay = serial <= FILL_WRITES ? 2 : 0;
+      writes.push_back(follower);
+      send(follower);
+    end
+    wait_taken(writes[holders + FILL_WRITES], 5000);
+    cycles(20);
+    measure_window("park_release after fill", FILL_WINDOW, park_pct, release_pct);
+
+    answer_groups(writes, CODE_SUCCESS);
+    wait_all_done(writes);
+    wait_idle();
+  endtask
+
   task automatic test_park_release();
     real   park_pct [3];
     real   release_pct [3];
+    real   fill_park_pct;
     string names [3] = '{"two-beat", "one-beat", "every write faulting"};
     string shortfall;
 
+    park_after_fill(fill_park_pct);
     park_while_releasing(2, 31, 32, park_pct[0], release_pct[0]);
     park_while_releasing(1, 59, 62, park_pct[1], release_pct[1]);
     fault_every_write(park_pct[2], release_pct[2]);
@@ -1625,6 +1791,9 @@ module fault_stall_queue_tb;
         shortfall = {shortfall, $sformatf(" %s %0.1f%% parked and %0.1f%% released;", names[index],
                                           park_pct[index], release_pct[index])};
       end
+    end
+    if (fill_park_pct < 100.0) begin
+      shortfall = {shortfall, $sformatf(" after fill %0.1f%% parked;", fill_park_pct)};
     end
     if (shortfall != "") begin
       model.errors++;
