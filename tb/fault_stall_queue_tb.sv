@@ -614,7 +614,7 @@ module fault_stall_queue_tb;
   // Decisions are held off while a stall enable is written, because the
   // moment the core takes the new value is not visible at the ports. Lookups
   // already taken get some time to be known decided first.
-  task automatic register_write(logic [9:0] addr, logic [31:0] wdata);
+  task automatic write_with_pause(logic [9:0] addr, logic [31:0] wdata);
     logic [31:0] unused;
     int waited;
     if (addr < 10'd8) begin
@@ -637,6 +637,25 @@ module fault_stall_queue_tb;
     tlb_pause = 0;
   endtask
 
+  // Register writes take turns, because the test and its background traffic
+  // can both write a stall enable. Each write keeps decisions held off until
+  // its own transfer is done, and builds its value from the enables that the
+  // write before it left.
+  bit register_writing = 0;
+
+  task automatic take_register_turn();
+    while (register_writing) begin
+      @(posedge reg_clk);
+    end
+    register_writing = 1;
+  endtask
+
+  task automatic register_write(logic [9:0] addr, logic [31:0] wdata);
+    take_register_turn();
+    write_with_pause(addr, wdata);
+    register_writing = 0;
+  endtask
+
   task automatic register_read(logic [9:0] addr, output logic [31:0] value);
     register_access(0, addr, '0, value);
   endtask
@@ -651,12 +670,15 @@ module fault_stall_queue_tb;
 
   task automatic set_stall(int stream, bit enable);
     logic [31:0] value;
+    take_register_turn();
     value = model.stall_register(stream / 32);
     value[stream % 32] = enable;
-    register_write(10'(stream / 32), value);
+    write_with_pause(10'(stream / 32), value);
+    register_writing = 0;
   endtask
 
   task automatic set_stall_streams(int first, int last, bit enable);
+    take_register_turn();
     for (int index = 0; index < 8; index++) begin
       logic [31:0] value;
       value = model.stall_register(index);
@@ -666,9 +688,10 @@ module fault_stall_queue_tb;
         end
       end
       if (value != model.stall_register(index)) begin
-        register_write(10'(index), value);
+        write_with_pause(10'(index), value);
       end
     end
+    register_writing = 0;
   endtask
 
   task automatic expect_status(int contexts, int slots, int groups);
