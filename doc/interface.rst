@@ -263,7 +263,10 @@ number is recognized, and is 1 at its first use after reset.
 
 A group number is free again only when its group has been answered and every
 write that belongs to it has been released or aborted. A number is never given
-to a new group while an earlier write still waits on its answer.
+to a new group while an earlier write still waits on its answer. A write counts
+as released once the queue has handed it to the egress, and it can then wait
+there for some cycles before its AW is presented, so the page request of the
+new group can leave before the AW of the last write of the old one.
 
 4 Ordering and outcomes
 =======================
@@ -315,6 +318,8 @@ Group response racing a park into that group        A write decided before the r
                                                     later opens a new group. Where the response is
                                                     taken after the write's TLB response but before
                                                     its decision, which of the two happens is free
+Group number given out again while a released      Allowed; the released write leaves on the egress
+write of its old group has no egress AW yet         with its own fields, as a passed write
 Response for a group that is not outstanding        Discarded, accepted with ``page_rsp_ready``, and
 (free number, already answered, other generation,   counted in ``DROPPED``; nothing else changes
 other stream or PASID)

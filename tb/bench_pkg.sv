@@ -96,22 +96,6 @@ package bench_pkg;
       return answered && code == CODE_SUCCESS;
     endfunction
 
-    // A number stays taken until every write that waits on it has left. A
-    // write that may belong to a later group does not keep it.
-    function bit holds_number();
-      if (!answered) begin
-        return 1;
-      end
-      if (code != CODE_SUCCESS) begin
-        return 0;
-      end
-      foreach (member_list[index]) begin
-        if (!member_list[index].presented && member_list[index].maybe == null) begin
-          return 1;
-        end
-      end
-      return 0;
-    endfunction
   endclass
 
   // ==========================================================================

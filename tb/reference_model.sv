@@ -765,6 +765,44 @@ module reference_model
                    write.group == null ? -1 : write.group.ordinal));
   endfunction
 
+  // A number stays taken until its group is answered and every write of the
+  // group has been released or aborted. A write that may belong to a later
+  // group does not keep it.
+  function automatic bit number_held(page_group group);
+    if (!group.answered) begin
+      return 1;
+    end
+    if (group.code != CODE_SUCCESS) begin
+      return 0;
+    end
+    foreach (group.member_list[index]) begin
+      if (!group.member_list[index].presented && group.member_list[index].maybe == null &&
+          !may_be_released(group.member_list[index])) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A released write can wait in the egress for some cycles before its AW is
+  // presented, so release is not seen at the ports. A write of an answered
+  // group can have been released once no older write of its stream still
+  // waits on a page group answer, because writes are released in stream
+  // order.
+  function automatic bit may_be_released(write_item write);
+    foreach (stream_order[write.stream][index]) begin
+      write_item older;
+      older = stream_order[write.stream][index];
+      if (older == write) begin
+        return 1;
+      end
+      if (!older.will_forward() && !older.will_abort()) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // ==========================================================================
   // Egress matching
   // ==========================================================================
@@ -1013,9 +1051,17 @@ module reference_model
           fail($sformatf("page request flags last %0d read %0d write %0d", page_req_last, page_req_read,
                          page_req_write));
         end
-        if (number_owner[number] != null && number_owner[number].holds_number()) begin
+        if (number_owner[number] != null && number_held(number_owner[number])) begin
           fail($sformatf("group number %0d given to page %h while page %h still waits on it", number,
                          group.page, number_owner[number].page));
+        end else if (number_owner[number] != null && number_owner[number].success()) begin
+          foreach (number_owner[number].member_list[index]) begin
+            if (!number_owner[number].member_list[index].presented &&
+                number_owner[number].member_list[index].maybe == null) begin
+              note($sformatf("group number %0d given out again while %s is released and has no egress AW yet",
+                             number, number_owner[number].member_list[index].describe()));
+            end
+          end
         end
         if (generation_known[number] && page_req_group[8] == last_generation[number]) begin
           fail($sformatf("group number %0d given out again without toggling its generation", number));
