@@ -354,6 +354,57 @@ package bench_pkg;
     requester_back_to_back = 0;
   endfunction
 
+  // ==========================================================================
+  // Random draws of the bench models
+  // ==========================================================================
+
+  // Every model draws from a generator of its own, seeded from the run's
+  // seed. Models that act on one clock edge then get the same values in
+  // whatever order the simulator runs them, so the RTL and every netlist see
+  // the same stimulus from one seed.
+  class draw_source;
+    local longint unsigned state;
+
+    function new(int seed, int stream);
+      longint unsigned mixed;
+      mixed = {32'(seed), 32'(stream)} + 64'h9E37_79B9_7F4A_7C15;
+      mixed = (mixed ^ (mixed >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      mixed = (mixed ^ (mixed >> 27)) * 64'h94D0_49BB_1331_11EB;
+      state = mixed ^ (mixed >> 31);
+      if (state == 0) begin
+        state = 64'h9E37_79B9_7F4A_7C15;
+      end
+    endfunction
+
+    // xorshift64*
+    function int unsigned word();
+      longint unsigned product;
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      product = state * 64'h2545_F491_4F6C_DD1D;
+      return product[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low) begin
+        return low;
+      end
+      return low + int'(word() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(word() % 100) < percent;
+    endfunction
+  endclass
+
+  function automatic int run_seed();
+    int seed;
+    seed = 0;
+    void'($value$plusargs("seed=%d", seed));
+    return seed;
+  endfunction
+
   function automatic int random_range(int low, int high);
     if (high <= low) begin
       return low;

@@ -40,8 +40,10 @@ module dma_master
   int        data_start [$];
   int        beat;
   int        cycle;
+  draw_source draws;
 
   initial begin
+    draws = new(run_seed(), 1);
     address_item = null;
     address_wait = 0;
     beat = 0;
@@ -93,7 +95,7 @@ module dma_master
         address_wait = address_item.aw_delay;
       end
       if (!awvalid || awready) begin
-        if (address_item != null && address_wait == 0 && !chance(dma_aw_gap_pct)) begin
+        if (address_item != null && address_wait == 0 && !draws.chance(dma_aw_gap_pct)) begin
           awvalid <= 1;
           awid <= address_item.id;
           awaddr <= address_item.addr;
@@ -123,7 +125,7 @@ module dma_master
         end
       end
       if (!wvalid || wready) begin
-        if (data_items.size() > 0 && cycle >= data_start[0] && !chance(dma_w_gap_pct)) begin
+        if (data_items.size() > 0 && cycle >= data_start[0] && !draws.chance(dma_w_gap_pct)) begin
           wvalid <= 1;
           wdata <= data_items[0].data[beat];
           wstrb <= data_items[0].strb[beat];
@@ -135,7 +137,7 @@ module dma_master
       end
 
       // write response
-      bready <= chance(dma_bready_pct);
+      bready <= draws.chance(dma_bready_pct);
     end
   end
 

@@ -35,8 +35,10 @@ module noc_slave
   logic [1:0]  response_code [256][$];
   int          cycle;
   int          response_delay [longint];
+  draw_source draws;
 
   initial begin
+    draws = new(run_seed(), 4);
     bursts_done = 0;
     cycle = 0;
     awready = 0;
@@ -88,21 +90,21 @@ module noc_slave
         id = address_id.pop_front();
         addr = address_addr.pop_front();
         bursts_done--;
-        delay = random_range(noc_delay_min, noc_delay_max);
+        delay = draws.range(noc_delay_min, noc_delay_max);
         if (response_delay.exists(longint'(addr))) begin
           delay = response_delay[longint'(addr)];
           response_delay.delete(longint'(addr));
         end
         code = RESP_OKAY;
-        if (chance(noc_error_pct)) begin
-          code = chance(50) ? RESP_SLVERR : RESP_DECERR;
+        if (draws.chance(noc_error_pct)) begin
+          code = draws.chance(50) ? RESP_SLVERR : RESP_DECERR;
         end
         response_due[id].push_back(cycle + delay - 1);
         response_code[id].push_back(code);
       end
 
-      awready <= !noc_aw_hold && chance(noc_awready_pct);
-      wready <= chance(noc_wready_pct);
+      awready <= !noc_aw_hold && draws.chance(noc_awready_pct);
+      wready <= draws.chance(noc_wready_pct);
 
       // responses, in order within an AWID
       if (bvalid && bready) begin

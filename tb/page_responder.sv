@@ -31,8 +31,10 @@ module page_responder
   bit         offering;
   int         cycle;
   int         requests;
+  draw_source draws;
 
   initial begin
+    draws = new(run_seed(), 3);
     current = null;
     offering = 0;
     trace = $test$plusargs("trace");
@@ -48,12 +50,12 @@ module page_responder
 
   function automatic logic [3:0] pick_code();
     int draw;
-    draw = int'($urandom_range(99));
+    draw = draws.range(0, 99);
     if (draw < software_invalid_pct) begin
       return CODE_INVALID;
     end
     if (draw < software_invalid_pct + software_failure_pct) begin
-      return chance(50) ? CODE_FAILURE : 4'(random_range(2, 14));
+      return draws.chance(50) ? CODE_FAILURE : 4'(draws.range(2, 14));
     end
     return CODE_SUCCESS;
   endfunction
@@ -108,11 +110,11 @@ module page_responder
           entry.code = pick_code();
           entry.stream = req_stream;
           entry.pasid = req_pasid;
-          entry.due = cycle + random_range(software_delay_min, software_delay_max) - 1;
+          entry.due = cycle + draws.range(software_delay_min, software_delay_max) - 1;
           automatic_answers.push_back(entry);
         end
       end
-      req_ready <= chance(page_req_ready_pct);
+      req_ready <= draws.chance(page_req_ready_pct);
 
       // page group response taken
       if (offering && rsp_ready) begin

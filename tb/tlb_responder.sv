@@ -26,8 +26,10 @@ module tlb_responder
   int        due [$];
   int        cycle;
   int        unknown_requests;
+  draw_source draws;
 
   initial begin
+    draws = new(run_seed(), 2);
     cycle = 0;
     unknown_requests = 0;
     req_ready = 0;
@@ -56,9 +58,9 @@ module tlb_responder
           $display("ERROR %0.3f ns: TLB request with user %h names no write", $realtime, req_user);
           answers.push_back(null);
         end
-        due.push_back(cycle + random_range(tlb_latency_min, tlb_latency_max) - 1);
+        due.push_back(cycle + draws.range(tlb_latency_min, tlb_latency_max) - 1);
       end
-      req_ready <= chance(tlb_req_ready_pct);
+      req_ready <= draws.chance(tlb_req_ready_pct);
 
       // responses, in request order
       if (rsp_valid && rsp_ready) begin
