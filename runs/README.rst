@@ -138,6 +138,10 @@ Run                  Record                     Decision
 ``repair-3``,        layouts of both steppings  the base meets 1.15 GHz and the ECO 1.2 GHz
 ``repair-3-base``,   from the repaired RTL      with 34 swaps; every check run but gate-level
 ``repair-3-eco``                                simulation passes; no whole run yet
+``seeds-1``,         Random test seeds and the  The testbench was at fault, not the RTL: stall
+``seeds-2``          gate-level run of seed 2   enable writes take turns, the model frees group
+                                                numbers at release, and each model draws from
+                                                a generator of its own
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``

@@ -192,7 +192,8 @@ Global route overflow          2 tracks          22 tracks         no routing ch
   streams were aborted just before. The fault is therefore older than the
   repairs and lies in the RTL or in the reference model's prediction of
   that decision. It is listed (``random_seeds``, ``make sim-random-seeds``)
-  and not yet found.
+  and not yet found. It was found later in the testbench (record
+  ``seeds_1.rst``).
 * Mutants 24 (bit 13 of the registered join-window compare of the
   page-response port, inverted) and 30 (bit 1 of one context's bank
   pointer, stuck at 0) survive and have no better test yet. Mutant 30 only

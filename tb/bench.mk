@@ -58,8 +58,7 @@ endef
 sim: $(BENCH_BIN)
 	$(call run_bench,$(BENCH_RUNS))
 
-# The random test over more seeds than the sign-off runs take. Some of them
-# fail, on the RTL before the repairs of record repair_1.rst as well.
+# The random test over more seeds than the sign-off runs take
 RANDOM_SEEDS ?= $(shell seq 3 80)
 sim-random-seeds: $(BENCH_BIN)
 	$(call run_bench,$(foreach seed,$(RANDOM_SEEDS),test=random:seed=$(seed)))
