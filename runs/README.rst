@@ -140,6 +140,10 @@ Run                  Record                     Decision
 ``repair-3-eco``                                simulation passes; no whole run yet
 ``mutants-2``        Surviving mutants of the   Mutants 24 and 30 are caught by two new
                      repaired RTL               testbench windows: 28 of 30 and 20 of 20
+``seeds-1``,         Random test seeds and the  The testbench was at fault, not the RTL: stall
+``seeds-2``          gate-level run of seed 2   enable writes take turns, the model frees group
+                                                numbers at release, and each model draws from
+                                                a generator of its own
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``
