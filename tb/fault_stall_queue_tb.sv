@@ -371,44 +371,40 @@ module fault_stall_queue_tb;
   // Port trace
   // ==========================================================================
 
-  // With +port_trace=FILE every port is written at each falling edge of
-  // core_clk, so that runs of the RTL and of a netlist can be compared line
-  // by line.
-  integer port_trace = 0;
-  int     port_trace_cycle = 0;
+  // With +port_trace every port is printed at each falling edge of core_clk
+  // on a line that starts with PORTS, so that runs of the RTL and of a
+  // netlist can be compared line by line. The bench writes no file of its
+  // own.
+  bit port_trace = 0;
+  int port_trace_cycle = 0;
 
-  initial begin
-    string name;
-    if ($value$plusargs("port_trace=%s", name)) begin
-      port_trace = $fopen(name, "w");
-    end
-  end
+  initial port_trace = $test$plusargs("port_trace");
 
   always @(negedge core_clk) begin
     port_trace_cycle++;
-    if (port_trace != 0) begin
-      $fwrite(port_trace, "%0d %0.3f rst %b%b", port_trace_cycle, $realtime, core_rst_n, reg_rst_n);
-      $fwrite(port_trace, " | aw %b %h %h %h %h %h %h %h %h %h w %b %h %h %b bready %b", s_axi_awvalid, s_axi_awid,
+    if (port_trace) begin
+      $write("PORTS %0d %0.3f rst %b%b", port_trace_cycle, $realtime, core_rst_n, reg_rst_n);
+      $write(" | aw %b %h %h %h %h %h %h %h %h %h w %b %h %h %b bready %b", s_axi_awvalid, s_axi_awid,
               s_axi_awaddr, s_axi_awlen, s_axi_awsize, s_axi_awburst, s_axi_awcache, s_axi_awprot, s_axi_awqos,
               s_axi_awuser, s_axi_wvalid, s_axi_wdata, s_axi_wstrb, s_axi_wlast, s_axi_bready);
-      $fwrite(port_trace, " | maw_ready %b mw_ready %b mb %b %h %h", m_axi_awready, m_axi_wready, m_axi_bvalid,
+      $write(" | maw_ready %b mw_ready %b mb %b %h %h", m_axi_awready, m_axi_wready, m_axi_bvalid,
               m_axi_bid, m_axi_bresp);
-      $fwrite(port_trace, " | tlb_req_ready %b tlb_rsp %b %h %h %b", tlb_req_ready, tlb_rsp_valid, tlb_rsp_stream,
+      $write(" | tlb_req_ready %b tlb_rsp %b %h %h %b", tlb_req_ready, tlb_rsp_valid, tlb_rsp_stream,
               tlb_rsp_pasid, tlb_rsp_fault);
-      $fwrite(port_trace, " | page_req_ready %b page_rsp %b %h %h %h %h", page_req_ready, page_rsp_valid,
+      $write(" | page_req_ready %b page_rsp %b %h %h %h %h", page_req_ready, page_rsp_valid,
               page_rsp_group, page_rsp_code, page_rsp_stream, page_rsp_pasid);
-      $fwrite(port_trace, " | csr %b %b %h %h scan %b %h", csr_req, csr_write, csr_addr, csr_wdata, scan_en, scan_in);
-      $fwrite(port_trace, " || aw_ready %b w_ready %b b %b %h %h", s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bid,
+      $write(" | csr %b %b %h %h scan %b %h", csr_req, csr_write, csr_addr, csr_wdata, scan_en, scan_in);
+      $write(" || aw_ready %b w_ready %b b %b %h %h", s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bid,
               s_axi_bresp);
-      $fwrite(port_trace, " | maw %b %h %h %h %h %h %h %h %h %h mw %b %h %h %b mb_ready %b", m_axi_awvalid, m_axi_awid,
+      $write(" | maw %b %h %h %h %h %h %h %h %h %h mw %b %h %h %b mb_ready %b", m_axi_awvalid, m_axi_awid,
               m_axi_awaddr, m_axi_awlen, m_axi_awsize, m_axi_awburst, m_axi_awcache, m_axi_awprot, m_axi_awqos,
               m_axi_awuser, m_axi_wvalid, m_axi_wdata, m_axi_wstrb, m_axi_wlast, m_axi_bready);
-      $fwrite(port_trace, " | tlb_req %b %h %h tlb_rsp_ready %b", tlb_req_valid, tlb_req_page, tlb_req_user,
+      $write(" | tlb_req %b %h %h tlb_rsp_ready %b", tlb_req_valid, tlb_req_page, tlb_req_user,
               tlb_rsp_ready);
-      $fwrite(port_trace, " | page_req %b %h %h %b%b%b %h %h page_rsp_ready %b", page_req_valid, page_req_page,
+      $write(" | page_req %b %h %h %b%b%b %h %h page_rsp_ready %b", page_req_valid, page_req_page,
               page_req_group, page_req_last, page_req_read, page_req_write, page_req_pasid, page_req_stream,
               page_rsp_ready);
-      $fwrite(port_trace, " | csr_ack %b %h scan_out %h\n", csr_ack, csr_rdata, scan_out);
+      $write(" | csr_ack %b %h scan_out %h\n", csr_ack, csr_rdata, scan_out);
     end
   end
 
