@@ -896,7 +896,10 @@ link reads and write queues cycle by cycle, with only the stalls and bypasses
 that this specification states. What each model leaves out is given in the
 models document. A SystemVerilog reference model follows this specification and
 the interface specification, and the self-checking testbench compares the
-design against it.
+design against it. Each bench model draws its random values from a generator
+of its own, seeded from the run's seed, so the RTL and every netlist get the
+same stimulus from one seed, and their port traces (``+port_trace=FILE``) can
+be compared cycle by cycle.
 
 13 Hand-off views
 =================

@@ -51,7 +51,14 @@ specification counts a write handed to the egress as released, so the RTL was
 right, and the specification now says so in section 3.3 and in the table of
 section 4.2. The model holds a number while its group is unanswered, or while
 a write of the group cannot have been released because an older write of its
-stream still waits on a page group answer.
+stream still waits on a page group answer. With the testbench of 7aa810c and
+this model change alone, seeds 13 and 32 still fail, and seed 72 passes with
+this note in its trace:
+
+.. code-block:: text
+
+   6536.745 ns cycle 7514: group number 0 given out again while write 1434 (stream 152, id 61,
+     addr 980000004b00, len 0) is released and has no egress AW yet
 
 3 Final netlist, seed 2
 =======================
@@ -99,15 +106,17 @@ random starts                               2520.825 ns            the RTL's
 Final netlist, twelve runs from all ones    11 pass                12 pass
 =========================================== ====================== ======================
 
-The changed model still fails on wrong outcomes. Two mutants of the RTL,
-each run on the random test with seeds 1 to 6, failed every run:
+The changed testbench still fails on wrong outcomes. Two mutants of the RTL,
+each run on the random test with seeds 1 to 6, failed every run, while the
+unchanged RTL of the same build passed seeds 1 and 2:
 
 * The stall enable register of the decision kept the previous write's stream
-  for one cycle: ``page request for page 0a0000004 stream 10 with no page
-  group opened`` (seed 2), and errors of the same kind in the other seeds.
+  for one cycle: ``page request page 150000004 stream 21 pasid 15050,
+  expected page 0d0000001 stream 13 pasid 0d038`` (seed 1), and errors of
+  the same kind in the other seeds.
 * A group number was freed when any write of its group left:
-  ``group number 0 given to page 050000000 while page 310000003 still waits
-  on it`` (seed 1), and the same error in four other seeds.
+  ``group number 3 given to page 2d0000001 while page 010000000 still waits
+  on it`` (seed 1), and the same error in the other five seeds.
 
 5 Final netlist with the changed testbench
 ==========================================
@@ -123,11 +132,13 @@ the RTL with the same plusargs, and seed 2 passes from three random starts.
 ``scan_out`` differs in every cycle, since only the netlist has its chains
 stitched.
 
-6 Not run
-=========
+6 Other checks and what was not run
+===================================
 
-Sign-off's gate-level check, its bench and mutant checks and the four-state
-simulator have not been run on the changed testbench here. The random test
-was not run on the RTL before the repairs (30e976d), whose seeds 17, 23, 48
-and 51 failed with the old testbench.
-
+Sign-off's bench check passed on the changed testbench (``signoff run
+signoff/fault_stall_queue.toml --only bench``, 16 of 16 items, 520 s), with
+``bench_park_beats_pct`` and ``bench_release_beats_pct`` at 100,
+``bench_resume_latency_cycles`` 7 and ``bench_repick_gap_cycles`` 1, as
+before. The twelve runs also pass in the four-state simulator (``make
+sim-team``). Sign-off's gate-level, coverage and mutant checks have not been
+run on the changed testbench.
