@@ -139,6 +139,20 @@ Sign-off's bench check passed on the changed testbench (``signoff run
 signoff/fault_stall_queue.toml --only bench``, 16 of 16 items, 520 s), with
 ``bench_park_beats_pct`` and ``bench_release_beats_pct`` at 100,
 ``bench_resume_latency_cycles`` 7 and ``bench_repick_gap_cycles`` 1, as
-before. The twelve runs also pass in the four-state simulator (``make
-sim-team``). Sign-off's gate-level, coverage and mutant checks have not been
-run on the changed testbench.
+before. Its coverage check gave 100% of lines and branches (``--only
+coverage``, 486 s), and the twelve runs also pass in the four-state simulator
+(``make sim-team``). Sign-off's gate-level and mutant checks have not been
+run on the changed testbench, so its mutant figures are those of the old one.
+
+On the RTL before the repairs (30e976d) the changed testbench passes seeds
+17, 23, 48 and 51, which failed with the old one, and fails 4 of the seeds 3
+to 80 (38, 62, 75 and 79). In seeds 38 and 79 a page response is taken in the
+cycle of a faulting write's TLB response, and the old RTL lets the write join
+the answered group, the join-window fault that b44f0d4 repaired:
+
+.. code-block:: text
+
+   1616.025 ns cycle 1858: page response group 73 index 103 code 0
+   1616.025 ns cycle 1858: lookup of write 364 (stream 14, id 39, addr 0e0000000258, len 0) taken, fault 1: GROUP, group 77
+   ERROR 1628.205 ns: egress AW (id 39 addr 0e0000000258 ...) while write 364 (stream 14, id 39, addr 0e0000000258, len 0)
+     still waits for its page group
