@@ -146,9 +146,11 @@ run on the changed testbench, so its mutant figures are those of the old one.
 
 On the RTL before the repairs (30e976d) the changed testbench passes seeds
 17, 23, 48 and 51, which failed with the old one, and fails 4 of the seeds 3
-to 80 (38, 62, 75 and 79). In seeds 38 and 79 a page response is taken in the
-cycle of a faulting write's TLB response, and the old RTL lets the write join
-the answered group, the join-window fault that b44f0d4 repaired:
+to 80 (38, 62, 75 and 79). In seeds 38, 62 and 79 a page response is taken in
+the cycle of a faulting write's TLB response, and the old RTL lets the write
+join the answered group, the join-window fault that b44f0d4 repaired. Seed 75
+fails on a missing page request of stream 199 that was not traced further.
+Seed 38:
 
 .. code-block:: text
 
