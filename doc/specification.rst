@@ -898,8 +898,9 @@ models document. A SystemVerilog reference model follows this specification and
 the interface specification, and the self-checking testbench compares the
 design against it. Each bench model draws its random values from a generator
 of its own, seeded from the run's seed, so the RTL and every netlist get the
-same stimulus from one seed, and their port traces (``+port_trace=FILE``) can
-be compared cycle by cycle.
+same stimulus from one seed. With ``+port_trace`` the testbench prints every
+port at each falling edge of ``core_clk`` on a line that starts with
+``PORTS``, so that runs can be compared cycle by cycle.
 
 13 Hand-off views
 =================

@@ -63,7 +63,7 @@ this note in its trace:
 3 Final netlist, seed 2
 =======================
 
-The port trace (``+port_trace=FILE``) of the final netlist and of the RTL in
+The port trace (``+port_trace=FILE`` at the time, now ``+port_trace``) of the final netlist and of the RTL in
 ``random,reset_ack_random`` with seed 2 first differ at cycle 87 (75.69 ns)
 after the start, in inputs that the testbench drives. The same random values
 went to other models:
