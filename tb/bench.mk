@@ -26,6 +26,7 @@ BENCH_BIN := $(BENCH_DIR)/verilator/bench
 # ----------------------------------------------------------------------------
 
 $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
+	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --build-jobs $(BENCH_THREADS) \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o bench \
