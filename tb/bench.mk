@@ -54,7 +54,7 @@ done; \
 exit $$failed
 endef
 
-.PHONY: sim sim-random-seeds
+.PHONY: sim sim-random-seeds sim-park-mixed
 sim: $(BENCH_BIN)
 	$(call run_bench,$(BENCH_RUNS))
 
@@ -62,3 +62,9 @@ sim: $(BENCH_BIN)
 RANDOM_SEEDS ?= $(shell seq 3 80)
 sim-random-seeds: $(BENCH_BIN)
 	$(call run_bench,$(foreach seed,$(RANDOM_SEEDS),test=random:seed=$(seed)))
+
+# One-beat writes of many streams in mixed order, outside the sign-off runs
+PARK_MIXED_STREAMS ?= 8 16 40
+PARK_MIXED_ARGS    ?=
+sim-park-mixed: $(BENCH_BIN)
+	$(call run_bench,$(foreach streams,$(PARK_MIXED_STREAMS),test=park_mixed:mixed_streams=$(streams)$(PARK_MIXED_ARGS)))

@@ -1866,6 +1866,186 @@ module fault_stall_queue_tb;
   endtask
 
   // ==========================================================================
+  // One-beat writes of many streams in mixed order
+  // ==========================================================================
+
+  int page_opens = 0;
+
+  always @(posedge core_clk) begin
+    if (page_req_valid && page_req_ready) begin
+      page_opens <= page_opens + 1;
+    end
+  end
+
+  localparam int MIXED_FIRST    = 120;
+  localparam int MIXED_PARKED   = 360;
+  localparam int MIXED_ARRIVING = 400;
+  localparam int MIXED_WINDOW   = 256;
+  localparam int MIXED_SETTLE   = 20;
+
+  // One window of park_mixed, judged when its page requests keep to the
+  // interface's bound of one group open in three cycles.
+  task automatic mixed_window(string what, output real park_pct, output real release_pct, output bit judged);
+    int start_opens;
+    start_opens = page_opens;
+    measure_window(what, MIXED_WINDOW, park_pct, release_pct);
+    judged = 3 * (page_opens - start_opens) <= MIXED_WINDOW;
+    if (judged) begin
+      $display("%s: %0d page requests in the window, rate judged", what, page_opens - start_opens);
+    end else begin
+      $display("%s: %0d page requests in the window, more than one in three cycles, rate not judged", what,
+               page_opens - start_opens);
+    end
+  endtask
+
+  // Every stream first parks one faulting head. One-beat writes then arrive
+  // back to back, each of a stream drawn at random, and park behind the
+  // heads, after which the heads' groups are answered and the chains release
+  // while more writes arrive. Up to 16 streams, the writes fault on pages
+  // whose groups are open and join them. With more streams a stream's group
+  // leaves the 16 most recent ones before its next write, so the writes come
+  // mapped and park as followers. With +mixed_in_turn the streams take
+  // turns instead.
+  task automatic park_mixed_streams(int streams, output real parked_pct, output real park_pct,
+                                    output real release_pct, output bit judged);
+    write_item heads [$];
+    write_item second_heads [$];
+    write_item writes [$];
+    write_item arriving [$];
+    write_item all_writes [$];
+    int        serial [int];
+    string     what;
+    bit        faulting;
+    bit        in_turn;
+    bit        parked_judged;
+    bit        release_judged;
+    bit        answered;
+    int        waited;
+    real       unused_pct;
+
+    what = $sformatf("park_mixed %0d streams", streams);
+    faulting = streams <= 16;
+    in_turn = $test$plusargs("mixed_in_turn");
+    set_stall_streams(MIXED_FIRST, MIXED_FIRST + streams - 1, 1);
+    noc_delay_min = 1;
+    noc_delay_max = 1;
+
+    // faulting heads
+    for (int stream = MIXED_FIRST; stream < MIXED_FIRST + streams; stream++) begin
+      heads.push_back(make_write(stream, 1, page_address(stream, 1, 0), 0));
+      serial[stream] = 1;
+    end
+    send_all(heads);
+    foreach (heads[index]) begin
+      wait_requested(heads[index]);
+    end
+    cycles(10);
+
+    // parking alone
+    for (int index = 0; index < MIXED_PARKED; index++) begin
+      int stream;
+      stream = in_turn ? MIXED_FIRST + index % streams : random_range(MIXED_FIRST, MIXED_FIRST + streams - 1);
+      writes.push_back(make_write(stream, faulting, page_address(stream, 1, serial[stream] % 64), 0));
+      serial[stream]++;
+    end
+    send_all(writes);
+    cycles(MIXED_SETTLE + 20);
+    mixed_window({what, " parking"}, parked_pct, unused_pct, parked_judged);
+    waited = 0;
+    while (!(dma_queue.size() == 0 && dma.idle()) && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    // second pages, whose groups stay open through the release window
+    if (faulting) begin
+      for (int stream = MIXED_FIRST; stream < MIXED_FIRST + streams; stream++) begin
+        second_heads.push_back(make_write(stream, 1, page_address(stream, 2, 0), 0));
+      end
+      send_all(second_heads);
+      foreach (second_heads[index]) begin
+        wait_requested(second_heads[index]);
+      end
+    end
+    cycles(10);
+
+    // answers of the heads, with more writes arriving
+    for (int index = 0; index < MIXED_ARRIVING; index++) begin
+      int stream;
+      stream = in_turn ? MIXED_FIRST + index % streams : random_range(MIXED_FIRST, MIXED_FIRST + streams - 1);
+      arriving.push_back(make_write(stream, faulting, page_address(stream, 2, serial[stream] % 64), 0));
+      serial[stream]++;
+    end
+    foreach (heads[index]) begin
+      void'(software.answer(heads[index].group.index, CODE_SUCCESS, heads[index].group.stream,
+                            heads[index].group.pasid));
+    end
+    send_all(arriving);
+    answered = 0;
+    waited = 0;
+    while (!answered && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+      answered = 1;
+      foreach (heads[index]) begin
+        answered &= heads[index].group.answered;
+      end
+    end
+    cycles(MIXED_SETTLE);
+    mixed_window({what, " releasing"}, park_pct, release_pct, release_judged);
+    judged = parked_judged && release_judged;
+
+    // The last arrivals are decided before the second groups are answered,
+    // or they would open groups of their own.
+    waited = 0;
+    while (!(dma_queue.size() == 0 && dma.idle()) && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(10);
+    all_writes = {heads, second_heads, writes, arriving};
+    answer_groups(second_heads, CODE_SUCCESS);
+    wait_all_done(all_writes);
+    wait_idle();
+    set_stall_streams(MIXED_FIRST, MIXED_FIRST + streams - 1, 0);
+    noc_delay_min = 2;
+    noc_delay_max = 2;
+  endtask
+
+  // 8, 16 and 40 streams, or the one given by +mixed_streams
+  task automatic test_park_mixed();
+    int    configurations [$];
+    int    streams;
+    string shortfall;
+
+    if ($value$plusargs("mixed_streams=%d", streams)) begin
+      configurations.push_back(streams);
+    end else begin
+      configurations = '{8, 16, 40};
+    end
+
+    shortfall = "";
+    foreach (configurations[index]) begin
+      real parked_pct;
+      real park_pct;
+      real release_pct;
+      bit  judged;
+      park_mixed_streams(configurations[index], parked_pct, park_pct, release_pct, judged);
+      $display("FIGURE park_mixed_%0d_parked_pct %0.1f", configurations[index], parked_pct);
+      $display("FIGURE park_mixed_%0d_park_pct %0.1f", configurations[index], park_pct);
+      $display("FIGURE park_mixed_%0d_release_pct %0.1f", configurations[index], release_pct);
+      if (judged && (parked_pct < 100.0 || park_pct < 100.0 || release_pct < 100.0)) begin
+        shortfall = {shortfall, $sformatf(" %0d streams %0.1f%% parked alone, %0.1f%% parked and %0.1f%% released;",
+                                          configurations[index], parked_pct, park_pct, release_pct)};
+      end
+    end
+    if (shortfall != "") begin
+      model.errors++;
+      $error("one-beat writes in mixed order below one beat per cycle:%s", shortfall);
+    end
+  endtask
+
+  // ==========================================================================
   // Limits
   // ==========================================================================
 
@@ -3149,6 +3329,7 @@ module fault_stall_queue_tb;
         "groups":      test_groups();
         "group_window": test_group_window();
         "park_release": test_park_release();
+        "park_mixed":  test_park_mixed();
         "limits":      test_limits();
         "registers":   test_registers();
         "reset_core":  test_reset_core();
