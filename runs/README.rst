@@ -144,6 +144,9 @@ Run                  Record                     Decision
 ``seeds-2``          gate-level run of seed 2   enable writes take turns, the model frees group
                                                 numbers at release, and each model draws from
                                                 a generator of its own
+``park-mixed-1``     One-beat writes of many    The link write queues hold parking at 73% to
+                     streams in mixed order     86% while the queue releases; the RTL is
+                                                unchanged and the test stays failing
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``
