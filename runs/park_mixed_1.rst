@@ -113,17 +113,23 @@ the bank read in the same cycle, since 244 of 256 appends fell in that bank
 with 40 streams in turn. With the streams drawn at random, an append goes to
 the bank of its stream's previous write and a read to the bank of the
 released stream's next write, both set by the draw, and decisions were held
-for link room in 37 to 59 of the 256 cycles. At full rate no bank has a
-spare cycle in which to drain, so a deeper queue would only delay the loss
-(not simulated). Two-beat writes make one link access a cycle between the
-two banks, half of what they give, and are not affected.
+for link room in 37 to 59 of the 256 cycles (seed 1). Two-beat writes make one link
+access a cycle between the two banks, half of what they give, and are not
+affected.
+
+At full rate no bank has a spare cycle in which to drain, so a deeper queue
+can shrink the loss but not remove it. A scratch copy of the RTL with 16
+entries a link bank (``LINK_DEPTH``), not kept, parked 98.4% to 100% while
+releasing in the same fifteen runs (three stream counts, seeds 1 to 5), and
+below 100% in 12 of them.
 
 6 Not run or open
 =================
 
-* No repair was tried, since the RTL is frozen. The shortfall stands until
-  the interface specification states the condition or the link banks gain
-  bandwidth.
+* The RTL is frozen and unchanged, and the deeper queue was a probe only.
+  The shortfall stands until the interface specification states the
+  condition or the link banks gain bandwidth.
 * Only one-beat writes were measured. Random mixes of one-beat and two-beat
-  writes, and windows longer than 256 cycles, were not run.
+  writes, and windows longer than 256 cycles, were not run. The slots bound
+  the window, since the chains parked before the answers must outlast it.
 * Seeds 1 to 5 only, in the RTL. No netlist was run with this test.
