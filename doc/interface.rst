@@ -318,7 +318,7 @@ Group response racing a park into that group        A write decided before the r
                                                     later opens a new group. Where the response is
                                                     taken after the write's TLB response but before
                                                     its decision, which of the two happens is free
-Group number given out again while a released      Allowed; the released write leaves on the egress
+Group number given out again while a released       Allowed; the released write leaves on the egress
 write of its old group has no egress AW yet         with its own fields, as a passed write
 Response for a group that is not outstanding        Discarded, accepted with ``page_rsp_ready``, and
 (free number, already answered, other generation,   counted in ``DROPPED``; nothing else changes

@@ -79,14 +79,45 @@ stopped; the trace now prints to the log.
          bench_resume_latency_cycles=7 bench_repick_gap_cycles=1
          power_mw=89.774 setup_slack_ns=0.031556 hold_slack_ns=0.008477
 
-FUNC_ECO_RESULT
+.. code-block:: text
+
+   func-eco (8 threads, 52 min 29 s)
+   PASS  lock, size, placement, design 14/14, frozen 24/24, coverage 3/3,
+         bench 16/16, power 4/4, parasitics 3/3, slack 36/36, ir 2/2,
+         mutants 2/2, gatesim 24/24, goals 7/7
+   figures: bench_park_beats_pct=100 bench_release_beats_pct=100
+         bench_resume_latency_cycles=7 bench_repick_gap_cycles=1
+         power_mw=90.553 period_ns=0.8333 setup_slack_ns=0.013406
+         hold_slack_ns=0.008477 eco_touched_pct=0.027139
+
+Gate-level simulation of both final netlists now passes all twelve runs from
+three random starts and from all ones (24 of 24 items), where
+``repair-3-base`` and ``repair-3-eco`` had failed one run. The figures
+match those runs, but for the second stepping's power in the workload,
+90.553 mW against 90.508 mW, since the workload's stimulus changed with the
+testbench. Static drop is 1.44% (VDD) and 1.35% (VSS) on the base and 1.45%
+and 1.36% on the second stepping.
 
 The mutant check caught 28 of 30 and 20 of 20; 18 and 27 survive, as in
 record ``survivors_2.rst``. The project's own checks ran in the clean
 clone on the same layouts (``own-5``: ``make own-checks``, and
 ``eco-own-5``: ``make eco-own-checks``).
 
-OWN_RESULT
+================================ ==================== ====================
+Own check                        ``own-5`` (base)     ``eco-own-5``
+================================ ==================== ====================
+Scan shift                       16 of 16 chains      16 of 16 chains
+Four-state run                   pass                 pass
+Idle over full-load power        3.74%                3.71%
+SLVT share of cells              11.35%               11.36%
+Starting utilization             62.23%               62.23%
+Clock tree                       pass                 pass
+Random test, seeds 3 to 80       78 pass              78 pass
+================================ ==================== ====================
+
+In ``own-5`` the random seeds first stopped on the bench build (below) and
+passed when run again after the repair; ``make sim-park-mixed`` joined the
+own checks only after these runs (record ``park_mixed_1.rst``), and fails.
 
 A clean build of ``make sim`` stopped with "Can't write file", since the
 simulator's compiler makes only the last level of its output folder; the
