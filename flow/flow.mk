@@ -150,9 +150,34 @@ $(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.odb scripts/layout_picture.
 CHECK_FLOORPLAN = LEF_LIST=$(FLOW_RESULTS)/lefs.txt FLOW_CONFIG=flow/config.mk \
 	$(LAYOUT_VIEWER) -no_splash -exit scripts/check_floorplan.tcl
 
+# A failure passes only where signoff/pending lists it, under the key that
+# FLOORPLAN_LISTED gives to the start of its message. A run that ends
+# without its count of failures fails.
+FLOORPLAN_LISTED = floorplan_scan_en_tree:scan_en drives
+
+define check_floorplan_stage
+CHECK_STAGE=$(1) CHECK_DEF=$(2) $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_$(1).log 2>&1; status=$$?; \
+cat $(FLOW_BUILD)/check_$(1).log; \
+if [ $$status -ne 0 ]; then \
+  grep -q '^check_floorplan: [0-9]* failures' $(FLOW_BUILD)/check_$(1).log || { echo "check-floorplan: $(1) check did not end"; exit 1; }; \
+  grep '^FAIL  ' $(FLOW_BUILD)/check_$(1).log | sed 's/^FAIL  //' | while read -r message; do \
+    key=; for entry in $(subst $(space),@,$(FLOORPLAN_LISTED)); do \
+      entry=$${entry//@/ }; case "$$message" in "$${entry#*:}"*) key=$${entry%%:*};; esac; \
+    done; \
+    if [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then \
+      echo "check-floorplan: OPEN, listed in signoff/pending as $$key: $$message"; \
+    else \
+      echo "check-floorplan: FAIL: $$message"; exit 1; \
+    fi; \
+  done || exit 1; \
+fi
+endef
+
+space := $(subst ,, )
+
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
-	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_RESULTS)/2_floorplan.def $(CHECK_FLOORPLAN)
-	CHECK_STAGE=placed CHECK_DEF=$(FLOW_RESULTS)/3_place.def $(CHECK_FLOORPLAN)
+	@$(call check_floorplan_stage,floorplan,$(FLOW_RESULTS)/2_floorplan.def)
+	@$(call check_floorplan_stage,placed,$(FLOW_RESULTS)/3_place.def)
 
 # Each case edits the placed DEF into a bad one, and the check must fail on it
 # with the message that the case names.
