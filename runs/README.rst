@@ -147,6 +147,11 @@ Run                  Record                     Decision
 ``park-mixed-1``     One-beat writes of many    The link write queues hold parking at 73% to
                      streams in mixed order     86% while the queue releases; the RTL is
                                                 unchanged and the test stays failing
+``clean-2``,         Clean rebuild of repair-3  The floorplan stage keeps its 10 ps setup
+``func-base``,       and the checks of the new  margin in its own section, so a clean build
+``func-eco``         bench                      repeats repair-3; both final netlists pass
+                                                gate-level simulation; the scan_en tree is
+                                                listed for the next layout
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``
