@@ -159,6 +159,13 @@ and ``make check-floorplan`` now passes a failure only where
 row the target fails on ``repair-3``; the two failing cases of the check
 still fail as required.
 
+``.ci/run`` on a clean clone of commit 83a8cc4, with an empty home folder,
+then passed in 38 minutes 29 seconds (run ``ci-2``): function checks (bench,
+coverage, mutants 2 of 2), early checks, the floorplan check with its listed
+failure and its two failing cases, routing, macros, grid and slack of the
+routed base, equivalence of the routed netlist, the ECO round (+10.39 ps,
+34 swaps) with its equivalence, and both of its failing cases.
+
 5 Not run or open
 =================
 
