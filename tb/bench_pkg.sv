@@ -136,6 +136,7 @@ package bench_pkg;
     outcome_t     outcome;
     page_group    group;
     page_group    maybe;
+    page_group    earlier;
     logic [255:0] data_in [$];
     logic [31:0]  strb_in [$];
     int           beats_out;
@@ -175,6 +176,7 @@ package bench_pkg;
       outcome = PENDING;
       group = null;
       maybe = null;
+      earlier = null;
       beats_out = 0;
       noc_resp = RESP_OKAY;
       b_resp = RESP_OKAY;
@@ -276,6 +278,9 @@ package bench_pkg;
   // decided. Neither side starts to offer while the other does. A lookup that
   // the design has held for the guard time stops holding responses back,
   // because the response may be what releases it.
+  // Clearing software_join_guard turns the guard off on both sides, so that
+  // answers leave when due while lookups of their page go on, and the
+  // reference model settles each race from what follows.
   localparam int    JOIN_GUARD_CYCLES = 8;
 
   int               lookup_taken [longint];
@@ -295,6 +300,7 @@ package bench_pkg;
   // DMA cluster
   int dma_aw_gap_pct  = 0;
   int dma_w_gap_pct   = 0;
+  int dma_w_lead      = 0;
   int dma_bready_pct  = 100;
   bit break_awid_rule = 0;
 
@@ -305,10 +311,11 @@ package bench_pkg;
   bit tlb_pause         = 0;
 
   // software
-  int page_req_ready_pct = 100;
-  bit software_auto      = 0;
-  int software_delay_min = 8;
-  int software_delay_max = 8;
+  int page_req_ready_pct   = 100;
+  bit software_auto        = 0;
+  bit software_join_guard  = 1;
+  int software_delay_min   = 8;
+  int software_delay_max   = 8;
   int software_invalid_pct = 0;
   int software_failure_pct = 0;
 
@@ -331,6 +338,7 @@ package bench_pkg;
   function automatic void default_settings();
     dma_aw_gap_pct = 0;
     dma_w_gap_pct = 0;
+    dma_w_lead = 0;
     dma_bready_pct = 100;
     tlb_req_ready_pct = 100;
     tlb_latency_min = 1;
@@ -338,6 +346,7 @@ package bench_pkg;
     tlb_pause = 0;
     page_req_ready_pct = 100;
     software_auto = 0;
+    software_join_guard = 1;
     software_delay_min = 8;
     software_delay_max = 8;
     software_invalid_pct = 0;

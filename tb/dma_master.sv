@@ -36,6 +36,7 @@ module dma_master
 
   write_item address_item;
   int        address_wait;
+  write_item ahead [$];
   write_item data_items [$];
   int        data_start [$];
   int        beat;
@@ -66,7 +67,7 @@ module dma_master
   end
 
   function automatic bit idle();
-    return address_item == null && data_items.size() == 0 && !awvalid && !wvalid;
+    return address_item == null && ahead.size() == 0 && data_items.size() == 0 && !awvalid && !wvalid;
   endfunction
 
   always @(posedge clk) begin
@@ -74,6 +75,7 @@ module dma_master
     if (!rst_n) begin
       address_item = null;
       address_wait = 0;
+      ahead.delete();
       data_items.delete();
       data_start.delete();
       dma_queue.delete();
@@ -86,11 +88,26 @@ module dma_master
 
       // write address
       if (awvalid && awready) begin
-        data_items.push_back(address_item);
-        data_start.push_back(cycle + address_item.w_delay);
+        if (ahead.size() > 0) begin
+          void'(ahead.pop_front());
+        end else begin
+          data_items.push_back(address_item);
+          data_start.push_back(cycle + address_item.w_delay);
+        end
         address_item = null;
       end
-      if (address_item == null && dma_queue.size() > 0) begin
+
+      // With dma_w_lead set, the beats of up to that many writes go out
+      // before their addresses are accepted.
+      while (dma_w_lead > 0 && ahead.size() < dma_w_lead && dma_queue.size() > 0) begin
+        ahead.push_back(dma_queue.pop_front());
+        data_items.push_back(ahead[ahead.size() - 1]);
+        data_start.push_back(cycle + ahead[ahead.size() - 1].w_delay);
+      end
+      if (address_item == null && ahead.size() > 0) begin
+        address_item = ahead[0];
+        address_wait = address_item.aw_delay;
+      end else if (address_item == null && dma_queue.size() > 0) begin
         address_item = dma_queue.pop_front();
         address_wait = address_item.aw_delay;
       end

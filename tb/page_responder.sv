@@ -63,6 +63,9 @@ module page_responder
   function automatic bit joinable(page_answer entry);
     longint key;
     key = page_key(entry.stream, entry.page);
+    if (!software_join_guard) begin
+      return 0;
+    end
     if (key == lookup_offered && cycle - lookup_offered_cycle < JOIN_GUARD_CYCLES) begin
       return 1;
     end

@@ -121,6 +121,10 @@ module reference_model
   write_item awaiting_lookup [$];
   write_item awaiting_decision [$];
   write_item awaiting_data [$];
+  logic [255:0] early_data [$];
+  logic [31:0]  early_strb [$];
+  logic         early_last [$];
+  int           early_cycle [$];
   write_item stream_order [256][$];
   write_item response_order [256][$];
   write_item noc_order [256][$];
@@ -273,6 +277,10 @@ module reference_model
     awaiting_lookup.delete();
     awaiting_decision.delete();
     awaiting_data.delete();
+    early_data.delete();
+    early_strb.delete();
+    early_last.delete();
+    early_cycle.delete();
     for (int index = 0; index < 256; index++) begin
       stream_order[index].delete();
       response_order[index].delete();
@@ -654,23 +662,35 @@ module reference_model
   endfunction
 
   // A placeholder got its page request: its opener and every later write of
-  // the chain belong to it.
+  // the chain belong to it. Where the chain holds a later group as well, the
+  // request can be that group's, and the openers that may have been decided
+  // before the answer may still be in the answered group. Their egress or B
+  // response settles it (settle_earlier).
   function automatic void materialize(page_group group);
     longint key;
     page_group others [$];
+    bit later;
     key = page_key(group.stream, group.page);
-    if (!group.certain) begin
-      move_member(group.opener, group);
-      group.opener.maybe = null;
-    end
     if (chains.exists(key)) begin
       others = chains[key];
+    end
+    later = 0;
+    foreach (others[index]) begin
+      later |= others[index] != group && others[index].order > group.order;
+    end
+    if (!group.certain) begin
+      if (later) begin
+        group.opener.earlier = group.opener.group;
+      end
+      move_member(group.opener, group);
+      group.opener.maybe = null;
     end
     foreach (others[index]) begin
       if (others[index] != group && others[index].order > group.order) begin
         write_item moved [$];
         moved = others[index].member_list;
         if (!others[index].certain) begin
+          others[index].opener.earlier = others[index].opener.group;
           moved.push_front(others[index].opener);
         end
         drop_placeholder(others[index]);
@@ -685,6 +705,27 @@ module reference_model
     group.certain = 0;
     remember(group);
     note($sformatf("%s opened group %0d after all", group.opener.describe(), group.ordinal));
+  endfunction
+
+  // A write that may have stayed in an answered group goes back to it when
+  // its stream's next egress address is the write itself before its own group
+  // allows it, or when its own B response comes while only the answered group
+  // explains it. Otherwise it stays in the requested group.
+  function automatic void settle_earlier(write_item write, bit on_egress);
+    bit stayed;
+    if (write.earlier == null) begin
+      return;
+    end
+    if (on_egress) begin
+      stayed = egress_matches(write) && write.earlier.success() && !write.will_forward();
+    end else begin
+      stayed = write.earlier.answered && !write.group.answered;
+    end
+    if (stayed) begin
+      note($sformatf("%s stayed in answered group %0d", write.describe(), write.earlier.ordinal));
+      move_member(write, write.earlier);
+    end
+    write.earlier = null;
   endfunction
 
   // Members of an answered group that may have been decided after the answer
@@ -812,6 +853,7 @@ module reference_model
   function automatic write_item next_on_stream(logic [7:0] stream);
     while (stream_order[stream].size() > 0) begin
       settle_joined(stream_order[stream][0]);
+      settle_earlier(stream_order[stream][0], 1);
       if (!stream_order[stream][0].will_abort()) begin
         break;
       end
@@ -953,18 +995,21 @@ module reference_model
       response_order[write.id].push_back(write);
     end
 
-    // ingress data
+    // ingress data, which can be accepted ahead of its write address
     if (s_axi_wvalid && s_axi_wready) begin
-      if (awaiting_data.size() == 0) begin
-        fail("ingress W beat accepted with no write address before it");
-      end else begin
-        awaiting_data[0].data_in.push_back(s_axi_wdata);
-        awaiting_data[0].strb_in.push_back(s_axi_wstrb);
-        if (s_axi_wlast) begin
-          awaiting_data[0].last_w_cycle = cycle;
-          void'(awaiting_data.pop_front());
-        end
+      early_data.push_back(s_axi_wdata);
+      early_strb.push_back(s_axi_wstrb);
+      early_last.push_back(s_axi_wlast);
+      early_cycle.push_back(cycle);
+    end
+    while (early_data.size() > 0 && awaiting_data.size() > 0) begin
+      awaiting_data[0].data_in.push_back(early_data.pop_front());
+      awaiting_data[0].strb_in.push_back(early_strb.pop_front());
+      if (early_last.pop_front()) begin
+        awaiting_data[0].last_w_cycle = early_cycle[0];
+        void'(awaiting_data.pop_front());
       end
+      void'(early_cycle.pop_front());
     end
 
     // page group responses, ahead of the lookups, because a write whose
@@ -1135,6 +1180,7 @@ module reference_model
       return;
     end
     settle_joined(write);
+    settle_earlier(write, 0);
     prove_upto(write.take_index);
     if (write.will_abort()) begin
       expected = RESP_SLVERR;
@@ -1247,7 +1293,7 @@ module reference_model
 
   function automatic bit idle();
     return outstanding == 0 && awaiting_request.size() == 0 && egress_data_order.size() == 0 &&
-           egress_data.size() == 0;
+           egress_data.size() == 0 && early_data.size() == 0;
   endfunction
 
   function automatic int undecided();
@@ -1282,6 +1328,9 @@ module reference_model
     end
     if (egress_data.size() > 0) begin
       fail($sformatf("%0d egress W beats with no egress write address", egress_data.size()));
+    end
+    if (early_data.size() > 0) begin
+      fail($sformatf("%0d ingress W beats with no write address", early_data.size()));
     end
   endfunction
 

@@ -78,7 +78,8 @@ module tlb_responder
             key = page_key(answers[0].stream, answers[0].addr[47:12]);
           end
         end
-        if (answers.size() > 0 && cycle >= due[0] && !tlb_pause && (key < 0 || key != answer_offered)) begin
+        if (answers.size() > 0 && cycle >= due[0] && !tlb_pause &&
+            (key < 0 || key != answer_offered || !software_join_guard)) begin
           rsp_valid <= 1;
           rsp_stream <= answers[0] == null ? 8'd0 : answers[0].stream;
           rsp_pasid <= answers[0] == null ? 20'd0 : answers[0].pasid;
