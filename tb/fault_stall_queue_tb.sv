@@ -2046,6 +2046,251 @@ module fault_stall_queue_tb;
   endtask
 
   // ==========================================================================
+  // Sustained rates of one-beat and two-beat writes
+  // ==========================================================================
+
+  localparam int ONE_BEAT_RELEASING = 136;
+  localparam int ONE_BEAT_PARKING   = 144;
+  localparam int ONE_BEAT_FOLLOWERS = 31;
+  localparam int ONE_BEAT_ARRIVING  = 320;
+  localparam int ONE_BEAT_SETTLE    = 40;
+  localparam int ONE_BEAT_WINDOW    = 200;
+
+  localparam int TURN_FIRST   = 64;
+  localparam int TURN_STREAMS = 8;
+  localparam int TURN_WARM_UP = 2000;
+  localparam int TURN_WINDOW  = 3000;
+
+  // Eight streams each park a faulting head and then 31 followers, drawn at
+  // random from the streams that still have some, and eight more streams
+  // park a head whose group stays unanswered. The first eight groups are then
+  // answered while followers of the other streams arrive in random order.
+  task automatic park_one_beat_random(output real park_pct, output real release_pct);
+    write_item heads [$];
+    write_item chains [$];
+    write_item blocked [$];
+    write_item arriving [$];
+    write_item writes [$];
+    int        left [8];
+    int        serial [8];
+    bit        answered;
+    int        waited;
+    int        unreleased;
+
+    set_stall_streams(ONE_BEAT_RELEASING, ONE_BEAT_PARKING + 7, 1);
+    dma_w_lead = 6;
+    noc_delay_min = 1;
+    noc_delay_max = 2;
+
+    // heads and chains of the releasing streams, then the blocked heads
+    for (int index = 0; index < 8; index++) begin
+      heads.push_back(make_write(ONE_BEAT_RELEASING + index, 1, page_address(ONE_BEAT_RELEASING + index, 1, 0), 0));
+      left[index] = ONE_BEAT_FOLLOWERS;
+      serial[index] = 0;
+    end
+    for (int count = 0; count < 8 * ONE_BEAT_FOLLOWERS; count++) begin
+      int candidates [$];
+      int index;
+      foreach (left[other]) begin
+        if (left[other] > 0) begin
+          candidates.push_back(other);
+        end
+      end
+      index = candidates[random_range(0, candidates.size() - 1)];
+      left[index]--;
+      chains.push_back(make_write(ONE_BEAT_RELEASING + index, 0,
+                                  page_address(ONE_BEAT_RELEASING + index, 2, ONE_BEAT_FOLLOWERS - left[index]), 0));
+    end
+    for (int index = 0; index < 8; index++) begin
+      blocked.push_back(make_write(ONE_BEAT_PARKING + index, 1, page_address(ONE_BEAT_PARKING + index, 1, 0), 0));
+    end
+    send_all(heads);
+    send_all(chains);
+    send_all(blocked);
+    foreach (heads[index]) begin
+      wait_requested(heads[index]);
+    end
+    foreach (blocked[index]) begin
+      wait_requested(blocked[index]);
+    end
+    waited = 0;
+    while (!(dma_queue.size() == 0 && dma.idle() && model.undecided() == 0) && waited < 5000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    cycles(10);
+
+    // answers of the releasing streams, with followers of the blocked ones
+    for (int count = 0; count < ONE_BEAT_ARRIVING; count++) begin
+      int index;
+      index = random_range(0, 7);
+      arriving.push_back(make_write(ONE_BEAT_PARKING + index, 0,
+                                    page_address(ONE_BEAT_PARKING + index, 2 + serial[index] / 64, serial[index] % 64),
+                                    0));
+      serial[index]++;
+    end
+    foreach (heads[index]) begin
+      void'(software.answer(heads[index].group.index, CODE_SUCCESS, heads[index].group.stream,
+                            heads[index].group.pasid));
+    end
+    send_all(arriving);
+    answered = 0;
+    waited = 0;
+    while (!answered && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+      answered = 1;
+      foreach (heads[index]) begin
+        answered &= heads[index].group.answered;
+      end
+    end
+    cycles(ONE_BEAT_SETTLE);
+    measure_window("park_one_beat random", ONE_BEAT_WINDOW, park_pct, release_pct);
+
+    // The chains must outlast the window, or it measured an idle release.
+    unreleased = 0;
+    foreach (chains[index]) begin
+      unreleased += !chains[index].egressed;
+    end
+    $display("park_one_beat random: %0d of %0d followers of the releasing streams left at the end of the window",
+             unreleased, chains.size());
+    if (unreleased == 0) begin
+      fail("bench: park_one_beat random released every chain before the end of its window");
+    end
+
+    // drain
+    answer_groups(blocked, CODE_SUCCESS);
+    writes = {heads, chains, blocked, arriving};
+    wait_all_done(writes);
+    wait_idle();
+    dma_w_lead = 0;
+    noc_delay_min = 2;
+    noc_delay_max = 2;
+  endtask
+
+  // Every write of eight streams in turn faults, page_writes successive
+  // writes of a stream share a page, and software answers each group 40
+  // cycles after its request. The join guard is off, so that an answer is
+  // not held back while later writes of its page are looked up.
+  task automatic streams_in_turn(string what, int beats, int page_writes, int count, output real park_pct,
+                                 output real release_pct);
+    write_item writes [$];
+    int        start_opens;
+    int        answers;
+    int        answer_sum;
+    int        answer_longest;
+    int        window_first;
+    bit        seen [int];
+
+    set_stall_streams(TURN_FIRST, TURN_FIRST + TURN_STREAMS - 1, 1);
+    software_auto = 1;
+    software_join_guard = 0;
+    dma_w_lead = 6;
+    software_delay_min = 40;
+    software_delay_max = 40;
+    noc_delay_min = 1;
+    noc_delay_max = 2;
+    for (int index = 0; index < count; index++) begin
+      int stream;
+      int serial;
+      stream = TURN_FIRST + index % TURN_STREAMS;
+      serial = index / TURN_STREAMS;
+      writes.push_back(make_write(stream, 1, page_address(stream, serial / page_writes, serial % page_writes),
+                                  beats - 1));
+    end
+    send_all(writes);
+
+    cycles(TURN_WARM_UP);
+    start_opens = page_opens;
+    window_first = model.cycle;
+    measure_window(what, TURN_WINDOW, park_pct, release_pct);
+    $display("%s: %0d page requests in the window", what, page_opens - start_opens);
+    wait_all_done(writes);
+    wait_idle();
+    software_auto = 0;
+    software_join_guard = 1;
+    dma_w_lead = 0;
+    noc_delay_min = 2;
+    noc_delay_max = 2;
+
+    // answer delay of the groups requested in the window
+    answers = 0;
+    answer_sum = 0;
+    answer_longest = 0;
+    foreach (writes[index]) begin
+      page_group group;
+      group = writes[index].group;
+      if (group != null && !seen.exists(group.ordinal) && group.answered &&
+          group.request_cycle >= window_first && group.request_cycle < window_first + TURN_WINDOW) begin
+        int delay;
+        seen[group.ordinal] = 1;
+        delay = group.answer_cycle - group.request_cycle;
+        answers++;
+        answer_sum += delay;
+        if (delay > answer_longest) begin
+          answer_longest = delay;
+        end
+      end
+    end
+    if (answers > 0) begin
+      $display("%s: groups requested in the window answered after %0.1f cycles on average, %0d at most", what,
+               real'(answer_sum) / answers, answer_longest);
+    end
+  endtask
+
+  // one-beat writes of streams in random order (the default) or in turn
+  task automatic test_park_one_beat();
+    string mode;
+    string what;
+    int    page_writes;
+    real   park_pct;
+    real   release_pct;
+
+    if (!$value$plusargs("mode=%s", mode)) begin
+      mode = "random";
+    end
+    if (mode == "random") begin
+      what = "park_one_beat_random";
+      park_one_beat_random(park_pct, release_pct);
+    end else if (mode == "turns") begin
+      if (!$value$plusargs("page_writes=%d", page_writes)) begin
+        page_writes = 4;
+      end
+      what = $sformatf("park_one_beat_turns_%0d", page_writes);
+      streams_in_turn(what, 1, page_writes, TURN_WARM_UP + TURN_WINDOW + 400, park_pct, release_pct);
+    end else begin
+      fail($sformatf("park_one_beat: unknown mode %s", mode));
+      return;
+    end
+
+    $display("FIGURE %s_park_pct %0.1f", what, park_pct);
+    $display("FIGURE %s_release_pct %0.1f", what, release_pct);
+    if (park_pct < 100.0 || release_pct < 100.0) begin
+      model.errors++;
+      $error("%s below one beat parked and one released per cycle: %0.1f%% parked and %0.1f%% released", what,
+             park_pct, release_pct);
+    end
+  endtask
+
+  // Two beats every three cycles, less what a window can lose to its phase
+  localparam real GROUP_RATE_LEAST_PCT = 66.6;
+
+  // every two-beat write opens a page group
+  task automatic test_group_rate();
+    real park_pct;
+    real release_pct;
+
+    streams_in_turn("group_rate", 2, 1, (TURN_WARM_UP + TURN_WINDOW) / 2 + 200, park_pct, release_pct);
+    $display("FIGURE group_rate_park_pct %0.1f", park_pct);
+    $display("FIGURE group_rate_release_pct %0.1f", release_pct);
+    if (park_pct < GROUP_RATE_LEAST_PCT || release_pct < GROUP_RATE_LEAST_PCT) begin
+      model.errors++;
+      $error("group_rate below one write every three cycles: %0.1f%% parked and %0.1f%% released", park_pct,
+             release_pct);
+    end
+  endtask
+
+  // ==========================================================================
   // Limits
   // ==========================================================================
 
@@ -3330,6 +3575,8 @@ module fault_stall_queue_tb;
         "group_window": test_group_window();
         "park_release": test_park_release();
         "park_mixed":  test_park_mixed();
+        "park_one_beat": test_park_one_beat();
+        "group_rate":  test_group_rate();
         "limits":      test_limits();
         "registers":   test_registers();
         "reset_core":  test_reset_core();
