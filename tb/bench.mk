@@ -55,7 +55,7 @@ done; \
 exit $$failed
 endef
 
-.PHONY: sim sim-random-seeds sim-park-mixed
+.PHONY: sim sim-random-seeds sim-park-mixed sim-rates
 sim: $(BENCH_BIN)
 	$(call run_bench,$(BENCH_RUNS))
 
@@ -69,3 +69,13 @@ PARK_MIXED_STREAMS ?= 8 16 40
 PARK_MIXED_ARGS    ?=
 sim-park-mixed: $(BENCH_BIN)
 	$(call run_bench,$(foreach streams,$(PARK_MIXED_STREAMS),test=park_mixed:mixed_streams=$(streams)$(PARK_MIXED_ARGS)))
+
+# Sustained rates outside the sign-off runs: one-beat writes of streams in
+# random order and in turn, and two-beat writes that each open a page group
+RATE_SEEDS       ?= 1 2 3 4 5
+RATE_PAGE_WRITES ?= 4 8 64
+RATE_RUNS        := $(foreach seed,$(RATE_SEEDS),test=park_one_beat:mode=random:seed=$(seed)) \
+                    $(foreach writes,$(RATE_PAGE_WRITES),test=park_one_beat:mode=turns:page_writes=$(writes)) \
+                    test=group_rate
+sim-rates: $(BENCH_BIN)
+	$(call run_bench,$(RATE_RUNS))
