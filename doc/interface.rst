@@ -349,13 +349,9 @@ page-group table (the open, the read for its page request and the read for its
 response), which bounds the rate of opens. The queue's own workload, with four
 faulting writes to each page, stays inside that bound. When every two-beat write
 opens a group, the queue parks and releases one write every three cycles, about two
-thirds of the full rate. With one-beat writes, the full park rate while the
-queue also releases holds only when the links of parked and of released writes
-fall evenly on the two link banks (specification, section 3.3), as they do for
-streams that take turns. With the streams in random order the queue still
-releases one beat in every cycle but parks in 73% to 86% of cycles, which falls
-short of the requirements' rate. A page group response reaches the egress AW channel with
-the first write of its group within 12 core clock cycles of its handshake,
+thirds of the full rate. The full rate holds for one-beat and two-beat writes
+and for streams in any order. A page group response reaches the egress AW
+channel with the first write of its group within 12 core clock cycles of its handshake,
 without contention. A stream whose write is released in one cycle can have its
 next write released in the next cycle.
 

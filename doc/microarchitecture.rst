@@ -123,18 +123,23 @@ resources of each outcome.
 Outcome             Needs
 =================== ===================================================================
 Pass, pass abort    Room in the pass queue and the route FIFO
-Park (fault)        A slot in a usable bank, room in the link queues, a free context
+Park (fault)        A slot in a usable bank, room in the tail's link queue, a free context
                     when the stream is not live, a free group and room in the request
                     FIFO when no open group of its page is found
-Follower, park      A slot in a usable bank and room in the link queues
+Follower, park      A slot in a usable bank and room in the tail's link queue
 abort
 =================== ===================================================================
 
 A bank is usable when it has a free slot, its beat count leaves room in its
 write queue for the write's beats, and the tag queue of the slot's tag bank
-has room. The search starts at the context's bank pointer, or for a new
-context at the bank after the last one given to a new context, and the chosen
-bank plus one becomes the pointer. The ingress gives the stall buffer the
+has room. Banks follow one another in the order 0, 2, 1, 3, so that
+successive writes of a stream change half (banks 0 and 1, banks 2 and 3). The
+search starts at the context's bank pointer, or for a new context at the bank
+after the last one given to a new context, and tries the other bank of the
+same half next and the other half last. The bank after the chosen one becomes
+the pointer. The half that the pointer does not name is the half of the
+stream's tail, and its link queue must have room for a parked write of a live
+stream (section 5.4). The ingress gives the stall buffer the
 write's beat count (one or two, none for a parked abort), formed from the
 decision register alone.
 
@@ -256,16 +261,19 @@ its start, whether the context is picked and whether a write is appended.
 Count Picked Append Head                    Next                    Link
 ===== ====== ====== ======================= ======================= ================
 0     no     yes    Appended write          none                    none
-1     no     yes    unchanged               Appended write          Write at tail
-1     yes    yes    Appended write          none                    Write at tail
+1     no     yes    unchanged               Appended write          none
+1     yes    yes    Appended write          none                    none
 2     yes    yes    Next                    Appended write          Write at tail
 2     yes    no     Next                    none                    none
 3+    yes    any    Next                    Link word, next cycle   Read at new head,
                                                                     write at tail if
                                                                     appended
-any   no     any    unchanged               Link word if pending    Write at tail if
+2+    no     any    unchanged               Link word if pending    Write at tail if
                                                                     appended
 ===== ====== ====== ======================= ======================= ================
+
+With a count of one the tail is the head, whose link is never read, so no
+link is written.
 
 A context picked again in the cycle its link word arrives takes that word as
 its new head, and the next link read is addressed from the word itself.
@@ -282,12 +290,18 @@ appends to a context that frees in the same cycle.
 5.4 Links
 ---------
 
-Each link bank has a write queue of four entries, kept as a ring. An append
-marks any queued word for the same slot as superseded, so at most one queued
-word matches an address. The link read is compared with its bank's queue in
-the cycle its data returns, and a matching queued word replaces the macro
-data. A decision is held while either link queue could overflow, because the
-bank of the old tail is not known at the decision.
+The link of slot ``s`` is held in link bank ``s[1]`` at word
+``{s[8:2], s[0]}``. A stream's writes change half with every write (section
+3.2), so its link writes and its link reads each take the two banks in turn.
+Each link bank has a write queue of 16 entries, kept as a ring. An
+append marks any queued word for the same slot as superseded, so at most one
+queued word matches an address. The link read is compared with its bank's
+queue in the cycle of the read, against the queue as it will stand when the
+data return, and in that cycle a matching queued word replaces the macro
+data. Each link is read once, so a forwarded word is then dropped from the
+queue instead of being written. A decision on a live stream is held while the queue of its tail's
+bank could overflow, counting the append of the decision before it, whose
+bank is not decoded in time.
 
 6 Release engine
 ================
@@ -345,9 +359,10 @@ stream, page and generation, and an answer closes its entry.
 
 The page-group table holds PASID, stream and page of every open group. Its
 single port serves, in this order of priority, the write at a group open,
-the read for a response check and the read for a page request. A page
-request reads the table one request at a time, so requests leave at most one
-every two cycles.
+the read for a response check and the read for a page request, so the table
+works in every cycle in which it has work. A request read lands in the
+two-entry output slice a cycle later, so a read that follows another one waits
+until the slice is empty, and both find room.
 
 7.3 Responses
 -------------
@@ -429,7 +444,7 @@ Pending AW FIFO             4      TLB round trip of three cycles at one write p
 Route FIFO                  8      AW ahead of W
 Bank write queue            2      Beats counted at the decision (specification, section 3.3)
 Tag write queue, per bank   4      Picks reading the bank in successive cycles
-Link write queue, per bank  4      As the tag queue
+Link write queue, per bank  16     Links of many streams out of turn (specification, section 3.3)
 Release issue FIFO          4      Repick at one per cycle while AW drains
 Read queue                  4      Single-beat releases picked faster than data return
 Release data FIFO           2      One beat per cycle, counting the beat that leaves

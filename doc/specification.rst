@@ -197,7 +197,8 @@ slot ``s`` in each memory.
 Memory            Bank         Word
 ================= ============ ====================
 Data, strobes     ``s[1:0]``   ``{s[8:2], beat}``
-Tags, links       ``s[0]``     ``s[8:1]``
+Tags              ``s[0]``     ``s[8:1]``
+Links             ``s[1]``     ``{s[8:2], s[0]}``
 Page-group table  one macro    group number
 ================= ============ ====================
 
@@ -225,8 +226,9 @@ reads need no such compare, because a slot is released only when it is complete
 (section 4.2).
 
 Each context has a bank pointer that sends the successive writes of its stream
-to successive data banks (DR-08). An in-order release of one stream then reads
-each bank for two cycles in turn. At full rate the data banks see one park
+to successive data banks (DR-08), in the order 0, 2, 1, 3, so that every write
+changes half (banks 0 and 1, banks 2 and 3). An in-order release of one stream
+then reads each bank for two cycles in turn. At full rate the data banks see one park
 write and one release read per cycle, half of their four accesses. Streams
 released in turn can still read one bank for much longer, because their heads
 can share a bank. At 40 contexts one bank can be read for 80 cycles while
@@ -266,8 +268,8 @@ A decision held from outside the banks lets the W beats catch up with the
 decided writes, and with two entries a bank takes only one two-beat write, so
 the decisions run at most three writes ahead. The longest such hold comes from
 the page-request FIFO. The page-group table has one port, which a group open
-writes and a response reads first, and a page request reads it only in a free
-cycle and at most every second cycle. When the next writes of several streams
+writes and a response reads first, and a page request reads it in any cycle
+that neither of these takes. When the next writes of several streams
 open groups in successive decisions, as they do once the answers of their
 previous pages arrive, every open pushes one group into the FIFO and the table
 can have no free cycle to pop one. The FIFO therefore holds 16 groups, so a
@@ -277,11 +279,27 @@ section 4.3).
 
 The derivation covers the data banks. Tags and links have two banks each, and
 one-beat writes at full rate read and write each of these memories in every
-cycle, which takes every access of both banks. The tag bank is chosen with the
-data bank, but a link is written in the bank of the stream's old tail. With
-one-beat writes of many streams, the link write queues therefore keep pace
-only as far as appends and head advances fall on different link banks, and the
-park rate can fall below one beat per cycle where they do not.
+cycle, which takes every access of both banks. A tag is written in bank
+``s[0]`` of its own slot, which the decision chooses with the data bank, so it
+can go to a tag bank whose queue has room. Each tag queue counts only the push
+of the decision in flight that goes to it. A link is written in the link bank
+of the stream's old tail and read in the link bank of the stream's next write,
+both fixed before the access. Because every write of a stream changes half,
+the links that one stream writes fall on the two link banks in turn while its
+chain holds more than one write, and the links that it reads do so while its
+chain holds more than two. Over a stretch of such cycles the two banks' shares
+of appends and head advances differ by at most one access for each stream
+that appends or releases in it, however the streams are ordered, and the link
+write queues absorb that difference. A link that is never read, the one of a
+tail that is also the head, is not written.
+
+The link queues keep 16 entries, and a decision on a live stream is held
+only while the queue of its tail's bank is full. With one-beat writes of 8,
+16 and 40 streams in random order, parked while the same streams release,
+the queue then parks and releases one beat in every cycle of the window
+(record ``rates_1.rst``). When neither data bank of the stream's half can take
+the write, it goes to the other half, and the stream's next link then falls
+on the same link bank as its last.
 
 3.4 Other storage
 -----------------
@@ -298,6 +316,7 @@ Group state                256     13   3,328 In use, answered, success,
 Recent groups              16      53   848   Stream 8, page 36, group 8, open
 Outstanding counts by AWID 256     4    1,024 Writes at the NoC, 0 to 15
 Abort table                4       13   52    AWID, count copy, valid
+Link write queues          2 x 16  29   928   Valid, word address 8, link 20
 ========================== ======= ==== ===== =====================================
 
 A group needs no member count. Its members are writes of one stream, they are
@@ -452,9 +471,9 @@ picked.
 The pick is round-robin over the contexts, and no ready context waits more than
 ``N_CONTEXTS - 1`` picks. The head slot of the picked context drives the tag
 SRAM address directly. The link word of the new head is read in the same cycle
-to find the slot after it. The link data arrives in the next cycle, passes the
-compare with the link write queue, and becomes the next slot with its ready
-bit. A group response updates the ready bits of every context whose head or
+to find the slot after it. The link data arrives in the next cycle, where a
+queued write of the same word takes its place, and becomes the next slot with
+its ready bit. A group response updates the ready bits of every context whose head or
 next slot belongs to that group, and the completion of a slot updates them in
 the same way.
 

@@ -24,7 +24,8 @@ module context_tracker
   output logic [N_CONTEXTS-1:0]    context_live,
   output logic                     free_context_available,
   output logic [CONTEXT_WIDTH-1:0] free_context,
-  output logic                     link_queue_room,
+  output logic [1:0]               link_bank_room,
+  output logic [1:0]               link_bank_heavy,
   output logic [8:0]               contexts_in_use,
 
   // Decision cycle
@@ -67,7 +68,7 @@ module context_tracker
   input  logic [MARK_WIDTH-1:0]    pass_issued
 );
 
-  localparam int LINK_DEPTH = 4;
+  localparam int LINK_DEPTH = 16;
 
   typedef struct packed {
     logic   valid;
@@ -89,7 +90,7 @@ module context_tracker
   logic [N_CONTEXTS-1:0]        link_pending;
   logic [N_CONTEXTS-1:0]        link_needed;
   logic [N_CONTEXTS-1:0][8:0]   tail;
-  logic [N_CONTEXTS-1:0]        has_tail;
+  logic [N_CONTEXTS-1:0]        tail_read;
   logic [N_CONTEXTS-1:0]        freed;
   logic [N_CONTEXTS-1:0]        housekeeping;
   logic                         joined;
@@ -142,7 +143,7 @@ module context_tracker
       .link_pending      (link_pending[index]),
       .link_needed       (link_needed[index]),
       .tail              (tail[index]),
-      .has_tail          (has_tail[index]),
+      .tail_read         (tail_read[index]),
       .freed             (freed[index]),
       .housekeeping      (housekeeping[index])
     );
@@ -222,6 +223,9 @@ module context_tracker
   // Link writes: append at the old tail
   // --------------------------------------------------------------------------
 
+  // A tail that is also the head is never read as a link, so its word is
+  // not written.
+
   logic        append;
   logic [8:0]  append_slot;
   logic        link_read;
@@ -234,7 +238,7 @@ module context_tracker
     append_slot = '0;
     for (int index = 0; index < N_CONTEXTS; index++) begin
       if (decision_context == index[CONTEXT_WIDTH-1:0]) begin
-        append      = joined && has_tail[index];
+        append      = joined && tail_read[index];
         append_slot = tail[index];
       end
     end
@@ -263,8 +267,17 @@ module context_tracker
   // Link banks and their write queues
   // --------------------------------------------------------------------------
 
+  // Link bank slot[1]; the ingress sends a stream's writes to the two halves
+  // in turn
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The bank bit selects the macro, not the word
+  function automatic logic [7:0] link_address(logic [8:0] slot);
+    return {slot[8:2], slot[0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic       read_valid_q;
-  logic [8:0] read_slot_q;
+  logic       read_bank_q;
   logic [1:0] bank_room;
   logic [1:0] forward_hit;
   entry_t     forward_entry [2];
@@ -273,6 +286,7 @@ module context_tracker
   logic [1:0][33:0] bank_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]       queue_active;
+  logic [1:0][$clog2(LINK_DEPTH):0] link_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -284,7 +298,7 @@ module context_tracker
 
   always_ff @(posedge clk) begin
     if (link_read) begin
-      read_slot_q <= link_read_slot;
+      read_bank_q <= link_read_slot[1];
     end
   end
 
@@ -301,13 +315,15 @@ module context_tracker
     logic                        read_here;
     logic                        write_here;
     logic                        pop;
-    logic [POINTER_WIDTH-1:0]    hit_index;
+    logic                        append_match;
+    logic [LINK_DEPTH-1:0]       read_match;
     logic [LINK_DEPTH-1:0]       hits;
+    logic                        consume;
 
-    assign push       = append && append_slot[0] == bank;
-    assign read_here  = link_read && link_read_slot[0] == bank;
+    assign push       = append && append_slot[1] == bank;
+    assign read_here  = link_read && link_read_slot[1] == bank;
     assign queue_head = queue[read_pointer];
-    assign pop        = occupied[read_pointer] && !read_here;
+    assign pop        = occupied[read_pointer] && (!read_here || !queue_head.valid);
     assign write_here = pop && queue_head.valid;
 
     // The pending decision may still append here
@@ -342,42 +358,77 @@ module context_tracker
     always_ff @(posedge clk) begin
       for (int position = 0; position < LINK_DEPTH; position++) begin
         if (push && write_pointer == position[POINTER_WIDTH-1:0]) begin
-          queue[position] <= '{valid: 1'b1, address: append_slot[8:1], entry: decision.entry};
-        end else if (push && queue[position].address == append_slot[8:1]) begin
+          queue[position] <= '{valid: 1'b1, address: link_address(append_slot), entry: decision.entry};
+        end else if (push && queue[position].address == link_address(append_slot)) begin
+          queue[position].valid <= 1'b0;
+        end else if (consume && hits[position]) begin
           queue[position].valid <= 1'b0;
         end
       end
     end
 
     assign queue_active[bank] = occupied != '0;
+    assign link_count[bank]   = queue_count;
 
-    for (genvar position = 0; position < LINK_DEPTH; position++) begin : g_hit
-      assign hits[position] = occupied[position]
-                           && queue[position].valid
-                           && queue[position].address == read_slot_q[8:1];
+    // Forward from the queue. The addresses are compared in the cycle of the
+    // read, against the queue as it will stand when the data return, so that
+    // only flops feed the select in the release loop.
+    assign append_match = link_address(append_slot) == link_address(link_read_slot);
+
+    always_ff @(posedge clk) begin
+      if (read_here) begin
+        for (int position = 0; position < LINK_DEPTH; position++) begin
+          if (push && write_pointer == position[POINTER_WIDTH-1:0]) begin
+            read_match[position] <= append_match;
+          end else begin
+            read_match[position] <= queue[position].address == link_address(link_read_slot);
+          end
+        end
+      end
     end
 
-    lowest_one #(
-      .WIDTH (LINK_DEPTH)
-    ) u_hit (
-      .bits  (hits),
-      .found (forward_hit[bank]),
-      .index (hit_index)
-    );
+    for (genvar position = 0; position < LINK_DEPTH; position++) begin : g_hit
+      assign hits[position] = occupied[position] && queue[position].valid && read_match[position];
+    end
 
-    assign forward_entry[bank] = queue[hit_index].entry;
+    always_comb begin
+      forward_entry[bank] = '0;
+      for (int position = 0; position < LINK_DEPTH; position++) begin
+        forward_entry[bank] = forward_entry[bank] | (hits[position] ? queue[position].entry : '0);
+      end
+    end
+
+    // Each link is read once, so a forwarded word need not reach the macro
+    assign forward_hit[bank] = hits != '0;
+    assign consume           = read_valid_q && read_bank_q == bank && forward_hit[bank];
 
     sram_256x34 u_link (
       .clk          (clk),
       .enable       (read_here || write_here),
       .write_enable (write_here),
-      .address      (read_here ? link_read_slot[8:1] : queue_head.address),
+      .address      (read_here ? link_address(link_read_slot) : queue_head.address),
       .write_data   ({14'd0, queue_head.entry}),
       .read_data    (bank_word[bank])
     );
   end
 
-  assign link_queue_room = bank_room == 2'b11;
+  assign link_bank_room = bank_room;
+
+  // At full rate the queues drain one word a cycle between them, in the bank
+  // that is not read, so their total never falls, and a queue that runs dry
+  // while its bank idles costs a cycle later. A bank well ahead of the other
+  // is flagged, and the ingress puts new writes in the other half, whose
+  // links then load the lighter bank.
+  localparam int LINK_BALANCE = 4;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_bank_heavy <= '0;
+    end else begin
+      link_bank_heavy[0] <= {1'b0, link_count[0]} >= {1'b0, link_count[1]} + LINK_BALANCE[$clog2(LINK_DEPTH)+1:0];
+      link_bank_heavy[1] <= {1'b0, link_count[1]} >= {1'b0, link_count[0]} + LINK_BALANCE[$clog2(LINK_DEPTH)+1:0];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Link word, state of its slot and group
@@ -395,9 +446,9 @@ module context_tracker
   logic   queued_success;
   logic   macro_success;
 
-  assign forward_taken = forward_hit[read_slot_q[0]];
-  assign queued_entry  = forward_entry[read_slot_q[0]];
-  assign macro_entry   = bank_word[read_slot_q[0]][$bits(entry_t)-1:0];
+  assign forward_taken = forward_hit[read_bank_q];
+  assign queued_entry  = forward_entry[read_bank_q];
+  assign macro_entry   = bank_word[read_bank_q][$bits(entry_t)-1:0];
   assign link_entry    = forward_taken ? queued_entry : macro_entry;
 
   assign queued_complete = slot_complete[queued_entry.slot];

@@ -292,7 +292,8 @@ module fault_stall_queue #(
   logic [3:0][6:0]              free_slot;
   logic [3:0]                   bank_queue_room;
   logic [1:0]                   tag_queue_room;
-  logic                         link_queue_room;
+  logic [1:0]                   link_bank_room;
+  logic [1:0]                   link_bank_heavy;
   logic                         pass_queue_room;
   logic [7:0]                   coalesce_stream;
   logic [19:0]                  coalesce_pasid;
@@ -378,7 +379,8 @@ module fault_stall_queue #(
     .free_slot              (free_slot),
     .bank_queue_room        (bank_queue_room),
     .tag_queue_room         (tag_queue_room),
-    .link_queue_room        (link_queue_room),
+    .link_bank_room         (link_bank_room),
+    .link_bank_heavy        (link_bank_heavy),
     .pass_queue_room        (pass_queue_room),
     .coalesce_stream        (coalesce_stream),
     .coalesce_pasid         (coalesce_pasid),
@@ -513,7 +515,8 @@ module fault_stall_queue #(
     .context_live           (context_live),
     .free_context_available (free_context_available),
     .free_context           (free_context),
-    .link_queue_room        (link_queue_room),
+    .link_bank_room         (link_bank_room),
+    .link_bank_heavy        (link_bank_heavy),
     .contexts_in_use        (contexts_in_use),
     .allocate               (allocate),
     .allocate_stream        (allocate_stream),

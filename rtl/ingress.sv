@@ -51,7 +51,8 @@ module ingress
   input  logic [3:0][6:0]          free_slot,
   input  logic [3:0]               bank_queue_room,
   input  logic [1:0]               tag_queue_room,
-  input  logic                     link_queue_room,
+  input  logic [1:0]               link_bank_room,
+  input  logic [1:0]               link_bank_heavy,
   input  logic                     pass_queue_room,
   output logic [7:0]               coalesce_stream,
   output logic [19:0]              coalesce_pasid,
@@ -247,6 +248,8 @@ module ingress
   logic [1:0]               start_bank;
   logic [3:0]               bank_ok;
   logic                     slot_ok;
+  logic                     link_ok;
+  logic [1:0]               pointer_bank;
   logic [1:0]               chosen_bank;
   logic                     resources_ok;
   logic                     route_room;
@@ -321,8 +324,18 @@ module ingress
   assign need_context = kind == KIND_PARK && !live;
   assign need_group   = kind == KIND_PARK && !join_hit;
 
-  // Bank: the stream's pointer first, then the banks after it
-  assign start_bank = live ? decide_pointer : global_pointer;
+  // Banks in the order 0, 2, 1, 3, so that successive writes change half
+  function automatic logic [1:0] next_bank(logic [1:0] bank);
+    return {!bank[1], bank[0] ^ bank[1]};
+  endfunction
+
+  // Bank: the stream's pointer first, then the other bank of its half, then
+  // the other half. The link of a slot lives in link bank slot[1], so while
+  // a stream's writes alternate halves its link writes and reads alternate
+  // link banks, and the tag bank (slot[0]) stays free to follow tag room.
+  // A half whose link queue runs ahead gives way to the other one.
+  assign pointer_bank = live ? decide_pointer : global_pointer;
+  assign start_bank   = pointer_bank ^ {link_bank_heavy[pointer_bank[1]], 1'b0};
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_ok
     assign bank_ok[bank] = slot_available[bank] && bank_queue_room[bank] && tag_queue_room[bank % 2];
@@ -332,17 +345,21 @@ module ingress
     slot_ok     = 1'b0;
     chosen_bank = start_bank;
     for (int step = 3; step >= 0; step--) begin
-      if (bank_ok[start_bank + step[1:0]]) begin
+      if (bank_ok[start_bank ^ step[1:0]]) begin
         slot_ok     = 1'b1;
-        chosen_bank = start_bank + step[1:0];
+        chosen_bank = start_bank ^ step[1:0];
       end
     end
   end
 
+  // A parked write appends its link in the link bank of the stream's tail,
+  // which is the half the stream's pointer does not name
+  assign link_ok = !decide_live || link_bank_room[!decide_pointer[1]];
+
   always_comb begin
     if (parked) begin
       resources_ok = slot_ok
-                  && link_queue_room
+                  && link_ok
                   && (!need_context || free_context_available)
                   && (!need_group || (group_available && request_room));
     end else begin
@@ -360,7 +377,7 @@ module ingress
   assign open_group        = decided && need_group;
   assign park              = decided && parked;
   assign park_context      = need_context ? free_context : decide_context;
-  assign park_bank_pointer = chosen_bank + 2'd1;
+  assign park_bank_pointer = next_bank(chosen_bank);
   assign allocate_stream   = decide_translation.stream;
   assign allocate_pasid    = decide_translation.pasid;
   assign allocate_mark     = pass_count;
@@ -386,7 +403,7 @@ module ingress
       pass_count     <= '0;
     end else begin
       if (allocate) begin
-        global_pointer <= chosen_bank + 2'd1;
+        global_pointer <= next_bank(chosen_bank);
       end
       if (decided && !parked) begin
         pass_count <= pass_count + 1'b1;

@@ -283,12 +283,13 @@ module page_request_unit
 
   assign table_write         = opened;
   assign table_read_response = response_valid && !table_write;
-  // One request read at a time, so the output slice always has room for it
+  // A request read lands in the output slice a cycle later. A read behind
+  // another one waits for an empty slice, so both always find room.
   assign table_read_request  = request_valid
                             && !table_write
                             && !table_read_response
-                            && !request_read_valid
-                            && out_ready;
+                            && out_ready
+                            && (!request_read_valid || !page_req_valid);
   assign table_write_data    = '{pasid: decision.pasid, stream: decision.stream, page: decision.aw.addr[47:12]};
 
   always_comb begin

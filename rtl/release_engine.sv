@@ -154,8 +154,8 @@ module release_engine
     assign address    = read_here ? picked.slot[8:1] : queue_head.address;
     assign write_word = {{(128 - $bits(tag_t)){1'b0}}, queue_head.tag};
 
-    // The decision in flight may still push here
-    assign tag_queue_room[bank] = queue_count + {{$clog2(TAG_DEPTH){1'b0}}, decision.valid} < TAG_DEPTH[$clog2(TAG_DEPTH):0];
+    // Room counts the push of the decision in flight
+    assign tag_queue_room[bank] = queue_count + {{$clog2(TAG_DEPTH){1'b0}}, push} < TAG_DEPTH[$clog2(TAG_DEPTH):0];
 
     assign tag_written[bank]         = write_here;
     assign tag_queue_active[bank]    = queue_valid;

@@ -54,7 +54,7 @@ module stream_context
   output logic                   link_pending,
   output logic                   link_needed,
   output logic [8:0]             tail,
-  output logic                   has_tail,
+  output logic                   tail_read,
   output logic                   freed,
   output logic                   housekeeping
 );
@@ -224,7 +224,7 @@ module stream_context
   assign link_pending = link_pending_q;
   assign link_needed  = count_three;
   assign next_slot    = next.slot;
-  assign has_tail     = !count_zero;
+  assign tail_read    = !count_zero && !count_one;
 
   // --------------------------------------------------------------------------
   // Clock gate
