@@ -153,7 +153,7 @@ release-eco: eco-gds handoff
 # Each own check with the key under which signoff/pending lists it while missed
 OWN_CHECKS = scan-shift:scan_shift xcheck:four_state idle-power:idle_power slvt-share:slvt_share \
 	floorplan-util:floorplan_util clock-tree:clock_tree sim-random-seeds:random_seeds \
-	sim-park-mixed:park_mixed
+	sim-park-mixed:park_mixed sim-rates:park_turns
 
 own-checks:
 	@failed=0; \

@@ -77,7 +77,11 @@
       "+test=reset_reg,reset_race",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=random,reset_ack_random +seed=1",
-      "+test=random,reset_ack_random +seed=2"
+      "+test=random,reset_ack_random +seed=2",
+      "+test=park_mixed",
+      "+test=park_one_beat +mode=random +seed=1",
+      "+test=park_one_beat +mode=turns +page_writes=4",
+      "+test=group_rate"
     ],
     "timescale": "1ns/1ps"
   },

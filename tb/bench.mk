@@ -17,7 +17,9 @@ BENCH_FILES  := tb/bench_pkg.sv tb/axi_write_checker.sv tb/dma_master.sv tb/tlb_
 BENCH_RUNS := test=workload test=latency,park_release test=abort_order test=hazards \
               test=groups,group_window test=limits test=registers test=reset_core,reset_ack \
               test=reset_reg,reset_race test=reset_both:verilator+rand+reset+2 \
-              test=random,reset_ack_random:seed=1 test=random,reset_ack_random:seed=2
+              test=random,reset_ack_random:seed=1 test=random,reset_ack_random:seed=2 \
+              test=park_mixed test=park_one_beat:mode=random:seed=1 \
+              test=park_one_beat:mode=turns:page_writes=4 test=group_rate
 
 BENCH_BIN := $(BENCH_DIR)/verilator/bench
 
@@ -64,14 +66,15 @@ RANDOM_SEEDS ?= $(shell seq 3 80)
 sim-random-seeds: $(BENCH_BIN)
 	$(call run_bench,$(foreach seed,$(RANDOM_SEEDS),test=random:seed=$(seed)))
 
-# One-beat writes of many streams in mixed order, outside the sign-off runs
+# One-beat writes of many streams in mixed order, a run for each stream count
 PARK_MIXED_STREAMS ?= 8 16 40
 PARK_MIXED_ARGS    ?=
 sim-park-mixed: $(BENCH_BIN)
 	$(call run_bench,$(foreach streams,$(PARK_MIXED_STREAMS),test=park_mixed:mixed_streams=$(streams)$(PARK_MIXED_ARGS)))
 
-# Sustained rates outside the sign-off runs: one-beat writes of streams in
-# random order and in turn, and two-beat writes that each open a page group
+# Sustained rates over more seeds and page sizes than the sign-off runs take:
+# one-beat writes of streams in random order and in turn, and two-beat writes
+# that each open a page group
 RATE_SEEDS       ?= 1 2 3 4 5
 RATE_PAGE_WRITES ?= 4 8 64
 RATE_RUNS        := $(foreach seed,$(RATE_SEEDS),test=park_one_beat:mode=random:seed=$(seed)) \
