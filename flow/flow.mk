@@ -153,7 +153,7 @@ CHECK_FLOORPLAN = LEF_LIST=$(FLOW_RESULTS)/lefs.txt FLOW_CONFIG=flow/config.mk \
 # A failure passes only where signoff/pending lists it, under the key that
 # FLOORPLAN_LISTED gives to the start of its message. A run that ends
 # without its count of failures fails.
-FLOORPLAN_LISTED = floorplan_scan_en_tree:scan_en drives
+FLOORPLAN_LISTED = floorplan_util:utilization at the floorplan is
 
 define check_floorplan_stage
 CHECK_STAGE=$(1) CHECK_DEF=$(2) $(CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_$(1).log 2>&1; status=$$?; \

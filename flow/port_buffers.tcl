@@ -6,8 +6,9 @@
 # buffer out and hang the logic straight on the port, which leaves the port
 # without the buffer that each switching port needs. The buffers are marked
 # dont_touch here, and the mark stays in the database, so that no later
-# repair removes them. Clock ports feed the tree and scan_en its own tree,
-# so they are left out, and so are the ports that match a pattern of skip.
+# repair removes them. Clock ports feed the tree, so they are left out, and
+# so are the ports that match a pattern of skip. The scan_en tree is built
+# behind its port buffer, which keeps the port's load to one pin.
 
 proc keep_port_buffers {{skip {}}} {
   set block [ord::get_db_block]
@@ -19,7 +20,7 @@ proc keep_port_buffers {{skip {}}} {
     if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[lsearch -exact {core_clk reg_clk scan_en} $name] >= 0} {
+    if {[lsearch -exact {core_clk reg_clk} $name] >= 0} {
       continue
     }
     set skipped 0
