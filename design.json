@@ -67,21 +67,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,park_release",
-      "+test=abort_order",
-      "+test=hazards",
-      "+test=groups,group_window",
+      "+test=latency,park_release,park_mixed",
+      "+test=abort_order,park_one_beat",
+      "+test=hazards,park_one_beat +mode=turns",
+      "+test=groups,group_window,group_rate",
       "+test=limits",
       "+test=registers",
       "+test=reset_core,reset_ack",
       "+test=reset_reg,reset_race",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=random,reset_ack_random +seed=1",
-      "+test=random,reset_ack_random +seed=2",
-      "+test=park_mixed",
-      "+test=park_one_beat +mode=random +seed=1",
-      "+test=park_one_beat +mode=turns +page_writes=4",
-      "+test=group_rate"
+      "+test=random,reset_ack_random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

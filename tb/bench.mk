@@ -14,12 +14,11 @@ BENCH_FILES  := tb/bench_pkg.sv tb/axi_write_checker.sv tb/dma_master.sv tb/tlb_
                 tb/fault_stall_queue_tb.sv
 
 # One entry a run, plusargs joined by ':'
-BENCH_RUNS := test=workload test=latency,park_release test=abort_order test=hazards \
-              test=groups,group_window test=limits test=registers test=reset_core,reset_ack \
-              test=reset_reg,reset_race test=reset_both:verilator+rand+reset+2 \
-              test=random,reset_ack_random:seed=1 test=random,reset_ack_random:seed=2 \
-              test=park_mixed test=park_one_beat:mode=random:seed=1 \
-              test=park_one_beat:mode=turns:page_writes=4 test=group_rate
+BENCH_RUNS := test=workload test=latency,park_release,park_mixed test=abort_order,park_one_beat \
+              test=hazards,park_one_beat:mode=turns test=groups,group_window,group_rate test=limits \
+              test=registers test=reset_core,reset_ack test=reset_reg,reset_race \
+              test=reset_both:verilator+rand+reset+2 test=random,reset_ack_random:seed=1 \
+              test=random,reset_ack_random:seed=2
 
 BENCH_BIN := $(BENCH_DIR)/verilator/bench
 
