@@ -34,7 +34,7 @@ module link_pending_reset
 );
 
   logic live_a, live_b, match_a, match_b, eligible_a, eligible_b, head_success_a, head_success_b;
-  logic link_pending_a, link_pending_b, link_needed_a, link_needed_b, has_tail_a, has_tail_b;
+  logic link_pending_a, link_pending_b, link_needed_a, link_needed_b, tail_read_a, tail_read_b;
   logic freed_a, freed_b, housekeeping_a, housekeeping_b;
   logic [19:0] pasid_a, pasid_b;
   logic [1:0] bank_pointer_a, bank_pointer_b;
@@ -55,7 +55,7 @@ module link_pending_reset
     .answer_group, .answer_success, .issued, .pass_issued, .lookup_stream,
     .live(live_a), .match(match_a), .pasid(pasid_a), .bank_pointer(bank_pointer_a), .stream(stream_a),
     .eligible(eligible_a), .head(head_a), .head_success(head_success_a), .next_slot(next_slot_a),
-    .link_pending(link_pending_a), .link_needed(link_needed_a), .tail(tail_a), .has_tail(has_tail_a),
+    .link_pending(link_pending_a), .link_needed(link_needed_a), .tail(tail_a), .tail_read(tail_read_a),
     .freed(freed_a), .housekeeping(housekeeping_a),
     .view_valid(valid_a), .view_dying(dying_a), .view_mark_passed(mark_passed_a), .view_count(count_a),
     .view_in_flight(in_flight_a), .view_link_pending(lpq_a), .view_mark(mark_a), .view_head(vhead_a),
@@ -69,7 +69,7 @@ module link_pending_reset
     .answer_group, .answer_success, .issued, .pass_issued, .lookup_stream,
     .live(live_b), .match(match_b), .pasid(pasid_b), .bank_pointer(bank_pointer_b), .stream(stream_b),
     .eligible(eligible_b), .head(head_b), .head_success(head_success_b), .next_slot(next_slot_b),
-    .link_pending(link_pending_b), .link_needed(link_needed_b), .tail(tail_b), .has_tail(has_tail_b),
+    .link_pending(link_pending_b), .link_needed(link_needed_b), .tail(tail_b), .tail_read(tail_read_b),
     .freed(freed_b), .housekeeping(housekeeping_b),
     .view_valid(valid_b), .view_dying(dying_b), .view_mark_passed(mark_passed_b), .view_count(count_b),
     .view_in_flight(in_flight_b), .view_link_pending(lpq_b), .view_mark(mark_b), .view_head(vhead_b),
@@ -126,7 +126,7 @@ module link_pending_reset
       assert (live_a == live_b);
       assert (match_a == match_b);
       assert (link_needed_a == link_needed_b);
-      assert (has_tail_a == has_tail_b);
+      assert (tail_read_a == tail_read_b);
       assert (freed_a == freed_b);
       assert (mark_passed_a == mark_passed_b);
       assert (mark_a == mark_b);
