@@ -349,8 +349,10 @@ page-group table (the open, the read for its page request and the read for its
 response), which bounds the rate of opens. The queue's own workload, with four
 faulting writes to each page, stays inside that bound. When every two-beat write
 opens a group, the queue parks and releases one write every three cycles, about two
-thirds of the full rate. The full rate holds for one-beat and two-beat writes
-and for streams in any order. A page group response reaches the egress AW
+thirds of the full rate. With one-beat writes of eight streams in turn, every
+write faulting, the queue parks and releases 99.7% of cycles with eight
+writes to a page and 99.5% with 64, short of the full rate (specification,
+section 3.3). A page group response reaches the egress AW
 channel with the first write of its group within 12 core clock cycles of its handshake,
 without contention. A stream whose write is released in one cycle can have its
 next write released in the next cycle.

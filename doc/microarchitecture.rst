@@ -135,8 +135,9 @@ write queue for the write's beats, and the tag queue of the slot's tag bank
 has room. Banks follow one another in the order 0, 2, 1, 3, so that
 successive writes of a stream change half (banks 0 and 1, banks 2 and 3). The
 search starts at the context's bank pointer, or for a new context at the bank
-after the last one given to a new context, and tries the other bank of the
-same half next and the other half last. The bank after the chosen one becomes
+after the last one given to a new context, in the other half when that
+half's link queue is flagged, and tries the other bank of the same half
+next and the other half last. The bank after the chosen one becomes
 the pointer. The half that the pointer does not name is the half of the
 stream's tail, and its link queue must have room for a parked write of a live
 stream (section 5.4). The ingress gives the stall buffer the
@@ -299,9 +300,11 @@ queued word matches an address. The link read is compared with its bank's
 queue in the cycle of the read, against the queue as it will stand when the
 data return, and in that cycle a matching queued word replaces the macro
 data. Each link is read once, so a forwarded word is then dropped from the
-queue instead of being written. A decision on a live stream is held while the queue of its tail's
-bank could overflow, counting the append of the decision before it, whose
-bank is not decoded in time.
+queue instead of being written. A decision on a live stream is held while
+the queue of its tail's bank could overflow, counting the append of the
+decision before it, whose bank is not decoded in time. A bank whose queue
+holds four words more than the other's is flagged in a flop, and the ingress
+then starts a stream's bank search in the other half (section 3.2).
 
 6 Release engine
 ================

@@ -21,9 +21,9 @@ and PASID on ``m_axi_awuser``, and the translation stage downstream translates
 it. A released write is translated there after software has mapped its page.
 
 The block is flat, on ASAP7, with 19 SRAM macros and 40 stream contexts. The
-requirements estimate about 82,000 placed cells. The layout measures 99,515
-placed cells and 136,842 after the clock tree, hold repair and routing, and
-this specification plans the block at that size (section 2.2). The base
+requirements estimate about 82,000 placed cells. The layout measures 103,573
+placed cells and 129,021 after the clock tree, hold repair and routing, and
+this specification plans the block at that size (section 2.3). The base
 stepping is signed off at 1.15 GHz. The second stepping runs at
 1.2 GHz and is reached by timing ECO rounds on the routed base database, as
 section 11 describes. Everything that is seen at the ports and registers is
@@ -98,26 +98,26 @@ and placements, and section 2.3 the size that the layout measures.
 ----------------
 
 The planned size is what the layout of the RTL at 40 contexts measures
-(``repair-3`` in the run records): 90,139 synthesized cells, 100,718 after
-placement and 125,283 standard cells in the routed layout, with the 19 SRAMs
+(``repair-4`` in the run records): 92,438 synthesized cells, 103,573 after
+placement and 129,021 standard cells in the routed layout, with the 19 SRAMs
 besides. It replaces the estimate of about 82,000 placed cells, which the
 units outside the tracker alone exceed. The first table gives the synthesized
 cells of each unit, from a synthesis of the same RTL with the units kept apart
-(``make synth-units``), which counts 92,392 cells against the 90,139 of the
+(``make synth-units``), which counts 99,602 cells against the 92,438 of the
 flat netlist that the layout reads.
 
 =================== ====================================== ========== ======== ======
 Unit                Modules                                Cells      Flops    SRAMs
 =================== ====================================== ========== ======== ======
-Ingress             ``ingress``                            4,640      1,651    0
-Stall buffer        ``stall_buffer``                       16,682     4,555    12
-Control unit        ``context_tracker``                    20,669     4,608    2
-                    ``release_engine``                     3,828      1,828    4
-Page-request unit   ``page_request_unit``                  16,121     4,997    1
-Egress              ``egress``                             14,167     2,973    0
-Register port       ``csr_port``, ``csr_registers``        15,843     4,560    0
-Top                 ``fault_stall_queue``                  442        11       0
-Total                                                      92,392     25,183   19
+Ingress             ``ingress``                            4,707      1,651    0
+Stall buffer        ``stall_buffer``                       17,460     4,555    12
+Control unit        ``context_tracker``                    23,924     5,366    2
+                    ``release_engine``                     4,133      1,828    4
+Page-request unit   ``page_request_unit``                  16,625     4,997    1
+Egress              ``egress``                             16,212     2,973    0
+Register port       ``csr_port``, ``csr_registers``        16,420     4,560    0
+Top                 ``fault_stall_queue``                  121        22       0
+Total                                                      99,602     25,952   19
 =================== ====================================== ========== ======== ======
 
 The layout adds cells in each step. The second table counts the routed
@@ -127,18 +127,18 @@ names that the flow gives its cells).
 ============================== ========= =================================================
 Cells of the routed layout     Count     Added by
 ============================== ========= =================================================
-Netlist                        88,560    Synthesis, after the layout's resizing and
+Netlist                        90,670    Synthesis, after the layout's resizing and
                                          removal of its buffers
-Port and scan buffers          1,112     Placement: one buffer a switching port, and the
-                                         16 scan-in buffers
-Design rule repair             360       Placement and global routing
-Setup repair                   11,686    Placement, clock tree and global routing
-Clock tree                     2,786     Clock tree
-Hold buffers                   20,779    Clock tree and global routing; 13,699 of them
-                                         end on scan inputs, 2,128 on SRAM inputs, 1,480
+Port and scan buffers          1,113     Placement: one buffer a switching port, the
+                                         ``scan_en`` buffer and the 16 scan-in buffers
+Design rule repair             304       Placement and global routing
+Setup repair                   12,604    Placement, clock tree and global routing
+Clock tree                     3,267     Clock tree
+Hold buffers                   21,063    Clock tree and global routing; 13,920 of them
+                                         end on scan inputs, 1,773 on SRAM inputs, 2,154
                                          on register data inputs and the rest inside
                                          logic cones
-Total                          125,283   Standard cells, without taps and fillers
+Total                          129,021   Standard cells, without taps and fillers
 ============================== ========= =================================================
 
 The table derives the main sizes at 40 contexts from the current RTL.
@@ -147,15 +147,15 @@ The table derives the main sizes at 40 contexts from the current RTL.
 Figure                     Value            Derivation
 ========================== ================ ==============================================
 Context flops              4,280            40 contexts of 107 bits (section 4.5)
-Synthesized cells          90,139           Standard cells, 25,183 of them flops
-Cell area after scan       16,768 um2       14,932 um2 synthesized, plus 1,836 um2 for
+Synthesized cells          92,438           Standard cells, 25,941 of them flops
+Cell area after scan       17,314 um2       15,423 um2 synthesized, plus 1,891 um2 for
                                             the scan flops
 Core area                  54,103 um2       The outline frozen at RTL freeze
                                             (section 7.1)
-Utilization at the outline 62.2%            Cells after scan and macros over the core area
-Placed cells               100,718          12% above the netlist, with the taps and the
+Utilization at the outline 63.2%            Cells after scan and macros over the core area
+Placed cells               103,573          12% above the netlist, with the taps and the
                                             19 macros left out
-Routed cells               125,283          The table above
+Routed cells               129,021          The table above
 ========================== ================ ==============================================
 
 3 Memories
@@ -294,12 +294,23 @@ write queues absorb that difference. A link that is never read, the one of a
 tail that is also the head, is not written.
 
 The link queues keep 16 entries, and a decision on a live stream is held
-only while the queue of its tail's bank is full. With one-beat writes of 8,
-16 and 40 streams in random order, parked while the same streams release,
-the queue then parks and releases one beat in every cycle of the window
-(record ``rates_1.rst``). When neither data bank of the stream's half can take
-the write, it goes to the other half, and the stream's next link then falls
-on the same link bank as its last.
+only while the queue of its tail's bank is full. A queue's 15 entries beyond
+the decision in flight cover the difference of 30 streams that append or
+release in phase. When neither data bank of the stream's half can take the
+write, it goes to the other half, and the stream's next link then falls on
+the same link bank as its last.
+
+At full rate the two queues drain one word a cycle between them, in the bank
+that is not read, so their total never falls, and a queue that runs dry
+while its bank is not read leaves the total one word higher. Once the total
+nears the depth, every swing of the split between the banks meets a full
+queue. A bank whose queue is four words ahead of the other is therefore
+flagged, and the ingress puts the next writes in the other half, whose links
+then load the lighter bank. With one-beat writes of 8, 16 and 40 streams in
+random order, and of eight streams in turn with four writes to a page, the
+queue parks and releases one beat in every cycle of the testbench's windows.
+In turn with 8 and 64 writes to a page it parks 99.7% and 99.5% of cycles
+(record ``rates_1.rst``), which falls short of the requirements' rate.
 
 3.4 Other storage
 -----------------
