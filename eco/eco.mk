@@ -77,8 +77,10 @@ eco-equiv: $(ECO_RESULTS)/6_final.odb
 # ----------------------------------------------------------------------------
 
 # Each case runs the round with one setting that must stop it, in a folder of
-# its own, and the round must fail with the message that the case names.
-ECO_CASES = no_rounds:ECO_ROUNDS=0:setup_still_misses high_floor:ECO_HOLD_FLOOR=50.0:below_the
+# its own, and the round must fail with the message that the case names. The
+# base may already meet 833.3 ps before any swap, so the setup case asks for
+# a period that threshold swaps cannot reach.
+ECO_CASES = short_period:ECO_PERIOD=780.0:setup_still_misses high_floor:ECO_HOLD_FLOOR=50.0:below_the
 
 .PHONY: eco-cases
 
