@@ -40,14 +40,21 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``repair-2``         5696620*  Routing, ECO    40    90,139 / 100,718  17,634.9   64.3    +27.3 / 0         -23.1 (base)         GDS       +9.6    19       0
 ``repair-3``         5696620   Routing, ECO    40    90,139 / 125,283  17,634.9   64.3    +31.6 / 0         -1.4 (base)          GDS       +8.5    22       0
 ``repair-3-eco``     5696620   Timing ECO      40    90,139 / 125,283  19,650.3   64.3    not run           +13.4 / 0            GDS       +8.5    none     not run
+``r4-a``             e681b00*  Routing, ECO    40    92,438 / 104,400  18,324.1   65.6    +27.4 (flow)      +0.8 (base)          GDS       +12.6   13       0
+``repair-4``         be0f79a   Routing, ECO    40    92,438 / 129,021  18,223.0   65.6    +30.6 / 0         +0.6 (base)          GDS       +6.8    27       0
+``repair-4-eco``     be0f79a   Timing ECO      40    92,438 / 129,021  20,309.2   65.6    not run           +13.6 / 0            GDS       +5.8    none     not run
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.
 The ``depth-4`` and ``repair-*`` rows give the placed setup at 869.6 ps,
-except ``repair-3``, whose figure is sign-off's on the routed layout; their
+except ``repair-3`` and ``repair-4``, whose figures are sign-off's on the
+routed layout, and ``r4-a``, whose figure is the flow's routed one; their
 833.3 ps column is the routed base in the flow's timing before the ECO round,
-and their hold the flow's at FF, except ``repair-3``'s and
-``repair-3-eco``'s, which are sign-off's. ``repair-2`` ran the flow settings
+and their hold the flow's at FF, except ``repair-3``'s, ``repair-3-eco``'s,
+``repair-4``'s and ``repair-4-eco``'s, which are sign-off's. ``r4-a`` ran the
+flow of be0f79a without its ``scan_en`` buffer, and its overflow is that of
+the first global routing pass, as is ``repair-4``'s (3 tracks at the end of
+the stage), and its cell count the placed one. ``repair-2`` ran the flow settings
 that 5696620 then committed, without the setup margin and the ECO's hold
 guard.
 The size trials and ``place-128`` used RTL in work on top of 2043664, before
@@ -152,6 +159,12 @@ Run                  Record                     Decision
 ``func-eco``         bench                      repeats repair-3; both final netlists pass
                                                 gate-level simulation; the scan_en tree is
                                                 listed for the next layout
+``rates-2``,         Park and release rates and Links in banks slot[1] with 16-word queues,
+``r4-a`` to          the layouts of both        steering to the lighter bank and back-to-back
+``repair-4``,        steppings of the repaired  request reads: the rate runs pass but in turn
+``r4-base``,         RTL                        with 8 and 64 writes a page (listed); every
+``r4-eco``                                      sign-off check run passes on both steppings;
+                                                the starting utilization is 63.24% (listed)
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``

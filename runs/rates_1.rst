@@ -160,7 +160,54 @@ so ``repair-4``'s +10.0 ps is a figure of this layout, not a margin of the
 flow. The scan_en port drives its buffer alone in ``repair-4``, and
 ``make check-floorplan`` passes but for the listed utilization.
 
-7 Open
+7 Sign-off
+==========
+
+The sign-off command ran every check but the constraint audit and ``record``
+on both steppings of ``repair-4``, in these runs on 8 threads unless named
+otherwise (logs under ``build/signoff/``):
+
+* ``r4-base`` (commit be0f79a, 1 hour 18 minutes): 21 checks passed. Its
+  ``design`` check failed, since the bench then had sixteen runs and the
+  check allows twelve, and ``parasitics`` and ``slack`` were left out of its
+  list by mistake.
+* ``r4-base-fn`` (commit e4f9195, 4 threads, beside ``r4-base``): ``design``,
+  ``bench``, ``coverage``, ``mutants`` and ``gatesim`` on the twelve runs.
+* ``r4-base-slack`` (commit 50ee0c4, 4 threads): ``parasitics`` and ``slack``.
+* ``r4-eco`` (commit 50ee0c4): the checks of ``r4-base`` with ``parasitics``,
+  ``slack`` and ``frozen``, but not ``coverage`` and ``mutants``, which read
+  only the RTL and the bench and ran in ``r4-base-fn``. A first start of it
+  was stopped by the kernel for want of memory four minutes in, with three
+  other runs beside it.
+
+.. code-block:: text
+
+   r4-base:       PASS equiv 6 of 6, lvs 7 of 7, electrical 13 of 13, corners 11 of 11,
+                  power 4 of 4, routing 6 of 6, gatesim 32 of 32, ir 2 of 2, drc 3 of 3,
+                  goals 5 of 5; FAIL design 13 of 14 ("16 runs (at most 12)")
+   r4-base-fn:    PASS design 14 of 14, coverage 3 of 3 (699 of 699 lines, 344 of 344
+                  branches), bench 16 of 16, gatesim 24 of 24, mutants 2 of 2
+                  ("27 of 30 caught", "20 of 20 caught")
+   r4-base-slack: PASS parasitics 3 of 3, slack 36 of 36
+                  figures: period_ns=0.8696 setup_slack_ns=0.030649 hold_slack_ns=0.006826
+   ir:            drop/VDD 1.4363 % (at most 2), drop/VSS 1.3484 % (at most 2)
+   r4-eco:        SIGNOFF PARTIAL fault_stall_queue_eco (not signed off): 23 passed;
+                  not applicable: antenna, rebuilt, levels, faults; not run: coverage,
+                  mutants, clocks, sdc, constrained, exceptions, record
+                  PASS frozen 24 of 24, slack 36 of 36, gatesim 24 of 24, goals 7 of 7
+                  figures: period_ns=0.8333 setup_slack_ns=0.013606 hold_slack_ns=0.005835
+                  eco_touched_pct=0.047 (61 cells resized, none added, removed or moved)
+                  ir: drop/VDD 1.447 %, drop/VSS 1.3586 %; power 91.1 mW, 77.3 mW in SRAMs
+
+The mutants' survivors are 18 (a data macro's write enable held high, which
+the mutant check's SRAM model does not see), 26 (the lost reset of a
+context's link flag, proved equivalent by ``make mutant-proof``, numbered
+27 in the earlier draw) and 28, new: the forwarded word's drop from the link
+queue disabled. That mutant only writes to the macro a word that is never
+read again, so no run's outputs change, and no run's rate depends on the
+extra write; no test for it has been written.
+
+8 Open
 ======
 
 * In turn with 8 and 64 writes a page the queue parks 99.7% and 99.5%
@@ -169,3 +216,5 @@ flow. The scan_en port drives its buffer alone in ``repair-4``, and
   An order that puts more streams in phase can still hold decisions, as
   the specification (section 3.3) derives.
 * The starting utilization is 63.24% against 62% (listed).
+* Mutant 28 survives (section 7).
+* No whole sign-off run of either stepping has been made.
