@@ -339,7 +339,8 @@ complete only after its tag has left the tag queue.
 --------
 
 Each tag bank has a write queue of four entries, loaded from the decision
-event. A tag holds the AWID, address, size, burst, cache, protection, QoS and
+event. Its room counts the decision in flight only when that decision's tag
+goes to this bank. A tag holds the AWID, address, size, burst, cache, protection, QoS and
 a two-beat bit in its low 73 bits, and the upper 55 bits are written as
 zero.
 
