@@ -25,7 +25,6 @@ module context_tracker
   output logic                     free_context_available,
   output logic [CONTEXT_WIDTH-1:0] free_context,
   output logic [1:0]               link_bank_room,
-  output logic [1:0]               link_bank_heavy,
   output logic [8:0]               contexts_in_use,
 
   // Decision cycle
@@ -286,7 +285,6 @@ module context_tracker
   logic [1:0][33:0] bank_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]       queue_active;
-  logic [1:0][$clog2(LINK_DEPTH):0] link_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -368,7 +366,6 @@ module context_tracker
     end
 
     assign queue_active[bank] = occupied != '0;
-    assign link_count[bank]   = queue_count;
 
     // Forward from the queue. The addresses are compared in the cycle of the
     // read, against the queue as it will stand when the data return, so that
@@ -413,22 +410,6 @@ module context_tracker
   end
 
   assign link_bank_room = bank_room;
-
-  // At full rate the queues drain one word a cycle between them, in the bank
-  // that is not read, so their total never falls, and a queue that runs dry
-  // while its bank idles costs a cycle later. A bank well ahead of the other
-  // is flagged, and the ingress puts new writes in the other half, whose
-  // links then load the lighter bank.
-  localparam int LINK_BALANCE = 4;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      link_bank_heavy <= '0;
-    end else begin
-      link_bank_heavy[0] <= {1'b0, link_count[0]} >= {1'b0, link_count[1]} + LINK_BALANCE[$clog2(LINK_DEPTH)+1:0];
-      link_bank_heavy[1] <= {1'b0, link_count[1]} >= {1'b0, link_count[0]} + LINK_BALANCE[$clog2(LINK_DEPTH)+1:0];
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Link word, state of its slot and group

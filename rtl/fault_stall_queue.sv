@@ -293,7 +293,6 @@ module fault_stall_queue #(
   logic [3:0]                   bank_queue_room;
   logic [1:0]                   tag_queue_room;
   logic [1:0]                   link_bank_room;
-  logic [1:0]                   link_bank_heavy;
   logic                         pass_queue_room;
   logic [7:0]                   coalesce_stream;
   logic [19:0]                  coalesce_pasid;
@@ -380,7 +379,6 @@ module fault_stall_queue #(
     .bank_queue_room        (bank_queue_room),
     .tag_queue_room         (tag_queue_room),
     .link_bank_room         (link_bank_room),
-    .link_bank_heavy        (link_bank_heavy),
     .pass_queue_room        (pass_queue_room),
     .coalesce_stream        (coalesce_stream),
     .coalesce_pasid         (coalesce_pasid),
@@ -516,7 +514,6 @@ module fault_stall_queue #(
     .free_context_available (free_context_available),
     .free_context           (free_context),
     .link_bank_room         (link_bank_room),
-    .link_bank_heavy        (link_bank_heavy),
     .contexts_in_use        (contexts_in_use),
     .allocate               (allocate),
     .allocate_stream        (allocate_stream),

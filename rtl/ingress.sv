@@ -52,7 +52,6 @@ module ingress
   input  logic [3:0]               bank_queue_room,
   input  logic [1:0]               tag_queue_room,
   input  logic [1:0]               link_bank_room,
-  input  logic [1:0]               link_bank_heavy,
   input  logic                     pass_queue_room,
   output logic [7:0]               coalesce_stream,
   output logic [19:0]              coalesce_pasid,
@@ -251,6 +250,8 @@ module ingress
   logic                     link_ok;
   logic [1:0]               pointer_bank;
   logic [1:0]               chosen_bank;
+  logic                     run_ahead;
+  logic [1:0]               recent_half;
   logic                     resources_ok;
   logic                     route_room;
   logic [MARK_WIDTH-1:0]    pass_count;
@@ -333,9 +334,10 @@ module ingress
   // the other half. The link of a slot lives in link bank slot[1], so while
   // a stream's writes alternate halves its link writes and reads alternate
   // link banks, and the tag bank (slot[0]) stays free to follow tag room.
-  // A half whose link queue runs ahead gives way to the other one.
+  // A half that the last two parked writes took gives way to the other one.
   assign pointer_bank = live ? decide_pointer : global_pointer;
-  assign start_bank   = pointer_bank ^ {link_bank_heavy[pointer_bank[1]], 1'b0};
+  assign run_ahead    = recent_half == {2{pointer_bank[1]}};
+  assign start_bank   = pointer_bank ^ {run_ahead, 1'b0};
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank_ok
     assign bank_ok[bank] = slot_available[bank] && bank_queue_room[bank] && tag_queue_room[bank % 2];
@@ -401,7 +403,11 @@ module ingress
     if (rst) begin
       global_pointer <= 2'd0;
       pass_count     <= '0;
+      recent_half    <= 2'b01;
     end else begin
+      if (park) begin
+        recent_half <= {recent_half[0], chosen_bank[1]};
+      end
       if (allocate) begin
         global_pointer <= next_bank(chosen_bank);
       end

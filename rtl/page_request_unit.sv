@@ -60,7 +60,7 @@ module page_request_unit
 );
 
   localparam int RECENT_COUNT  = 16;
-  localparam int REQUEST_DEPTH = 16;
+  localparam int REQUEST_DEPTH = 32;
 
   typedef struct packed {
     logic [19:0] pasid;
@@ -283,13 +283,13 @@ module page_request_unit
 
   assign table_write         = opened;
   assign table_read_response = response_valid && !table_write;
-  // A request read lands in the output slice a cycle later. A read behind
-  // another one waits for an empty slice, so both always find room.
+  // A request read lands in the output slice a cycle later. It may follow
+  // another one when the slice's output moves on or is empty, so that the
+  // slice still has room when the read lands.
   assign table_read_request  = request_valid
                             && !table_write
                             && !table_read_response
-                            && out_ready
-                            && (!request_read_valid || !page_req_valid);
+                            && (page_req_ready || !page_req_valid || (out_ready && !request_read_valid));
   assign table_write_data    = '{pasid: decision.pasid, stream: decision.stream, page: decision.aw.addr[47:12]};
 
   always_comb begin
