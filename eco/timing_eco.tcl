@@ -38,8 +38,8 @@ lassign [report_slack before] base_setup base_hold
 # moves each logic cell on it one threshold faster, RVT to LVT and LVT to
 # SLVT. The flavors share footprint and pins, so the routed wires stay as
 # they are. Cells that drive a clock net keep their masters, because a faster
-# clock buffer also moves the capturing edge, and clock gates and latches keep
-# theirs as well.
+# clock buffer also moves the capturing edge, and clock gates, latches and
+# the port buffers, which the layout marks dont_touch, keep theirs as well.
 set swaps {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {[sta::worst_slack -max] >= $target} {
@@ -56,7 +56,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
       dict set seen [$inst getName] 1
       set master [[$inst getMaster] getName]
-      if {[regexp {^(ICG|DLL|DHL)} $master]} {
+      if {[regexp {^(ICG|DLL|DHL)} $master] || [$inst isDoNotTouch]} {
         continue
       }
       set drives_clock 0
