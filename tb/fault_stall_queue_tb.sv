@@ -2169,9 +2169,10 @@ module fault_stall_queue_tb;
   endtask
 
   // Every write of eight streams in turn faults, page_writes successive
-  // writes of a stream share a page, and software answers each group 40
-  // cycles after its request. The join guard is off, so that an answer is
-  // not held back while later writes of its page are looked up.
+  // writes of a stream share a page, software answers each group 40 cycles
+  // after its request and the NoC each write two cycles after its last beat.
+  // The join guard is off, so that an answer is not held back while later
+  // writes of its page are looked up.
   task automatic streams_in_turn(string what, int beats, int page_writes, int count, output real park_pct,
                                  output real release_pct);
     write_item writes [$];
@@ -2186,10 +2187,11 @@ module fault_stall_queue_tb;
     software_auto = 1;
     software_join_guard = 0;
     dma_w_lead = 6;
-    software_delay_min = 40;
-    software_delay_max = 40;
-    noc_delay_min = 1;
-    noc_delay_max = 2;
+
+    // The responder's delay runs from the request handshake to the answer's
+    // own handshake, so 41 puts each answer up 40 cycles after its request
+    software_delay_min = 41;
+    software_delay_max = 41;
     for (int index = 0; index < count; index++) begin
       int stream;
       int serial;
@@ -2210,8 +2212,6 @@ module fault_stall_queue_tb;
     software_auto = 0;
     software_join_guard = 1;
     dma_w_lead = 0;
-    noc_delay_min = 2;
-    noc_delay_max = 2;
 
     // answer delay of the groups requested in the window
     answers = 0;
