@@ -22,6 +22,23 @@ BENCH_RUNS := test=workload test=latency,park_release,park_mixed test=abort_orde
 
 BENCH_BIN := $(BENCH_DIR)/verilator/bench
 
+# A bench at another context count builds in a folder of its own, from a
+# copy of the top with that N_CONTEXTS default. The sign-off bench may not
+# override the design's parameters, so the testbench itself cannot.
+BENCH_CONTEXTS ?= 40
+
+ifneq ($(BENCH_CONTEXTS),40)
+BENCH_DIR      := build/bench-$(BENCH_CONTEXTS)
+BENCH_BIN      := $(BENCH_DIR)/verilator/bench
+BENCH_TOP_COPY := $(BENCH_DIR)/fault_stall_queue.sv
+BENCH_RTL      := $(patsubst rtl/fault_stall_queue.sv,$(BENCH_TOP_COPY),$(BENCH_RTL))
+
+$(BENCH_TOP_COPY): rtl/fault_stall_queue.sv
+	mkdir -p $(BENCH_DIR)
+	sed 's/parameter int N_CONTEXTS = 40$$/parameter int N_CONTEXTS = $(BENCH_CONTEXTS)/' $< > $@
+	grep -q 'parameter int N_CONTEXTS = $(BENCH_CONTEXTS)$$' $@
+endif
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------

@@ -2399,12 +2399,45 @@ module fault_stall_queue_tb;
   // is answered first, the head's next, and the group of the fourth write
   // only later, so that the release reaches a write that still waits. Two
   // pass writes decided after the chains move the pass count beyond every
-  // mark.
+  // mark. Where chains in every context would need more groups or slots
+  // than there are, the streams run in batches, and each batch's streams
+  // then keep one parked write apiece, so that the next batch runs in the
+  // contexts that are still free.
   task automatic sweep_chains(int contexts, int round);
+    write_item keepers [$];
+    int        batch;
+    batch = contexts;
+    if (batch > (GROUP_NUMBERS - contexts) / 3) begin
+      batch = (GROUP_NUMBERS - contexts) / 3;
+    end
+    if (batch > (SLOTS - 2 - contexts) / 5) begin
+      batch = (SLOTS - 2 - contexts) / 5;
+    end
+    for (int first = 0; first < contexts; first += batch) begin
+      write_item parked [$];
+      chain_batch(first, first + batch < contexts ? first + batch : contexts, round);
+      if (first + batch < contexts) begin
+        for (int stream = first; stream < first + batch; stream++) begin
+          parked.push_back(make_write(stream, 1, page_address(stream, 10 + round, 0), 0));
+        end
+        send_all(parked);
+        foreach (parked[index]) begin
+          wait_requested(parked[index], 8000);
+        end
+        keepers = {keepers, parked};
+      end
+    end
+    answer_groups(keepers, CODE_SUCCESS);
+    wait_all_done(keepers);
+    wait_idle();
+    expect_status(0, 0, 0);
+  endtask
+
+  task automatic chain_batch(int first, int last, int round);
     write_item writes [$];
     write_item chain [][6];
-    chain = new[contexts];
-    for (int stream = 0; stream < contexts; stream++) begin
+    chain = new[last];
+    for (int stream = first; stream < last; stream++) begin
       chain[stream][0] = make_write(stream, 1, page_address(stream, 4, 0), 0);
       chain[stream][1] = make_write(stream, 1, page_address(stream, 5, 0), 0);
       chain[stream][2] = make_write(stream, 0, page_address(stream, 6, 0), 0);
@@ -2422,19 +2455,17 @@ module fault_stall_queue_tb;
       wait_taken(writes[index], 8000);
     end
 
-    foreach (chain[stream]) begin
+    for (int stream = first; stream < last; stream++) begin
       answer(chain[stream][1], CODE_SUCCESS);
       answer(chain[stream][0], CODE_SUCCESS);
     end
     cycles(40);
-    foreach (chain[stream]) begin
+    for (int stream = first; stream < last; stream++) begin
       answer(chain[stream][3], (stream + round) % 2 == 0 ? CODE_SUCCESS : CODE_INVALID);
     end
     cycles(30);
     answer_groups(writes, CODE_SUCCESS);
     wait_all_done(writes);
-    wait_idle();
-    expect_status(0, 0, 0);
   endtask
 
   // Round-robin pick: with a chain ready in every context, a context is
