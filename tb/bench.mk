@@ -48,6 +48,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --build-jobs $(BENCH_THREADS) \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o bench \
+	  +define+BENCH_PROBES \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 # ----------------------------------------------------------------------------

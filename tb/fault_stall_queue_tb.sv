@@ -2060,6 +2060,7 @@ module fault_stall_queue_tb;
   localparam int TURN_STREAMS = 8;
   localparam int TURN_WARM_UP = 2000;
   localparam int TURN_WINDOW  = 3000;
+  localparam int TURN_DRAWS   = 5;
 
   // Eight streams each park a faulting head and then 31 followers, drawn at
   // random from the streams that still have some, and eight more streams
@@ -2168,22 +2169,81 @@ module fault_stall_queue_tb;
     noc_delay_max = 2;
   endtask
 
-  // Every write of eight streams in turn faults, page_writes successive
-  // writes of a stream share a page, software answers each group 40 cycles
-  // after its request and the NoC each write two cycles after its last beat.
-  // The join guard is off, so that an answer is not held back while later
-  // writes of its page are looked up.
-  task automatic streams_in_turn(string what, int beats, int page_writes, int count, output real park_pct,
-                                 output real release_pct);
+  // Stream numbers of the turns: count streams from TURN_FIRST on for draw
+  // 0, else count distinct numbers drawn by a generator seeded from the draw
+  function automatic void turn_stream_list(int count, int draw, output int streams [$]);
+    draw_source draws;
+    bit         drawn [256];
+    streams.delete();
+    if (draw == 0) begin
+      for (int index = 0; index < count; index++) begin
+        streams.push_back(TURN_FIRST + index);
+      end
+      return;
+    end
+    draws = new(draw, TURN_DRAWS);
+    while (streams.size() < count) begin
+      int stream;
+      stream = draws.range(0, 255);
+      if (!drawn[stream]) begin
+        drawn[stream] = 1;
+        streams.push_back(stream);
+      end
+    end
+  endfunction
+
+  task automatic set_stall_list(int streams [$], bit enable);
+    take_register_turn();
+    for (int index = 0; index < 8; index++) begin
+      logic [31:0] value;
+      value = model.stall_register(index);
+      foreach (streams[position]) begin
+        if (streams[position] / 32 == index) begin
+          value[streams[position] % 32] = enable;
+        end
+      end
+      if (value != model.stall_register(index)) begin
+        write_with_pause(10'(index), value);
+      end
+    end
+    register_writing = 0;
+  endtask
+
+`ifdef BENCH_PROBES
+  // Decisions held with a write waiting in the decision register, read from
+  // the design for the log alone
+  int decision_holds = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_ingress.decide_valid && !dut.u_ingress.decided) begin
+      decision_holds <= decision_holds + 1;
+    end
+  end
+`endif
+
+  // Every write of the listed streams in turn faults, page_writes
+  // successive writes of a stream share a page, software answers each group
+  // 40 cycles after its request and the NoC each write two cycles after its
+  // last beat. The join guard is off, so that an answer is not held back
+  // while later writes of its page are looked up.
+  task automatic streams_in_turn(string what, int beats, int page_writes, int count, int streams [$],
+                                 output real park_pct, output real release_pct);
     write_item writes [$];
     int        start_opens;
+    int        start_holds;
     int        answers;
     int        answer_sum;
     int        answer_longest;
     int        window_first;
     bit        seen [int];
+    string     names;
 
-    set_stall_streams(TURN_FIRST, TURN_FIRST + TURN_STREAMS - 1, 1);
+    names = "";
+    foreach (streams[index]) begin
+      names = {names, $sformatf(" %0d", streams[index])};
+    end
+    $display("%s: %0d streams in turn:%s", what, streams.size(), names);
+    set_stall_list(streams, 1);
     software_auto = 1;
     software_join_guard = 0;
     dma_w_lead = 6;
@@ -2195,8 +2255,8 @@ module fault_stall_queue_tb;
     for (int index = 0; index < count; index++) begin
       int stream;
       int serial;
-      stream = TURN_FIRST + index % TURN_STREAMS;
-      serial = index / TURN_STREAMS;
+      stream = streams[index % streams.size()];
+      serial = index / streams.size();
       writes.push_back(make_write(stream, 1, page_address(stream, serial / page_writes, serial % page_writes),
                                   beats - 1));
     end
@@ -2204,9 +2264,17 @@ module fault_stall_queue_tb;
 
     cycles(TURN_WARM_UP);
     start_opens = page_opens;
+    start_holds = 0;
+`ifdef BENCH_PROBES
+    start_holds = decision_holds;
+`endif
     window_first = model.cycle;
     measure_window(what, TURN_WINDOW, park_pct, release_pct);
     $display("%s: %0d page requests in the window", what, page_opens - start_opens);
+`ifdef BENCH_PROBES
+    $display("%s: a write held in the decision register in %0d cycles of the window", what,
+             decision_holds - start_holds);
+`endif
     wait_all_done(writes);
     wait_idle();
     software_auto = 0;
@@ -2243,6 +2311,9 @@ module fault_stall_queue_tb;
     string mode;
     string what;
     int    page_writes;
+    int    stream_count;
+    int    draw;
+    int    streams [$];
     real   park_pct;
     real   release_pct;
 
@@ -2256,8 +2327,24 @@ module fault_stall_queue_tb;
       if (!$value$plusargs("page_writes=%d", page_writes)) begin
         page_writes = 4;
       end
+      if (!$value$plusargs("turn_streams=%d", stream_count)) begin
+        stream_count = TURN_STREAMS;
+      end
+      if (!$value$plusargs("turn_draw=%d", draw)) begin
+        draw = 0;
+      end
+      if (stream_count < 1 || stream_count > (draw == 0 ? 256 - TURN_FIRST : 256) || draw < 0) begin
+        fail($sformatf("park_one_beat: %0d streams of draw %0d cannot be numbered", stream_count, draw));
+        return;
+      end
+      turn_stream_list(stream_count, draw, streams);
+
+      // The default run keeps the name that the sign-off figures use
       what = $sformatf("park_one_beat_turns_%0d", page_writes);
-      streams_in_turn(what, 1, page_writes, TURN_WARM_UP + TURN_WINDOW + 400, park_pct, release_pct);
+      if (stream_count != TURN_STREAMS || draw != 0) begin
+        what = $sformatf("park_one_beat_turns_%0d_streams_%0d_draw_%0d", page_writes, stream_count, draw);
+      end
+      streams_in_turn(what, 1, page_writes, TURN_WARM_UP + TURN_WINDOW + 400, streams, park_pct, release_pct);
     end else begin
       fail($sformatf("park_one_beat: unknown mode %s", mode));
       return;
@@ -2279,8 +2366,10 @@ module fault_stall_queue_tb;
   task automatic test_group_rate();
     real park_pct;
     real release_pct;
+    int  streams [$];
 
-    streams_in_turn("group_rate", 2, 1, (TURN_WARM_UP + TURN_WINDOW) / 2 + 200, park_pct, release_pct);
+    turn_stream_list(TURN_STREAMS, 0, streams);
+    streams_in_turn("group_rate", 2, 1, (TURN_WARM_UP + TURN_WINDOW) / 2 + 200, streams, park_pct, release_pct);
     $display("FIGURE group_rate_park_pct %0.1f", park_pct);
     $display("FIGURE group_rate_release_pct %0.1f", release_pct);
     if (park_pct < GROUP_RATE_LEAST_PCT || release_pct < GROUP_RATE_LEAST_PCT) begin
