@@ -349,13 +349,30 @@ page-group table (the open, the read for its page request and the read for its
 response), which bounds the rate of opens. The queue's own workload, with four
 faulting writes to each page, stays inside that bound. When every two-beat write
 opens a group, the queue parks and releases one write every three cycles, about two
-thirds of the full rate. With one-beat writes of eight streams in turn, every
-write faulting, the queue parks and releases 99.7% of cycles with eight
-writes to a page and 99.5% with 64, short of the full rate (specification,
-section 3.3). A page group response reaches the egress AW
+thirds of the full rate. A page group response reaches the egress AW
 channel with the first write of its group within 12 core clock cycles of its handshake,
 without contention. A stream whose write is released in one cycle can have its
 next write released in the next cycle.
+
+With one-beat writes of streams in turn, every write faulting, the queue
+falls short of the full rate. The rate is measured over 3,000 cycles after
+2,000 cycles of warm-up, while the TLB answers in the next cycle, the NoC
+answers two cycles after the last W beat, each page request is answered 40
+cycles after its handshake, and the DMA cluster sends W beats up to six
+writes ahead of their addresses. The table gives the share of cycles in
+which a beat is parked and released. The figures are the same at 40 and 144
+contexts and for every draw of stream numbers.
+
+======= ============== ======== ========
+Streams Writes a page  Parked   Released
+======= ============== ======== ========
+8       3              92.1%    92.1%
+8       4              99.8%    99.8%
+8       8              99.5%    99.5%
+8       64             99.2%    99.7%
+16      4              86.3%    86.1%
+16      64             97.1%    97.3%
+======= ============== ======== ========
 
 4.4 Page group response codes
 -----------------------------

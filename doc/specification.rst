@@ -307,10 +307,9 @@ nears the depth, every swing of the split between the banks meets a full
 queue. A bank whose queue is four words ahead of the other is therefore
 flagged, and the ingress puts the next writes in the other half, whose links
 then load the lighter bank. With one-beat writes of 8, 16 and 40 streams in
-random order, and of eight streams in turn with four writes to a page, the
-queue parks and releases one beat in every cycle of the testbench's windows.
-In turn with 8 and 64 writes to a page it parks 99.7% and 99.5% of cycles
-(record ``rates_1.rst``), which falls short of the requirements' rate.
+random order, the queue parks and releases one beat in every cycle of the
+testbench's windows. With one-beat writes of streams in turn it falls short
+of the requirements' rate (interface specification, section 4.3).
 
 3.4 Other storage
 -----------------

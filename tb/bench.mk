@@ -89,13 +89,27 @@ PARK_MIXED_ARGS    ?=
 sim-park-mixed: $(BENCH_BIN)
 	$(call run_bench,$(foreach streams,$(PARK_MIXED_STREAMS),test=park_mixed:mixed_streams=$(streams)$(PARK_MIXED_ARGS)))
 
-# Sustained rates over more seeds and page sizes than the sign-off runs take:
+# One-beat writes of streams in turn, each row a stream count and the
+# writes to a page (8x3 is eight streams, three writes a page), each at every
+# draw of stream numbers (0 numbers them from 64 up)
+TURN_ROWS  ?= 8x3 8x4 8x8 8x64 16x4 16x64
+TURN_DRAWS ?= 0 1 2 3
+turn_run    = test=park_one_beat:mode=turns:turn_streams=$(word 1,$(1)):page_writes=$(word 2,$(1)):turn_draw=$(2)
+TURN_RUNS  := $(foreach row,$(TURN_ROWS),$(foreach draw,$(TURN_DRAWS),$(call turn_run,$(subst x, ,$(row)),$(draw))))
+
+.PHONY: sim-turns sim-rates-144
+sim-turns: $(BENCH_BIN)
+	$(call run_bench,$(TURN_RUNS))
+
+# Sustained rates over more seeds and inputs than the sign-off runs take:
 # one-beat writes of streams in random order and in turn, and two-beat writes
 # that each open a page group
-RATE_SEEDS       ?= 1 2 3 4 5
-RATE_PAGE_WRITES ?= 4 8 64
-RATE_RUNS        := $(foreach seed,$(RATE_SEEDS),test=park_one_beat:mode=random:seed=$(seed)) \
-                    $(foreach writes,$(RATE_PAGE_WRITES),test=park_one_beat:mode=turns:page_writes=$(writes)) \
-                    test=group_rate
+RATE_SEEDS ?= 1 2 3 4 5
+RATE_RUNS  := $(foreach seed,$(RATE_SEEDS),test=park_one_beat:mode=random:seed=$(seed)) $(TURN_RUNS) \
+              test=group_rate
 sim-rates: $(BENCH_BIN)
 	$(call run_bench,$(RATE_RUNS))
+
+# The rows in turn on a bench with the most contexts
+sim-rates-144:
+	$(MAKE) --no-print-directory sim-turns BENCH_CONTEXTS=144
