@@ -165,6 +165,10 @@ Run                  Record                     Decision
 ``r4-base``,         RTL                        with 8 and 64 writes a page (listed); every
 ``r4-eco``                                      sign-off check run passes on both steppings;
                                                 the starting utilization is 63.24% (listed)
+``turns-1``          One-beat writes in turn at Every row in turn fails, 86.1% to 99.8%, at
+                     8 and 16 streams and 144   40 and 144 contexts; answers are put up 40
+                     contexts                   cycles after the request; the chain sweep
+                                                runs in batches at 144 contexts (listed)
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``
