@@ -2060,7 +2060,9 @@ module fault_stall_queue_tb;
   localparam int TURN_STREAMS = 8;
   localparam int TURN_WARM_UP = 2000;
   localparam int TURN_WINDOW  = 3000;
-  localparam int TURN_DRAWS   = 5;
+
+  // generator of the stream draws, apart from those of the models (1 to 4)
+  localparam int TURN_SOURCE = 5;
 
   // Eight streams each park a faulting head and then 31 followers, drawn at
   // random from the streams that still have some, and eight more streams
@@ -2181,7 +2183,7 @@ module fault_stall_queue_tb;
       end
       return;
     end
-    draws = new(draw, TURN_DRAWS);
+    draws = new(draw, TURN_SOURCE);
     while (streams.size() < count) begin
       int stream;
       stream = draws.range(0, 255);
