@@ -22,6 +22,23 @@ BENCH_RUNS := test=workload test=latency,park_release,park_mixed test=abort_orde
 
 BENCH_BIN := $(BENCH_DIR)/verilator/bench
 
+# A bench at another context count builds in a folder of its own, from a
+# copy of the top with that N_CONTEXTS default. The sign-off bench may not
+# override the design's parameters, so the testbench itself cannot.
+BENCH_CONTEXTS ?= 40
+
+ifneq ($(BENCH_CONTEXTS),40)
+BENCH_DIR      := build/bench-$(BENCH_CONTEXTS)
+BENCH_BIN      := $(BENCH_DIR)/verilator/bench
+BENCH_TOP_COPY := $(BENCH_DIR)/fault_stall_queue.sv
+BENCH_RTL      := $(patsubst rtl/fault_stall_queue.sv,$(BENCH_TOP_COPY),$(BENCH_RTL))
+
+$(BENCH_TOP_COPY): rtl/fault_stall_queue.sv
+	mkdir -p $(BENCH_DIR)
+	sed 's/parameter int N_CONTEXTS = 40$$/parameter int N_CONTEXTS = $(BENCH_CONTEXTS)/' $< > $@
+	grep -q 'parameter int N_CONTEXTS = $(BENCH_CONTEXTS)$$' $@
+endif
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
@@ -31,6 +48,7 @@ $(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --build-jobs $(BENCH_THREADS) \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator -o bench \
+	  +define+BENCH_PROBES \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 
 # ----------------------------------------------------------------------------
@@ -71,13 +89,27 @@ PARK_MIXED_ARGS    ?=
 sim-park-mixed: $(BENCH_BIN)
 	$(call run_bench,$(foreach streams,$(PARK_MIXED_STREAMS),test=park_mixed:mixed_streams=$(streams)$(PARK_MIXED_ARGS)))
 
-# Sustained rates over more seeds and page sizes than the sign-off runs take:
+# One-beat writes of streams in turn, each row a stream count and the
+# writes to a page (8x3 is eight streams, three writes a page), each at every
+# draw of stream numbers (0 numbers them from 64 up)
+TURN_ROWS  ?= 8x3 8x4 8x8 8x64 16x4 16x64
+TURN_DRAWS ?= 0 1 2 3
+turn_run    = test=park_one_beat:mode=turns:turn_streams=$(word 1,$(1)):page_writes=$(word 2,$(1)):turn_draw=$(2)
+TURN_RUNS  := $(foreach row,$(TURN_ROWS),$(foreach draw,$(TURN_DRAWS),$(call turn_run,$(subst x, ,$(row)),$(draw))))
+
+.PHONY: sim-turns sim-rates-144
+sim-turns: $(BENCH_BIN)
+	$(call run_bench,$(TURN_RUNS))
+
+# Sustained rates over more seeds and inputs than the sign-off runs take:
 # one-beat writes of streams in random order and in turn, and two-beat writes
 # that each open a page group
-RATE_SEEDS       ?= 1 2 3 4 5
-RATE_PAGE_WRITES ?= 4 8 64
-RATE_RUNS        := $(foreach seed,$(RATE_SEEDS),test=park_one_beat:mode=random:seed=$(seed)) \
-                    $(foreach writes,$(RATE_PAGE_WRITES),test=park_one_beat:mode=turns:page_writes=$(writes)) \
-                    test=group_rate
+RATE_SEEDS ?= 1 2 3 4 5
+RATE_RUNS  := $(foreach seed,$(RATE_SEEDS),test=park_one_beat:mode=random:seed=$(seed)) $(TURN_RUNS) \
+              test=group_rate
 sim-rates: $(BENCH_BIN)
 	$(call run_bench,$(RATE_RUNS))
+
+# The rows in turn on a bench with the most contexts
+sim-rates-144:
+	$(MAKE) --no-print-directory sim-turns BENCH_CONTEXTS=144
