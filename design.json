@@ -72,8 +72,8 @@
       "+test=hazards,park_one_beat +mode=turns",
       "+test=groups,group_window,group_rate",
       "+test=limits",
-      "+test=registers",
-      "+test=reset_core,reset_ack",
+      "+test=registers,park_one_beat +mode=turns +page_writes=3",
+      "+test=reset_core,reset_ack,park_one_beat +mode=turns +turn_streams=16 +page_writes=4 +turn_draw=1",
       "+test=reset_reg,reset_race",
       "+test=reset_both +verilator+rand+reset+2",
       "+test=random,reset_ack_random +seed=1",
