@@ -109,7 +109,7 @@ R2-2   High     An abort through the pass queue        A pass abort stays at the
 Review cases were worked by hand, and nothing was simulated in the review.
 The covered-by column names where each case is checked, and a case stays open
 until its check passes. Every testbench run of the column passes, in the
-sign-off checks of the current layout (``r4-base-fn``) among others. The
-run through the clock tree for DR-11 (``repair-4``, 129,021 cells after
+sign-off checks of the current layout (``r5-base-fn``) among others. The
+run through the clock tree for DR-11 (``repair-5``, 134,529 cells after
 routing) and the drop analysis for DR-12 (1.44% on ``VDD`` and 1.35% on ``VSS`` in
-``r4-base``) have been made.
+``r5-base``) have been made.

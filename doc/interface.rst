@@ -355,23 +355,25 @@ without contention. A stream whose write is released in one cycle can have its
 next write released in the next cycle.
 
 With one-beat writes of streams in turn, every write faulting, the queue
-falls short of the full rate. The rate is measured over 3,000 cycles after
-2,000 cycles of warm-up, while the TLB answers in the next cycle, the NoC
-answers two cycles after the last W beat, each page request is answered 40
-cycles after its handshake, and the DMA cluster sends W beats up to six
-writes ahead of their addresses. The table gives the share of cycles in
-which a beat is parked and released. The figures are the same at 40 and 144
-contexts and for every draw of stream numbers.
+parks and releases one beat in every cycle with 8 and 16 streams and up to
+eight writes to a page, and falls short with 64 writes to a page. The rate is
+measured over 3,000 cycles after 2,000 cycles of warm-up, while the TLB
+answers in the next cycle, the NoC answers two cycles after the last W beat,
+each page request is answered 40 cycles after its handshake, and the DMA
+cluster sends W beats up to six writes ahead of their addresses. The table
+gives the share of cycles in which a beat is parked and released. The
+figures are the same at 40 and 144 contexts and for every draw of stream
+numbers.
 
 ======= ============== ======== ========
 Streams Writes a page  Parked   Released
 ======= ============== ======== ========
-8       3              92.1%    92.1%
-8       4              99.8%    99.8%
-8       8              99.5%    99.5%
-8       64             99.2%    99.7%
-16      4              86.3%    86.1%
-16      64             97.1%    97.3%
+8       3              100%     100%
+8       4              100%     100%
+8       8              100%     100%
+8       64             99.7%    99.8%
+16      4              100%     100%
+16      64             100%     99.7%
 ======= ============== ======== ========
 
 4.4 Page group response codes

@@ -135,9 +135,9 @@ write queue for the write's beats, and the tag queue of the slot's tag bank
 has room. Banks follow one another in the order 0, 2, 1, 3, so that
 successive writes of a stream change half (banks 0 and 1, banks 2 and 3). The
 search starts at the context's bank pointer, or for a new context at the bank
-after the last one given to a new context, in the other half when that
-half's link queue is flagged, and tries the other bank of the same half
-next and the other half last. The bank after the chosen one becomes
+after the last one given to a new context, in the other half when the last
+two parked writes took the pointer's half, and tries the other bank of the
+same half next and the other half last. The bank after the chosen one becomes
 the pointer. The half that the pointer does not name is the half of the
 stream's tail, and its link queue must have room for a parked write of a live
 stream (section 5.4). The ingress gives the stall buffer the
@@ -302,9 +302,7 @@ data return, and in that cycle a matching queued word replaces the macro
 data. Each link is read once, so a forwarded word is then dropped from the
 queue instead of being written. A decision on a live stream is held while
 the queue of its tail's bank could overflow, counting the append of the
-decision before it, whose bank is not decoded in time. A bank whose queue
-holds four words more than the other's is flagged in a flop, and the ingress
-then starts a stream's bank search in the other half (section 3.2).
+decision before it, whose bank is not decoded in time.
 
 6 Release engine
 ================
@@ -365,8 +363,9 @@ The page-group table holds PASID, stream and page of every open group. Its
 single port serves, in this order of priority, the write at a group open,
 the read for a response check and the read for a page request, so the table
 works in every cycle in which it has work. A request read lands in the
-two-entry output slice a cycle later, so a read that follows another one waits
-until the slice is empty, and both find room.
+two-entry output slice a cycle later. It may follow another read when
+``page_req_ready`` is high, since the slice's output then moves on, or when
+the slice is empty, and the slice has room for it in either case.
 
 7.3 Responses
 -------------
@@ -456,7 +455,7 @@ Pass queue                  4      Passes held by a low ``m_axi_awready``
 Pass data FIFO              2      One beat per cycle
 W order FIFO                8      AW ahead of W at the NoC
 Abort table                 4      Aborts waiting on slow NoC responses
-Request FIFO                16     Bursts of group opens (specification, section 3.3)
+Request FIFO                32     Bursts of group opens (specification, section 3.3)
 Recent groups               16     Coalescing window of the interface specification
 =========================== ====== ============================================================
 

@@ -21,8 +21,8 @@ and PASID on ``m_axi_awuser``, and the translation stage downstream translates
 it. A released write is translated there after software has mapped its page.
 
 The block is flat, on ASAP7, with 19 SRAM macros and 40 stream contexts. The
-requirements estimate about 82,000 placed cells. The layout measures 103,573
-placed cells and 129,021 after the clock tree, hold repair and routing, and
+requirements estimate about 82,000 placed cells. The layout measures 107,039
+placed cells and 134,529 after the clock tree, hold repair and routing, and
 this specification plans the block at that size (section 2.3). The base
 stepping is signed off at 1.15 GHz. The second stepping runs at
 1.2 GHz and is reached by timing ECO rounds on the routed base database, as
@@ -98,26 +98,26 @@ and placements, and section 2.3 the size that the layout measures.
 ----------------
 
 The planned size is what the layout of the RTL at 40 contexts measures
-(``repair-4`` in the run records): 92,438 synthesized cells, 103,573 after
-placement and 129,021 standard cells in the routed layout, with the 19 SRAMs
+(``repair-5`` in the run records): 96,357 synthesized cells, 107,039 after
+placement and 134,529 standard cells in the routed layout, with the 19 SRAMs
 besides. It replaces the estimate of about 82,000 placed cells, which the
 units outside the tracker alone exceed. The first table gives the synthesized
 cells of each unit, from a synthesis of the same RTL with the units kept apart
-(``make synth-units``), which counts 99,602 cells against the 92,438 of the
+(``make synth-units``), which counts 94,859 cells against the 96,357 of the
 flat netlist that the layout reads.
 
 =================== ====================================== ========== ======== ======
 Unit                Modules                                Cells      Flops    SRAMs
 =================== ====================================== ========== ======== ======
-Ingress             ``ingress``                            4,707      1,651    0
-Stall buffer        ``stall_buffer``                       17,460     4,555    12
-Control unit        ``context_tracker``                    23,924     5,366    2
-                    ``release_engine``                     4,133      1,828    4
-Page-request unit   ``page_request_unit``                  16,625     4,997    1
-Egress              ``egress``                             16,212     2,973    0
-Register port       ``csr_port``, ``csr_registers``        16,420     4,560    0
-Top                 ``fault_stall_queue``                  121        22       0
-Total                                                      99,602     25,952   19
+Ingress             ``ingress``                            4,658      1,653    0
+Stall buffer        ``stall_buffer``                       16,671     4,555    12
+Control unit        ``context_tracker``                    22,989     5,364    2
+                    ``release_engine``                     3,876      1,828    4
+Page-request unit   ``page_request_unit``                  16,525     5,144    1
+Egress              ``egress``                             14,219     2,973    0
+Register port       ``csr_port``, ``csr_registers``        15,811     4,560    0
+Top                 ``fault_stall_queue``                  110        11       0
+Total                                                      94,859     26,088   19
 =================== ====================================== ========== ======== ======
 
 The layout adds cells in each step. The second table counts the routed
@@ -127,18 +127,18 @@ names that the flow gives its cells).
 ============================== ========= =================================================
 Cells of the routed layout     Count     Added by
 ============================== ========= =================================================
-Netlist                        90,670    Synthesis, after the layout's resizing and
+Netlist                        94,111    Synthesis, after the layout's resizing and
                                          removal of its buffers
 Port and scan buffers          1,113     Placement: one buffer a switching port, the
                                          ``scan_en`` buffer and the 16 scan-in buffers
-Design rule repair             304       Placement and global routing
-Setup repair                   12,604    Placement, clock tree and global routing
-Clock tree                     3,267     Clock tree
-Hold buffers                   21,063    Clock tree and global routing; 13,920 of them
-                                         end on scan inputs, 1,773 on SRAM inputs, 2,154
+Design rule repair             386       Placement and global routing
+Setup repair                   11,904    Placement, clock tree and global routing
+Clock tree                     5,062     Clock tree
+Hold buffers                   21,953    Clock tree and global routing; 14,862 of them
+                                         end on scan inputs, 1,656 on SRAM inputs, 2,385
                                          on register data inputs and the rest inside
                                          logic cones
-Total                          129,021   Standard cells, without taps and fillers
+Total                          134,529   Standard cells, without taps and fillers
 ============================== ========= =================================================
 
 The table derives the main sizes at 40 contexts from the current RTL.
@@ -147,15 +147,15 @@ The table derives the main sizes at 40 contexts from the current RTL.
 Figure                     Value            Derivation
 ========================== ================ ==============================================
 Context flops              4,280            40 contexts of 107 bits (section 4.5)
-Synthesized cells          92,438           Standard cells, 25,941 of them flops
-Cell area after scan       17,314 um2       15,423 um2 synthesized, plus 1,891 um2 for
+Synthesized cells          96,357           Standard cells, 26,088 of them flops
+Cell area after scan       17,561 um2       15,659 um2 synthesized, plus 1,902 um2 for
                                             the scan flops
 Core area                  54,103 um2       The outline frozen at RTL freeze
                                             (section 7.1)
-Utilization at the outline 63.2%            Cells after scan and macros over the core area
-Placed cells               103,573          12% above the netlist, with the taps and the
+Utilization at the outline 63.7%            Cells after scan and macros over the core area
+Placed cells               107,039          11% above the netlist, with the taps and the
                                             19 macros left out
-Routed cells               129,021          The table above
+Routed cells               134,529          The table above
 ========================== ================ ==============================================
 
 3 Memories
@@ -268,12 +268,17 @@ A decision held from outside the banks lets the W beats catch up with the
 decided writes, and with two entries a bank takes only one two-beat write, so
 the decisions run at most three writes ahead. The longest such hold comes from
 the page-request FIFO. The page-group table has one port, which a group open
-writes and a response reads first, and a page request reads it in any cycle
-that neither of these takes. When the next writes of several streams
-open groups in successive decisions, as they do once the answers of their
-previous pages arrive, every open pushes one group into the FIFO and the table
-can have no free cycle to pop one. The FIFO therefore holds 16 groups, so a
-burst of opens from up to 16 streams never waits for it. Longer bursts wait, and the
+writes and a response reads first, and a page request reads it in any other
+cycle in which the FIFO holds a group. A request read lands in the two-entry
+output slice a cycle later, so it may follow another one only when the
+slice's output moves on (``page_req_ready`` high) or the slice is empty, and
+the slice then still has room when it lands. When the answers of several
+streams arrive together, their responses read the table and the streams' next
+writes open groups in successive decisions, so the table can have no free
+cycle for requests while every open pushes one group into the FIFO. With 16
+streams in turn and 64 writes to a page, a FIFO of 16 filled and held 48
+decisions in 3,000 cycles, and a FIFO of 32 held 16 groups at most (record
+``rates_2.rst``). The FIFO therefore holds 32 groups. Longer bursts wait, and the
 sustained rate of opens is bounded by the table (interface specification,
 section 4.3).
 
@@ -282,34 +287,40 @@ one-beat writes at full rate read and write each of these memories in every
 cycle, which takes every access of both banks. A tag is written in bank
 ``s[0]`` of its own slot, which the decision chooses with the data bank, so it
 can go to a tag bank whose queue has room. Each tag queue counts only the push
-of the decision in flight that goes to it. A link is written in the link bank
-of the stream's old tail and read in the link bank of the stream's next write,
-both fixed before the access. Because every write of a stream changes half,
-the links that one stream writes fall on the two link banks in turn while its
-chain holds more than one write, and the links that it reads do so while its
-chain holds more than two. Over a stretch of such cycles the two banks' shares
-of appends and head advances differ by at most one access for each stream
-that appends or releases in it, however the streams are ordered, and the link
-write queues absorb that difference. A link that is never read, the one of a
-tail that is also the head, is not written.
+of the decision in flight that goes to it.
 
-The link queues keep 16 entries, and a decision on a live stream is held
-only while the queue of its tail's bank is full. A queue's 15 entries beyond
-the decision in flight cover the difference of 30 streams that append or
-release in phase. When neither data bank of the stream's half can take the
-write, it goes to the other half, and the stream's next link then falls on
-the same link bank as its last.
+A link is written in the link bank of the stream's old tail and read in the
+link bank of the stream's next write, both fixed when those writes were
+decided, so only the decisions can keep the two link banks in step. Two rules
+do this. Every write of a stream changes half, so the links that one stream
+writes fall on the two link banks in turn while its chain holds more than one
+write, and the links that it reads do so while its chain holds more than two.
+No three parked writes in a row take one half: when the last two took the
+half that the stream's pointer names, the search starts in the other half,
+and that stream's next link then falls on the same bank as its last. When
+neither data bank of the chosen half can take the write, it goes to the other
+half in the same way. A link that is never read, the one of a tail that is
+also the head, is not written.
 
-At full rate the two queues drain one word a cycle between them, in the bank
-that is not read, so their total never falls, and a queue that runs dry
-while its bank is not read leaves the total one word higher. Once the total
-nears the depth, every swing of the split between the banks meets a full
-queue. A bank whose queue is four words ahead of the other is therefore
-flagged, and the ingress puts the next writes in the other half, whose links
-then load the lighter bank. With one-beat writes of 8, 16 and 40 streams in
-random order, the queue parks and releases one beat in every cycle of the
-testbench's windows. With one-beat writes of streams in turn it falls short
-of the requirements' rate (interface specification, section 4.3).
+Streams that take turns append in the order in which their tails were
+decided, so the run rule acts on their link writes as on their decisions:
+no three in a row fall on one bank, and in a stretch of L cycles a bank takes
+at most two thirds of the writes. Their reads follow the order in which
+their groups are answered. With up to eight writes to a page the groups are
+answered in turn as well, a round's reads alternate like its writes, and in
+the testbench's runs the 16-entry queues never filled (a decision on a live
+stream waits only for the queue of its tail's bank). With 64 writes to a page a group takes as
+many writes as arrive before its answer, the release reads each answered
+group's writes back to back, and those reads can keep one bank busy while
+the round's writes queue for it: eight streams in turn then hold 9 decisions
+in 3,000 cycles on a full queue (record ``rates_2.rst``), short of the
+requirements' rate. More than 16 streams in turn cannot join their groups,
+since the recent-group table keeps 16, and then open a group with every
+write, beyond the rate of opens that the table bounds. For streams in other
+orders the rules give no bound, and the testbench measures the rate: random
+and mixed orders of 8 to 40 streams park and release one beat in every
+cycle. An order built to line up many streams' halves against both rules
+can still fill a queue and hold a decision.
 
 3.4 Other storage
 -----------------
@@ -327,6 +338,7 @@ Recent groups              16      53   848   Stream 8, page 36, group 8, open
 Outstanding counts by AWID 256     4    1,024 Writes at the NoC, 0 to 15
 Abort table                4       13   52    AWID, count copy, valid
 Link write queues          2 x 16  29   928   Valid, word address 8, link 20
+Page-request FIFO          32      9    288   Group 8, generation
 ========================== ======= ==== ===== =====================================
 
 A group needs no member count. Its members are writes of one stream, they are
