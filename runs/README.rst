@@ -43,6 +43,9 @@ Run                  Commit    What was run    N     Cells synthesized Cell area
 ``r4-a``             e681b00*  Routing, ECO    40    92,438 / 104,400  18,324.1   65.6    +27.4 (flow)      +0.8 (base)          GDS       +12.6   13       0
 ``repair-4``         be0f79a   Routing, ECO    40    92,438 / 129,021  18,223.0   65.6    +30.6 / 0         +0.6 (base)          GDS       +6.8    27       0
 ``repair-4-eco``     be0f79a   Timing ECO      40    92,438 / 129,021  20,309.2   65.6    not run           +13.6 / 0            GDS       +5.8    none     not run
+``r5-t1``            4b115a7*  Routing, ECO    40    not kept          not kept   none    -14.6 (flow)      -26.6 (base)         GDS       not run not run  not run
+``repair-5``         4b115a7   Routing, ECO    40    96,357 / 134,529  18,393.9   65.7    +20.7 / 0         -5.0 (base)          GDS       +15.4   27       0
+``repair-5-eco``     ba4b377   Timing ECO      40    96,357 / 134,529  20,627.7   65.7    not run           +8.9 / 0             GDS       +11.6   none     not run
 ==================== ========= =============== ===== ================= ========== ======= ================= ==================== ========= ======= ======== =======
 
 A star marks RTL that differed from the named commit when the run was made.
@@ -54,7 +57,10 @@ and their hold the flow's at FF, except ``repair-3``'s, ``repair-3-eco``'s,
 ``repair-4``'s and ``repair-4-eco``'s, which are sign-off's. ``r4-a`` ran the
 flow of be0f79a without its ``scan_en`` buffer, and its overflow is that of
 the first global routing pass, as is ``repair-4``'s (3 tracks at the end of
-the stage), and its cell count the placed one. ``repair-2`` ran the flow settings
+the stage) and ``repair-5``'s (7 at the end), and its cell count the placed
+one. ``repair-5`` and ``repair-5-eco`` give sign-off's setup and hold, and
+``r5-t1``            4b115a7*  Routing, ECO    40    not kept          not kept   none    -14.6 (flow)      -26.6 (base)         GDS       not run not run  not run
+4b115a7 (record ``rates_2.rst``), whose build folder was not kept. ``repair-2`` ran the flow settings
 that 5696620 then committed, without the setup margin and the ECO's hold
 guard.
 The size trials and ``place-128`` used RTL in work on top of 2043664, before
@@ -169,6 +175,12 @@ Run                  Record                     Decision
                      8 and 16 streams and 144   40 and 144 contexts; answers are put up 40
                      contexts                   cycles after the request; the chain sweep
                                                 runs in batches at 144 contexts (listed)
+``rates-3``,         Rates in turn, and the     Request reads follow one another while the
+``r5-t1``,           layouts of both steppings  slice moves on, a request FIFO of 32, no three
+``repair-5``,        of the repaired RTL        parked writes in a row in one link half: every
+``r5-base``,                                    row in turn passes but 64 writes a page (99.7%,
+``r5-eco``                                      listed); every sign-off check run passes on
+                                                both steppings; 407 ECO swaps
 ==================== ========================== ===============================================
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record``
