@@ -96,7 +96,35 @@ Halves alternate with every write   100%, 100%     100%, 99.7%    100%
 
 Each of these passed the other in-turn rows, random order (seeds 1 to 5),
 ``park_release`` and the workload, but the four-word flag, which lost
-cycles with 40 mixed streams. Halves that alternate with every parked write
+cycles with 40 mixed streams.
+
+The release of 16 streams with 64 writes a page waits on the answers: the
+page-group table served a waiting request only in a cycle without a
+response read, so request handshakes, and the answers 40 cycles after them,
+came at uneven times, and the answered groups reached the release unevenly.
+Over a window of 9,000 cycles 4b115a7 parks 99.9% and releases 99.8% in
+this row, so the loss does not fade with the window. Copies with the table's
+request read ahead of its response read:
+
+=================================== ============== ============== ========
+RTL                                 8 streams,     16 streams,    40 mixed
+                                    64 a page      64 a page      streams
+=================================== ============== ============== ========
+Requests first                      99.97%, 100%   100%, 100%     not run
+Requests first, 9,000 cycles        99.9%, 99.9%   99.99%, 99.99% not run
+Requests first, alternating halves  100%, 100%     100%, 100%     100%
+Requests first, 32-word queues      100%, 100%     100%, 100%     100%
+=================================== ============== ============== ========
+
+With requests first, both the alternating halves and the 32-word link
+queues passed every in-turn row (8 streams with 3, 4, 8 and 64 writes a
+page, 16 with 4 and 64), mixed order at 8, 16 and 40 streams and random
+order (seeds 1 to 3) in the 3,000-cycle window. The twelve regular runs then
+failed twice on both copies: the workload fell below one beat a cycle, and
+``park_release`` with every write faulting parked and released 99.7%. The
+cause of these two was not traced, and requests first is no repair as it
+stands. None of these copies
+has been laid out or run through the sign-off checks. Halves that alternate with every parked write
 whatever its stream give each stream, when an even number of streams take
 turns, one half for all its writes, so a stream released alone then reads
 one link bank in every cycle; the runs do not release a stream so.
