@@ -96,7 +96,10 @@ Halves alternate with every write   100%, 100%     100%, 99.7%    100%
 
 Each of these passed the other in-turn rows, random order (seeds 1 to 5),
 ``park_release`` and the workload, but the four-word flag, which lost
-cycles with 40 mixed streams.
+cycles with 40 mixed streams. Halves that alternate with every parked write
+whatever its stream give each stream, when an even number of streams take
+turns, one half for all its writes, so a stream released alone then reads
+one link bank in every cycle; the runs do not release a stream so.
 
 The release of 16 streams with 64 writes a page waits on the answers: the
 page-group table served a waiting request only in a cycle without a
@@ -110,7 +113,7 @@ request read ahead of its response read:
 RTL                                 8 streams,     16 streams,    40 mixed
                                     64 a page      64 a page      streams
 =================================== ============== ============== ========
-Requests first                      99.97%, 100%   100%, 100%     not run
+Requests first                      99.97%, 99.97% 100%, 100%     not run
 Requests first, 9,000 cycles        99.9%, 99.9%   99.99%, 99.99% not run
 Requests first, alternating halves  100%, 100%     100%, 100%     100%
 Requests first, 32-word queues      100%, 100%     100%, 100%     100%
@@ -123,11 +126,30 @@ order (seeds 1 to 3) in the 3,000-cycle window. The twelve regular runs then
 failed twice on both copies: the workload fell below one beat a cycle, and
 ``park_release`` with every write faulting parked and released 99.7%. The
 cause of these two was not traced, and requests first is no repair as it
-stands. None of these copies
-has been laid out or run through the sign-off checks. Halves that alternate with every parked write
-whatever its stream give each stream, when an even number of streams take
-turns, one half for all its writes, so a stream released alone then reads
-one link bank in every cycle; the runs do not release a stream so.
+stands.
+
+A table that takes a waiting response and a waiting request in turn, when
+no open writes it, was tried last:
+
+=================================== ============== ============== ===============
+RTL                                 In-turn rows   12 regular     Mixed, random
+                                                   runs
+=================================== ============== ============== ===============
+Turns                               8 x 8: 99.8%   park_release   random 100%,
+                                                   99.8% released mixed not run
+Turns, 32-word link queues          all 100%       park_release   all 100%
+                                                   99.8% released
+Turns, alternating halves           all 100%       all pass       all 100%
+=================================== ============== ============== ===============
+
+The last copy passed every in-turn row (8 streams with 3, 4, 8 and 64
+writes a page, 16 with 4 and 64, the window of 3,000 cycles), the twelve
+regular runs, ``park_one_beat`` in random order (seeds 1 to 3),
+``park_mixed`` at 8, 16 and 40 streams and the random test at seeds 3 to
+40. It was not run at 144 contexts, over other draws, in the four-state
+simulator or on a netlist, and it keeps the weakness of alternating halves
+above. None of these copies has been laid out or run through the sign-off
+checks.
 
 5 Results
 =========
