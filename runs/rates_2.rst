@@ -146,9 +146,11 @@ The last copy passed every in-turn row (8 streams with 3, 4, 8 and 64
 writes a page, 16 with 4 and 64, the window of 3,000 cycles), the twelve
 regular runs, ``park_one_beat`` in random order (seeds 1 to 3),
 ``park_mixed`` at 8, 16 and 40 streams and the random test at seeds 3 to
-40. It was not run at 144 contexts, over other draws, in the four-state
-simulator or on a netlist, and it keeps the weakness of alternating halves
-above. None of these copies has been laid out or run through the sign-off
+40. A build of it at 144 contexts passed the in-turn rows for draws 0 to 3
+and the twelve regular runs, and at 40 contexts the in-turn rows passed for
+draws 0 to 3 over a window of 9,000 cycles as well. It was not run in the
+four-state simulator or on a netlist, and it keeps the weakness of
+alternating halves above. None of these copies has been laid out or run through the sign-off
 checks.
 
 5 Results
